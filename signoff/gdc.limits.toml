@@ -1,0 +1,73 @@
+# gdc: the specification's limits for the flat block
+kind = "block"
+kit = "asap7"
+
+# planned size: twice the estimate of 50,000 placed cells
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+# static drop assumes these macro powers
+[power]
+macro_mw = { fakeregfile_128x64 = 1.5, fakeram7_128x64 = 0.8 }
+
+# clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["clk", "pclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.028]
+
+# west source interface
+[[timing.port]]
+name = ["src_*"]
+modes = ["func"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+# east output interface
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.376]
+
+# configuration
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# scan and every port in shift mode
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# throughput over the 256x256 workload
+[[goal]]
+figure = "bench_pixels_per_lane_cycle"
+min = 0.82
