@@ -90,7 +90,209 @@ bit for bit.
 Evaluator arithmetic
 ~~~~~~~~~~~~~~~~~~~~
 
-Written together with ``model/proj.py`` before the evaluator's RTL.
+The evaluator works in two's complement fixed point throughout. Each step
+below names its word format, and ``model/proj.py`` (``eval_node``) computes
+exactly these steps, so every response of the RTL can be checked bit for bit.
+
+Two operations appear everywhere:
+
+* ``rnd(v, s)`` rounds half up and drops ``s`` fraction bits, that is
+  ``(v + 2^(s-1)) >> s`` with an arithmetic shift (``rnd(v, 0) = v``);
+* ``sat(v, m)`` clamps ``v`` to ``-m .. m``. Saturation is symmetric, so a
+  saturated word can always be negated.
+
+Word formats
+^^^^^^^^^^^^
+
+=================  ========  ==========  ================================
+value              bits      fraction    range
+=================  ========  ==========  ================================
+x, y (ray)         21 s      4           ``16 u - CU``, ``16 v - CV``
+z (ray)            20 u      4           ``FOCAL``
+x', y', z'         26 s      10          saturated to +-(2^25 - 1)
+vectoring words    28 s      10          both vectoring CORDICs
+rotating words     26 s      10          the rotating CORDIC
+phi                24 s      22          radians
+incidence angle    25 s      22          radians
+theta              24 u      22          radians, as ``THETA_MAX``
+rho                27 u      10
+t2                 24 u      20          theta^2
+h                  28 s      16          Horner sum, saturated to +-(2^27 - 1)
+ss                 24 u      22          ``SCALE`` without the CORDIC gain
+ts                 24 u      20          theta times ss
+r'                 26 s      10          scaled lens radius
+sx, sy             24 s      8           saturated to +-(2^23 - 1)
+=================  ========  ==========  ================================
+
+Every intermediate fits its width for any register values, not only for
+sensible ones, so the RTL needs no saturation beyond the three listed. The
+model's self-test checks this on 20,000 evaluations with random and extreme
+registers.
+
+Constants
+^^^^^^^^^
+
+Each CORDIC runs exactly 16 iterations, ``i = 0 .. 15``. The angle table holds
+``ATAN[i] = atan(2^-i)`` in radians with 22 fraction bits, rounded to nearest:
+
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+i      ATAN[i]     i      ATAN[i]     i      ATAN[i]     i      ATAN[i]
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+0      3294199     4      261803      8      16384       12     1024
+1      1944679     5      131029      9      8192        13     512
+2      1027515     6      65531       10     4096        14     256
+3      521583      7      32767       11     2048        15     128
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+
+The gain of 16 iterations is 1.6467602578654548. Its inverse is
+``INV_GAIN = 10188014`` (Q0.24), and ``HALF_PI = 6588397`` (pi/2 with 22
+fraction bits). All three CORDICs use the same table and gain.
+
+CORDIC iterations
+^^^^^^^^^^^^^^^^^
+
+Iteration ``i`` updates (x, y, a) with ``dx = rnd(y, i)`` and
+``dy = rnd(x, i)``, both computed from the values before the iteration:
+
+* turning left: ``x - dx``, ``y + dy``, ``a - ATAN[i]``;
+* turning right: ``x + dx``, ``y - dy``, ``a + ATAN[i]``.
+
+A vectoring CORDIC turns left when ``y < 0`` and right otherwise, so it drives
+y toward zero and accumulates the vector's angle in a. A rotating CORDIC turns
+left when ``a >= 0`` and right otherwise, so it turns (x, y) by the starting a.
+Note that ``y = 0`` counts as positive, so a vectoring CORDIC never stops early.
+
+Steps
+^^^^^
+
+1. Ray. ``x = 16 u - CU``, ``y = 16 v - CV``, ``z = FOCAL``.
+2. Rotation. Each row is summed at full precision (26 fraction bits) and
+   rounded once: ``x' = sat(rnd(R00 x + R01 y + R02 z, 16), 2^25 - 1)``, and
+   the same for y' and z'.
+3. Azimuth and radius. When ``x' < 0`` the vector is negated and a flip bit
+   is kept, so the CORDIC only sees the right half-plane. A vectoring CORDIC
+   on (x', y'), or on (-x', -y') when flipped, starts at ``a = 0`` and ends
+   with ``rho_raw`` in x and ``phi`` in a. Then
+   ``rho = rnd(rho_raw INV_GAIN, 24)``.
+4. Incidence angle. When ``z' >= 0`` a vectoring CORDIC runs on (z', rho)
+   from ``a = 0``. When ``z' < 0`` it runs on (rho, -z') from
+   ``a = HALF_PI``, which turns the vector by -pi/2 into the right half-plane.
+   The final angle can be a few LSBs below zero on the lens axis, so
+   ``theta = max(a, 0)``.
+5. Field of view. ``theta > THETA_MAX`` gives the invalid position. The
+   remaining steps still run, and their result is dropped.
+6. Lens polynomial. ``t2 = rnd(theta^2, 24)`` and ``h = K9 << 4``, then for
+   K7, K5, K3 and K1 in turn ``h = sat(rnd(h t2, 20) + (K << 4), 2^27 - 1)``.
+7. Scale. ``ss = rnd(SCALE INV_GAIN, 24)``, ``ts = rnd(theta ss, 24)`` and
+   ``r' = rnd(h ts, 26)``. The factor ``INV_GAIN`` removes the gain of the
+   rotating CORDIC in advance.
+8. Back to the azimuth. A rotating CORDIC turns (r', 0) by phi and ends with
+   (X, Y). When the flip bit is set, ``X = -X`` and ``Y = -Y``, which adds the
+   pi taken out in step 3.
+9. Source position. ``sx = sat(SRC_CX + rnd(X, 2), 2^23 - 1)`` and
+   ``sy = sat(SRC_CY + rnd(Y, 2), 2^23 - 1)``.
+
+Because ``K << 24`` is a multiple of ``2^20``, step 6 can add the coefficient
+before the rounding shift with the same result, and the RTL does so.
+
+Special cases
+^^^^^^^^^^^^^
+
+* phi follows ``atan2(y', x')``: a vector in the left half-plane is handled
+  by the flip, and ``x' = 0`` counts as the right half-plane.
+* When ``rho = 0`` and ``z' > 0`` (the node is on the lens axis), theta ends
+  within 2^-15 radian of zero, and r' is K1 times that residual (0.012 pixel
+  for the workload lens). The result is the lens center to that accuracy,
+  whatever phi the first CORDIC left.
+* A zero ray (``FOCAL = 0`` and the node at (CU, CV)) leaves every word at
+  zero, and both vectoring CORDICs turn right in every iteration. theta is
+  then the sum of the table, 7311746 (1.7433 radians), and the result is
+  invalid unless ``THETA_MAX`` is larger.
+* Saturation of x', y' or z' happens only for rays beyond 32768 output
+  pixels, and saturation of h only for lens coefficients far outside any real
+  lens. Both are specified, but the accuracy below does not hold there.
+
+Accuracy
+^^^^^^^^
+
+The self-test of ``model/proj.py`` compares ``eval_node`` with the same
+mapping in double precision (``eval_exact``). It leaves out points whose
+exact theta lies within 10^-4 radian of ``THETA_MAX``, where the two may
+disagree on validity, points outside the source frame, and rays with a
+component beyond 2^13 output pixels.
+
+========================================  ==========  ==========  =========
+views                                     worst (px)  mean (px)   limit (px)
+========================================  ==========  ==========  =========
+workload, nodes and check points          0.017       0.007       1/16
+workload crop moved 384 pixels right      0.022       0.010       1/16
+300 random views, 300 points each         0.119                   1/4
+========================================  ==========  ==========  =========
+
+The error is set by the CORDIC residual (at most ``atan(2^-15)``, or
+3.1 x 10^-5 radian, in phi and in theta), which the source radius and the
+lens slope turn into pixels. Rounding the rotated ray to 2^-10 pixel turns it
+by at most 2^-11 radian divided by its length in output pixels, and the Horner
+sum adds a few thousandths of a pixel.
+
+The random views draw yaw and roll over the full circle, pitch over
++-90 degrees, ``FOCAL`` from 64 to 4096, ``CU`` and ``CV`` from -2048 to 6144,
+``K1`` from 150 to 1400 pixels per radian with proportionally small higher
+terms, ``SCALE`` from 0.25 to 2 and ``THETA_MAX`` from 1.0 to 3.1 radians, on
+a 4096 x 4096 source.
+
+The workload view is the central 256 x 256 crop of a perspective view of a
+1280 x 800 source. The lens is equidistant-like over 190 degrees across the
+1280 columns:
+
+=================  =========================================================
+register           value
+=================  =========================================================
+K1 .. K9           386, -3.0, 0.5, -0.05, 0.002 (rounded to Q12.12)
+SRC_CX, SRC_CY     639.5, 399.5
+THETA_MAX          95 degrees
+R                  yaw 30 degrees, then pitch 20 degrees down
+CU, CV             128, 128
+FOCAL              396.5625, unit area scale at the crop's center
+SCALE              1.0
+=================  =========================================================
+
+The matrix is ``R = Ry(yaw) Rx(pitch)``, where ``Rx`` sends the view axis
+(0, 0, 1) to (0, sin 20, cos 20), so the crop's center looks 35.5 degrees off
+the lens axis. ``model/proj.py`` builds these registers with
+``workload_cfg()``, whose ``crop_shift`` argument moves the crop along its row.
+
+Schedule and latency
+^^^^^^^^^^^^^^^^^^^^
+
+The evaluator runs a fixed schedule of 8 cycles, and ``req_ready`` is high in
+its first cycle. Every arithmetic resource is busy in the same cycles of every
+round, so evaluations never compete for one. Counting from the edge that takes
+the request (cycle 0), an evaluation uses:
+
+===============================  =====================  ===============
+resource                         work                   cycles
+===============================  =====================  ===============
+rotation multiplier              rows x' and y'         2 to 8
+shared multiplier                row z'                 5 to 8
+vectoring CORDIC                 phi and rho_raw        10 to 17
+shared multiplier                rho                    18 to 19
+vectoring CORDIC                 theta                  20 to 27
+lens multiplier                  t2, h, r'              29 to 45
+shared multiplier                ss, ts                 any, 36 to 37
+rotating CORDIC                  X and Y                46 to 53
+output registers                 rounding, center       54 to 55
+===============================  =====================  ===============
+
+Each multiplier takes two cycles (partial products, then their sum with an
+addend) and starts one product a cycle. The Horner steps start every third
+cycle, so the lens multiplier's six products fall in six different cycles of
+the round. The CORDICs do two iterations a cycle.
+
+The latency is 56 cycles: a response is taken exactly 56 unstalled edges after
+the edge that took its request, and ``resp_valid`` is high in the cycle before
+that edge. Up to seven evaluations are in flight, and a stall holds every
+register of the evaluator.
 
 Curvature check
 ---------------
