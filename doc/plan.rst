@@ -316,23 +316,205 @@ as their corners.
 All evaluated points of a tile lie on a 5 x 5 grid with a step of 8 pixels.
 Point (c, r), with c and r from 0 to 4, is at output position
 (32 tx + 8 c, 32 ty + 8 r) of tile (tx, ty). The four tile corners come from
-the grid node rows. A split tile evaluates five points for each of its four
-children (20 evaluations, of which four positions repeat, and the repeats give
-equal values), so a fully split tile costs 25 evaluations, 26 with its share of
-the grid nodes.
+the grid node rows. A split tile evaluates the five points of each of its four children, where a
+midpoint shared by two children is evaluated once, so a fully split tile
+costs 21 evaluations, 22 with its share of the grid nodes (see `Check
+sequence`_).
 
-Grid nodes and check scheduling
--------------------------------
+Front end
+---------
 
-Grid node rows are kept in the two node macros. Corner row j of the frame is in
-macro (j mod 2) at address c, for node column c. Tile row j reads rows j and
-j+1. While tile row j is checked, the evaluator computes row j+2 into macro
-(j mod 2). Node (j+2, c) is written only after the checks of tiles (j, c-1) and
-(j, c) have read node (j, c). Rows 0 and 1 are computed before the first check.
+The front end turns the frame into leaf queue records. ``tile_sched`` walks
+the tiles and the grid nodes and owns the evaluator's request port,
+``node_store`` keeps the corner rows in the two node macros, and
+``curve_check`` checks one tile at a time and builds its record in the leaf
+queue. All three obey the skid cause (``stall_skid_w``, port ``stall``), the
+node macro enables included, and nothing else. A request, response, corner or
+record moves only at an edge where ``stall`` is low. The leaf queue's reader
+pointers are the one exception, described below.
 
-The check runs ahead of the lanes by up to three tiles, the capacity of the
-leaf queue, so that the fill of a split tile overlaps the output of the tiles
-before it.
+In this section a tile row has NX = ``out_width / 32`` tiles and the frame has
+NY = ``out_height / 32`` tile rows, so there are (NX + 1) (NY + 1) grid nodes.
+
+Scheduling
+~~~~~~~~~~
+
+At ``start`` the walk begins at tile (0, 0) and node (0, 0). Nodes are
+requested in raster order, each exactly once, at output position (32 c, 32 j)
+for node (j, c). A node may be requested only against a credit. The frame
+starts with 2 (NX + 1) credits, which cover rows 0 and 1. When the corners of
+tile (j, c) have been read, and j + 2 <= NY, the tile earns the credit for node
+(j + 2, c), and the last tile of the row (c = NX - 1) earns a second one for
+node (j + 2, NX). Node (j + 2, c) replaces node (j, c) at the same address, and
+the credit rule ensures that tiles (j, c - 1) and (j, c) have read it first.
+
+Tiles are handed to the check in raster order. Tile (tx, ty) is handed once
+node (ty + 1, tx + 1) is written, the check is idle, and the leaf queue has a
+free slot. Its four corners are then the nodes (ty, tx), (ty, tx + 1),
+(ty + 1, tx) and (ty + 1, tx + 1). The first tile starts as soon as node
+(1, 1) is written, so the rest of row 1 is interleaved with its check.
+
+The evaluator takes one request in 8 cycles. Check points always win the slot,
+because the lanes wait on them. A node takes a slot only when the check has
+no request pending. This cannot starve the nodes, because the check stops
+requesting whenever it waits for its responses, for corners or for a queue
+slot, and those waits leave the slots to the nodes.
+
+The request tag tells the response's owner:
+
+======  ===============================  =========================
+kind    ``req_tag``                      position
+======  ===============================  =========================
+node    ``{1, c[6:0]}``                  (32 c, 32 j)
+check   ``{2'b00, r[2:0], c[2:0]}``      (32 tx + 8 c, 32 ty + 8 r)
+======  ===============================  =========================
+
+For a check point, (c, r) is its place on the tile's 5 x 5 grid. Nodes come
+back in the order they were asked for, so ``tile_sched`` counts the written
+nodes to know the row, and its parity selects the macro.
+
+Node macros
+~~~~~~~~~~~
+
+Corner row j is in macro (j mod 2) at address c. A corner fetch reads the
+tile's west column from both macros at once, then its east column, and passes
+each pair on in the cycle after its read. The north corner comes from the
+macro of row ty and the south corner from the other one.
+
+A single-port macro can do one access per edge, so we settle the meeting of an
+evaluator write and a corner read as follows:
+
+* The write goes through in the cycle its response is presented (with the skid
+  cause low). It never waits, so no write is lost.
+* A read that falls in the same cycle waits one cycle, on both macros. Writes
+  come at most once in 8 cycles, so a fetch waits at most one cycle.
+* A read's data is taken in the first unstalled cycle after the read, before
+  any later read can replace it.
+
+No read sees a stale node, because a tile is handed only after the last of its
+corners is written, and a node is requested only after every tile that reads
+its predecessor at that address has read it.
+
+Both macro enables are ``!stall & (write | read)``, so the macros hold through
+the skid cause with the rest of the front end.
+
+Check sequence
+~~~~~~~~~~~~~~
+
+For each tile the check fetches the four corners, then requests the tile's
+five points in the order C, N, W, E, S, that is (2, 2), (2, 0), (0, 2),
+(4, 2), (2, 4), and compares each answer with the interpolation of the corners
+as `Curvature check`_ defines it. At the same time the four corners go through
+the footprint unit. The tile splits when any difference exceeds 4 THRESH or the
+corners' footprint does not fit a cache half.
+
+A split tile then requests the 16 new points of its children, child by child
+in Z order and, within a child, in the order C, N, W, E, S:
+
+========  ==========================================  ===================
+child     points (c, r)                                left out (asked by)
+========  ==========================================  ===================
+NW        (1, 1) (1, 0) (0, 1) (2, 1) (1, 2)
+NE        (3, 1) (3, 0) (4, 1) (3, 2)                 W (NW)
+SW        (1, 3) (0, 3) (2, 3) (1, 4)                 N (NW)
+SE        (3, 3) (4, 3) (3, 4)                        N (NE), W (SW)
+========  ==========================================  ===================
+
+A midpoint that two children share is evaluated once. Its interpolation is the
+mean of the same two endpoints for both children, so one comparison serves
+both, and a miss there splits both children. A fully split tile therefore costs
+21 evaluations, or 22 with its grid node (176 cycles), rather than the 25 and
+26 counted under `Curvature check`_. Each child also splits when the
+footprint of its own four corners does not fit. ``split16`` is all zero when
+``split32`` is zero.
+
+Each answer is compared while the next one is in flight: four cycles sum the
+four interpolation terms from the nine even points of the grid, which the check
+keeps, one cycle forms the difference and one applies the threshold. The
+comparison needs 7 unstalled cycles, so it relies on the evaluator's spacing of
+at least 8 unstalled cycles between responses.
+
+Leaf queue
+~~~~~~~~~~
+
+The queue has three slots. The check builds its record in place in the next
+free slot, so it starts a tile only when a slot is free. The 16 odd points are
+written as their answers return, and the nine even points and the header are
+written when the tile is pushed. A pushed record is visible to both readers.
+
+Each reader has its own pointer and count. ``lq_*_valid`` is high while the
+reader has a record it has not passed, and ``lq_*_pos`` is a combinational read
+of point ``lq_*_point`` (``5 r + c``, 0 to 24) of that record. Points 25 to 31
+give an undefined value. A ``lq_*_next`` pulse moves that reader to the next
+record. It is taken at any edge, stall or not, and must be given only while
+the reader's valid is high. A slot is freed when both readers have passed its
+record. Normally tile setup is the later reader, so its next frees the record.
+
+When three records are held, the queue is full. The check then stays idle with
+the next tile waiting, and its requests stop, while the nodes already credited
+go on. The first next pulse of the later reader frees a slot, and the check
+takes the next tile at the following edge.
+
+Only evaluated points are valid in a record:
+
+============  ===========================  ==============================
+``split32``   valid points (c, r)          ``lq_*_point``
+============  ===========================  ==============================
+0             c and r both even (9)        0, 2, 4, 10, 12, 14, 20, 22, 24
+1             all 25                       0 to 24
+============  ===========================  ==============================
+
+``split16`` does not change which points are valid, because the children's
+points are evaluated whether or not the children split. The other points of an
+unsplit record hold whatever the slot held before.
+
+Ports between the front-end units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit also has ``clk``, ``rst``, ``scan_en`` and ``stall``, and
+``tile_sched`` and ``curve_check`` take ``cfg``. ``tile_sched`` alone has
+``start``. A valid below is taken at an edge where ``stall`` is low.
+
+==================================  =====  ==========  =============================================
+signal                              width  from        meaning
+==================================  =====  ==========  =============================================
+``node_write``                      1      tile_sched  evaluator answer for a node
+``node_write_odd``                  1      tile_sched  the node's row is odd (macro 1)
+``node_write_col``                  7      tile_sched  the node's column, the macro address
+``node_write_pos``                  48     tile_sched  the node's source position
+``fetch``                           1      tile_sched  read the corners of the tile just handed
+``fetch_odd``, ``fetch_col``        1, 7   tile_sched  the tile's row parity and column
+``fetch_done``                      1      node_store  the east pair is presented (corners read)
+``corner_valid``                    1      node_store  a corner pair is presented
+``corner_east``                     1      node_store  the pair is the east column
+``corner_north``, ``corner_south``  48     node_store  corners of rows ty and ty + 1
+``tile_valid``, ``tile_ready``      1      both        tile hand-off
+``tile_tx``, ``tile_ty``            7      tile_sched  the tile
+``tile_last``                       1      tile_sched  the frame's last tile
+``check_valid``                     1      curve_check a check point is requested
+``check_c``, ``check_r``            3      curve_check its place on the grid
+``check_taken``                     1      tile_sched  the evaluator took it
+``point_valid``                     1      tile_sched  evaluator answer for a check point
+``point_c``, ``point_r``            3      tile_sched  its place on the grid
+``point_pos``                       48     tile_sched  its source position
+==================================  =====  ==========  =============================================
+
+``tile_sched`` connects to ``proj_eval`` by the evaluator's own port names.
+``curve_check`` carries the leaf queue's reader ports of `Unit interfaces`_.
+
+Verification figures
+~~~~~~~~~~~~~~~~~~~~
+
+A bench of the front end checks:
+
+* the node requests, (NX + 1) (NY + 1) in raster order, each once;
+* the check requests, 5 for an unsplit tile and 21 for a split one, in the
+  orders above, tile by tile;
+* every record, in tile order at both readers, with ``tx``, ``ty``,
+  ``split32``, ``split16``, ``last`` and every valid point equal to the model,
+  whatever the stall pattern and the readers' speeds;
+* a full queue, which must hold the check without losing or repeating a
+  record.
 
 Footprint
 ---------
@@ -356,8 +538,9 @@ to the frame (luma columns to 0 .. W-1, chroma columns to 0 .. W/2-1, rows to
 
 * rows ``r_lo = y_lo``, ``r_hi = y_hi``,
 * words ``w_lo = min(x_lo >> 3, m_lo >> 2)``, ``w_hi = max(x_hi >> 3, m_hi >> 2)``,
-* row pairs ``nrp = (r_hi >> 1) - (r_lo >> 1) + 1``, word pairs
-  ``nwp = (w_hi >> 1) - (w_lo >> 1) + 1``.
+* row pairs ``nrp = ((r_hi - r_lo) >> 1) + 1``, word pairs
+  ``nwp = ((w_hi - w_lo) >> 1) + 1``, which are ``ceil(rows / 2)`` and
+  ``ceil(words / 2)``, the most rows and words that any one bank holds.
 
 A footprint fits a cache half when ``nrp * nwp <= 64`` and
 ``w_hi - w_lo + 1 <= 127``. An empty footprint fits.
@@ -376,8 +559,8 @@ from the frame's start, and unit n uses cache half n mod 2 (half 0 is entries
 0 to 63, half 1 is 64 to 127).
 
 An 8 x 8 leaf whose footprint does not fit is truncated: ``r_hi`` is reduced to
-the last row with ``(r >> 1) - (r_lo >> 1) < 8`` and ``w_hi`` to the last word
-with ``(w >> 1) - (w_lo >> 1) < 8``. The frame's overflow status bit is set, and
+``r_lo + 15`` and ``w_hi`` to ``w_lo + 15`` where they exceed them, so that
+``nrp`` and ``nwp`` are at most 8. The frame's overflow status bit is set, and
 taps are clamped into the truncated box as described under `Lanes`_.
 
 The fill issues one request per footprint row, from ``r_lo`` to ``r_hi``, each
@@ -394,7 +577,11 @@ Bank (a, b) holds the source rows with ``row mod 2 = a`` and the words with
 same address by the same beat. Within a half, row r and word w of the unit are
 at
 
-``address = 64 half + ((r >> 1) - (r_lo >> 1)) * nwp + ((w >> 1) - (w_lo >> 1))``.
+``address = 64 half + ((r - r_lo) >> 1) * nwp + ((w - w_lo) >> 1)``.
+
+Two words of one bank differ by an even number of rows or words, so the
+address is unique within the bank, and the unit takes at most ``nrp * nwp``
+entries of each bank.
 
 A beat holds eight pixels, byte 0 first: ``Y0 U0 Y1 V0 Y2 U1 Y3 V1 ...``. The
 luma word written from it is ``Y0 .. Y7`` (Y_i in byte i), and the chroma word is
