@@ -241,26 +241,9 @@ The random views draw yaw and roll over the full circle, pitch over
 terms, ``SCALE`` from 0.25 to 2 and ``THETA_MAX`` from 1.0 to 3.1 radians, on
 a 4096 x 4096 source.
 
-The workload view is the central 256 x 256 crop of a perspective view of a
-1280 x 800 source. The lens is equidistant-like over 190 degrees across the
-1280 columns:
-
-=================  =========================================================
-register           value
-=================  =========================================================
-K1 .. K9           386, -3.0, 0.5, -0.05, 0.002 (rounded to Q12.12)
-SRC_CX, SRC_CY     639.5, 399.5
-THETA_MAX          95 degrees
-R                  yaw 30 degrees, then pitch 20 degrees down
-CU, CV             128, 128
-FOCAL              396.5625, unit area scale at the crop's center
-SCALE              1.0
-=================  =========================================================
-
-The matrix is ``R = Ry(yaw) Rx(pitch)``, where ``Rx`` sends the view axis
-(0, 0, 1) to (0, sin 20, cos 20), so the crop's center looks 35.5 degrees off
-the lens axis. ``model/proj.py`` builds these registers with
-``workload_cfg()``, whose ``crop_shift`` argument moves the crop along its row.
+The accuracy figures of the workload were taken on the central crop of the
+workload view (see `Workload`_), with the source center at (639.5, 399.5), and
+on the same view with the crop moved 384 pixels along its row.
 
 Schedule and latency
 ^^^^^^^^^^^^^^^^^^^^
@@ -653,6 +636,93 @@ image file is needed. For source pixel x of row y, with chroma column
 
 Neighbouring pixels differ by large steps, so a wrong tap changes the
 filtered value.
+
+Workload
+--------
+
+The throughput limit is measured on a 256 x 256 crop of a perspective view
+from a 1280 x 800 source. The lens is equidistant-like, with K1 = 386,
+K3 = -3.0, K5 = 0.5, K7 = -0.05 and K9 = 0.002 pixels per radian^n, so that the
+95 degree field limit lies at a radius of 631 source pixels. Its center is at
+(640, 400) and the scale is 1. The view is turned 30 degrees right (yaw) and
+then 20 degrees down (pitch), with no roll, so that ``R = R_yaw R_pitch`` maps
+a view ray into the lens frame (x right, y down, z forward). The focal length
+gives unit scale at the crop's center: there the geometric mean of the lens's
+radial and tangential scales, in source pixels per radian, equals the focal
+length, so an output pixel covers one source pixel of area. The curvature
+threshold is 0.5 source pixel.
+
+At the view's center no tile splits, for curvature or for its footprint, so
+the crop moves right along the row in steps of 16 output pixels, with the
+focal length solved again at each step, until at least 8 of its 64 tiles
+split. At 176 pixels 4 split, and at 192 pixels 19 split (14 of them for
+curvature), so the crop stands at CU = -64, CV = 128, with a focal length of
+344.125 output pixels. The frame has 79 fill units (59 tiles and 20 children),
+2,724 requests and 13,367 beats. The model's estimate is 18,285 cycles at four
+lanes, or 0.896 pixels per lane per cycle, which the testbench's figure
+replaces.
+
+==========  ==========  ======================
+register    value       meaning
+==========  ==========  ======================
+OUT_SIZE    0x01000100  256 x 256
+SRC_SIZE    0x03200500  1280 x 800
+R00         0x376CF6    0.86603
+R01         0xF50E2C    -0.17101
+R02         0x1E11F6    0.46985
+R10         0x000000    0
+R11         0x3C23ED    0.93969
+R12         0x15E3A8    0.34202
+R20         0xE00000    -0.5
+R21         0xED0B17    -0.29620
+R22         0x341543    0.81380
+CU          0xFFC00     -64.0
+CV          0x00800     128.0
+FOCAL       0x01582     344.125
+K1          0x182000    386.0
+K3          0xFFD000    -3.0
+K5          0x000800    0.5
+K7          0xFFFF33    -0.05005
+K9          0x000008    0.00195
+SRC_CX      0x028000    640.0
+SRC_CY      0x019000    400.0
+SCALE       0x400000    1.0
+THETA_MAX   0x6A1DB3    1.658063 (95 degrees)
+THRESH      0x0080      0.5
+BORDER      0x808010    Y 16, U 128, V 128
+==========  ==========  ======================
+
+Test cases
+----------
+
+The model writes every case of the testbench from a view like the workload's
+(``model/make_cases.py``). Each case holds its register writes, the expected
+output groups and the expected source requests, in the formats described
+beside the cases. The source of every case is the test source image.
+
+==========  ========  ==========================================================================
+case        output    view and what it exercises
+==========  ========  ==========================================================================
+workload    256x256   the workload, for the throughput figure
+random      64x64     yaw, pitch and roll at random (seed 5), scale 1.18, local slope 19 degrees
+slope20     128x128   the workload view turned about its axis to a 20 degree local slope, with
+                      read conflicts in most leaf rows and tiles filled child by child
+curve       64x64     the workload view with a threshold of 1/32 pixel, so that tiles and 13
+                      children split for curvature and a split tile can still be one fill unit
+rot90       64x64     the workload view turned by 90 degrees, two or three read passes a group
+minify      128x128   the workload view downscaled by 1.4, every tile filled child by child
+overflow8   64x64     the workload view downscaled by 8, every 8x8 leaf truncated and the
+                      overflow status set
+border      64x64     yaw 93, pitch -42 degrees, focal 300: positions beyond ``THETA_MAX``, above
+                      the source's top row and inside it, with empty and truncated units
+tiny        32x32     the workload view, one tile, for the reset length tests
+small       64x32     the workload view, two tiles, for the reset, APB and back-pressure tests
+==========  ========  ==========================================================================
+
+A case passes when every output group matches, in order, and the requests
+match in order. The ``info.txt`` of each case gives the model's split and
+unit counts, the overflow bit and the group count, which the testbench can
+report beside its own.
 
 Unit interfaces
 ---------------
