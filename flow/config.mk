@@ -1,0 +1,48 @@
+# gdc layout settings for the OpenROAD flow scripts
+
+export DESIGN_NAME = gdc
+export DESIGN_NICKNAME = gdc
+export PLATFORM = asap7
+
+# Inputs from the project's make
+export SYNTH_NETLIST_FILES = $(GDC_NETLIST)
+export VERILOG_FILES = $(GDC_NETLIST)
+export SDC_FILE = $(GDC_ROOT)/constraints/func.sdc
+export GDC_SDC = $(GDC_ROOT)/constraints/func.sdc
+
+# Slow corner, LVT first and SLVT where timing needs it
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# Memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+include $(GDC_OUTLINE)
+export FOOTPRINT_TCL = $(GDC_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(GDC_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(GDC_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(GDC_ROOT)/flow/scan_swap.tcl
+
+# Routing layers: M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/pin_room.tcl
+export POST_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(GDC_ROOT)/flow/pin_room_release.tcl
+
+# Clock tree: port budgets follow the tree, so the constraints are read again
+# once it is built and timing is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(GDC_ROOT)/flow/cts.tcl

@@ -1,0 +1,3 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+flow_bringup,3_5 detailed placement,-36.1,-153.6,20.9,,,9638
+first_placement,3_5 detailed placement,-29.9,-575.3,33.0,,,12419

@@ -1,0 +1,416 @@
+#!/usr/bin/env python3
+"""Hold the placed gdc and the flow's settings to the floorplan and scan targets.
+
+Reads the placed DEF, the flow's config.mk and the platform's LEF sizes, and
+fails on the first missing input or on any broken target.
+"""
+import argparse
+import math
+import os
+import re
+import sys
+
+UTILIZATION = 0.54
+ASPECT = 1.6
+CHANNEL_UM = 8.0
+FLUSH_UM = 0.1
+CORE_CHAINS = 8
+PIN_STRIP_UM = 6.0
+PIN_DENSITY = 0.65
+SIDES = {
+    "west": ["src_"],
+    "east": ["pix_"],
+    "south": ["apb_", "pclk", "presetn", "scan_", "test_mode", "clk", "rst_n"],
+}
+
+
+class Design:
+    def __init__(self):
+        self.units = 1000
+        self.die = None
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.special_layers = {}
+        self.blockages = []
+
+
+def tokens(path):
+    with open(path) as text:
+        for line in text:
+            for word in line.split():
+                yield word
+
+
+def read_def(path):
+    design = Design()
+    words = list(tokens(path))
+    index = 0
+
+    def until_semicolon(start):
+        end = start
+        while words[end] != ";":
+            end += 1
+        return words[start:end], end + 1
+
+    while index < len(words):
+        word = words[index]
+        if word == "UNITS":
+            design.units = int(words[index + 3])
+            index += 5
+        elif word == "DIEAREA":
+            statement, index = until_semicolon(index + 1)
+            numbers = [int(w) for w in statement if re.fullmatch(r"-?\d+", w)]
+            design.die = numbers[:4]
+        elif word == "COMPONENTS":
+            index += 3
+            while words[index] != "END":
+                statement, index = until_semicolon(index + 1)
+                name, master = statement[0], statement[1]
+                place = None
+                if "PLACED" in statement or "FIXED" in statement:
+                    at = statement.index("PLACED") if "PLACED" in statement else statement.index("FIXED")
+                    place = (int(statement[at + 2]), int(statement[at + 3]), statement[at + 5],
+                             statement[at])
+                design.components[name] = (master, place)
+            index += 2
+        elif word == "PINS":
+            index += 3
+            while words[index] != "END":
+                statement, index = until_semicolon(index + 1)
+                name = statement[0]
+                layer = statement[statement.index("LAYER") + 1] if "LAYER" in statement else None
+                place = None
+                for key in ("PLACED", "FIXED"):
+                    if key in statement:
+                        at = statement.index(key)
+                        place = (int(statement[at + 2]), int(statement[at + 3]))
+                use = statement[statement.index("USE") + 1] if "USE" in statement else "SIGNAL"
+                design.pins[name] = (layer, place, use)
+            index += 2
+        elif word == "SPECIALNETS":
+            index += 3
+            while words[index] != "END":
+                statement, index = until_semicolon(index + 1)
+                layers = {w for i, w in enumerate(statement) if i and statement[i - 1] in ("ROUTED", "NEW")}
+                design.special_layers[statement[0]] = layers
+            index += 2
+        elif word == "NETS":
+            index += 3
+            while words[index] != "END":
+                statement, index = until_semicolon(index + 1)
+                connections = []
+                position = 1
+                while position < len(statement):
+                    if statement[position] == "(":
+                        connections.append((statement[position + 1], statement[position + 2]))
+                        position += 4
+                    elif statement[position] == "+":
+                        break
+                    else:
+                        position += 1
+                design.nets[statement[0]] = connections
+            index += 2
+        elif word == "BLOCKAGES":
+            index += 3
+            while words[index] != "END":
+                statement, index = until_semicolon(index + 1)
+                design.blockages.append(statement)
+            index += 2
+        else:
+            index += 1
+    return design
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def make_variables(path):
+    variables = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            variables[match.group(1)] = match.group(2)
+    return variables
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--platform", default=os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    args = parser.parse_args()
+
+    for path in (args.def_file, args.config, args.outline):
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan: FAIL: missing input {path}")
+
+    failures = []
+
+    def check(condition, message):
+        print(("ok    " if condition else "FAIL  ") + message)
+        if not condition:
+            failures.append(message)
+
+    design = read_def(args.def_file)
+    if design.die is None or not design.components or not design.nets:
+        sys.exit("check_floorplan: FAIL: the DEF has no die, components or nets")
+    settings = make_variables(args.config)
+    outline = make_variables(args.outline)
+    unit = design.units
+    lef_dir = os.path.join(args.platform, "lef")
+    sizes = lef_sizes([os.path.join(lef_dir, name) for name in os.listdir(lef_dir)
+                       if name.startswith(("asap7sc7p5t_28_", "fake"))])
+
+    # Outline
+    core = [float(v) for v in outline["CORE_AREA"].split()]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    check(abs(core_width / core_height - ASPECT) < 0.02,
+          f"core {core_width:.2f} x {core_height:.2f} um is {ASPECT}:1, long axis west to east")
+    die = [v / unit for v in design.die]
+    check(abs(die[2] - float(outline["DIE_AREA"].split()[2])) < 0.01,
+          "die of the DEF is the derived outline")
+    header = open(args.outline).readline()
+    match = re.search(r"cells ([\d.]+) um2, macros ([\d.]+) um2", header)
+    check(match is not None, "outline records the synthesized area")
+    if match:
+        start = (float(match.group(1)) + float(match.group(2))) / (core_width * core_height)
+        check(abs(start - UTILIZATION) < 0.005,
+              f"starting utilization {start * 100:.1f}% (cells and macros over the core)")
+
+    # Placed utilization, without taps and fill
+    cell_area = 0.0
+    macro_area = 0.0
+    unplaced = []
+    for name, (master, place) in design.components.items():
+        if master not in sizes:
+            failures.append(f"no LEF size for {master}")
+            continue
+        width, height = sizes[master]
+        if place is None:
+            unplaced.append(name)
+        if master.startswith("fake"):
+            macro_area += width * height
+        elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            cell_area += width * height
+    check(not unplaced, f"every instance placed ({len(unplaced)} not)")
+    placed = (cell_area + macro_area) / (core_width * core_height)
+    check(UTILIZATION <= placed <= 0.75, f"placed utilization {placed * 100:.1f}%")
+
+    # Macros
+    macros = {name: (master, place) for name, (master, place) in design.components.items()
+              if master.startswith("fake")}
+    cache = {name: value for name, value in macros.items() if value[0] == "fakeregfile_128x64"}
+    node = {name: value for name, value in macros.items() if value[0] == "fakeram7_128x64"}
+    check(len(cache) == 8 and len(node) == 2, f"{len(cache)} cache and {len(node)} node macros")
+    left, bottom, right, top = core[0], core[1], core[2], core[3]
+    boxes = {}
+    for name, (master, place) in macros.items():
+        if place is None:
+            continue
+        width, height = sizes[master]
+        x, y = place[0] / unit, place[1] / unit
+        boxes[name] = (x, y, x + width, y + height)
+        check(place[3] == "FIXED", f"{name} is fixed")
+    third = core_width / 3.0
+    for name, (master, place) in cache.items():
+        bank = re.search(r"u_bank_([yc])([01])([01])", name)
+        if not bank or name not in boxes:
+            check(False, f"{name} has a bank name and a place")
+            continue
+        kind, row = bank.group(1), bank.group(2)
+        x0, y0, x1, y1 = boxes[name]
+        check(left + third - 0.01 <= x0 and x1 <= left + 2 * third + 0.01, f"{name} in the middle third")
+        if row == "0":
+            check(top - y1 <= FLUSH_UM and y1 <= top, f"{name} flush with the north edge")
+        else:
+            check(y0 - bottom <= FLUSH_UM and y0 >= bottom, f"{name} flush with the south edge")
+        expected = "FN" if kind == "y" else "N"
+        check(place[2] == expected, f"{name} is {place[2]}, pins {'east' if kind == 'y' else 'west'}")
+        partner = name.replace(f"u_bank_{kind}", f"u_bank_{'c' if kind == 'y' else 'y'}")
+        if kind == "y" and partner in boxes:
+            gap = boxes[partner][0] - x1
+            check(abs(gap - CHANNEL_UM) < 0.06, f"{name} faces its chroma macro across {gap:.2f} um")
+    for name, (master, place) in node.items():
+        if name not in boxes:
+            continue
+        x0, y0, x1, y1 = boxes[name]
+        check(x1 <= left + third + 0.01, f"{name} in the west third")
+        check(top - y1 <= FLUSH_UM and y1 <= top, f"{name} flush with the north edge")
+        check(place[2] == "FN", f"{name} is {place[2]}, pins east")
+
+    # Keep-outs: no standard cell inside a macro's halo
+    halo = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    check(halo >= 1.0, f"macro halo {halo} um")
+    intruders = 0
+    for name, (master, place) in design.components.items():
+        if place is None or master.startswith("fake") or master not in sizes:
+            continue
+        width, height = sizes[master]
+        x0, y0 = place[0] / unit, place[1] / unit
+        for box in boxes.values():
+            if (x0 < box[2] + halo - 0.001 and x0 + width > box[0] - halo + 0.001
+                    and y0 < box[3] + halo - 0.001 and y0 + height > box[1] - halo + 0.001):
+                intruders += 1
+                break
+    check(intruders == 0, f"no cell inside a macro halo ({intruders} found)")
+    check("pin_room.tcl" in settings.get("PRE_GLOBAL_PLACE_TCL", ""),
+          "global placement keeps room at the macro pins")
+    for name, box in sorted(boxes.items()):
+        orient = macros[name][1][2]
+        if orient == "FN":
+            strip = (box[2] + halo, box[1], box[2] + PIN_STRIP_UM, box[3])
+        else:
+            strip = (box[0] - PIN_STRIP_UM, box[1], box[0] - halo, box[3])
+        used = 0.0
+        for other, (master, place) in design.components.items():
+            if place is None or master.startswith(("fake", "TAPCELL")) or master not in sizes:
+                continue
+            x0, y0 = place[0] / unit, place[1] / unit
+            if strip[0] <= x0 < strip[2] and strip[1] <= y0 < strip[3]:
+                used += sizes[master][0] * sizes[master][1]
+        density = used / ((strip[2] - strip[0]) * (strip[3] - strip[1]))
+        check(density <= PIN_DENSITY, f"{name} pin side {density * 100:.0f}% full")
+
+    # Pin sides
+    width_dbu, height_dbu = design.die[2], design.die[3]
+    for name, (layer, place, use) in design.pins.items():
+        if use in ("POWER", "GROUND"):
+            check(layer == "M9", f"supply pin {name} on M9")
+            continue
+        base = name.split("[")[0]
+        side = None
+        edge = unit // 2
+        if place is not None:
+            if place[0] <= edge:
+                side = "west"
+            elif place[0] >= width_dbu - edge:
+                side = "east"
+            elif place[1] <= edge:
+                side = "south"
+            elif place[1] >= height_dbu - edge:
+                side = "north"
+        wanted = [s for s, prefixes in SIDES.items()
+                  if any(base == p or (p.endswith("_") and base.startswith(p)) for p in prefixes)]
+        if side not in wanted:
+            check(False, f"pin {name} on the {side} edge, expected {wanted}")
+        if layer in ("M8", "M9"):
+            check(False, f"signal pin {name} on {layer}")
+    if "clk" in design.pins and design.pins["clk"][1]:
+        center = design.pins["clk"][1][0] / unit
+        check(abs(center - die[2] / 2) < 1.0, f"clk at {center:.2f} um, the south edge's center")
+    print(f"ok    pin sides of {sum(1 for p in design.pins.values() if p[2] == 'SIGNAL')} signal pins checked"
+          if not any("pin " in f for f in failures) else "FAIL  pin sides")
+
+    # Routing layers
+    check(settings.get("MAX_ROUTING_LAYER") == "M7", "signals route on M7 at most")
+    for net, layers in design.special_layers.items():
+        if net not in ("VDD", "VSS"):
+            check(not layers & {"M8", "M9"}, f"special net {net} stays off M8 and M9")
+    for net in ("VDD", "VSS"):
+        layers = design.special_layers.get(net, set())
+        check({"M1", "M2", "M5", "M6", "M8", "M9"} <= layers,
+              f"{net} grid on {' '.join(sorted(layers))}")
+
+    # Scan chains
+    loads = {}
+    drivers = {}
+    port_nets = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port_nets.setdefault(pin, []).append(net)
+            elif pin in ("QN", "Y", "GCLK", "H", "L", "Q") or pin.startswith(("rd_out", "rdata_out")):
+                drivers[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    pin_of = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            pin_of[(inst, pin)] = net
+
+    def clock_root(inst):
+        net = pin_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for i, pin in design.nets[net] if i == "PIN"]
+            if ports:
+                return ports[0]
+            if net not in drivers:
+                return None
+            driver, _pin = drivers[net]
+            master = design.components[driver][0]
+            net = pin_of.get((driver, "CLK")) if master.startswith("ICG") else pin_of.get((driver, "A"))
+        return None
+
+    # Walk back from a pin through any buffers and inverters that repair put
+    # into a chain's wires, to the flop or port that drives it.
+    def source_of(net):
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for inst, pin in design.nets[net] if inst == "PIN"]
+            if ports and net not in drivers:
+                return ("PIN", ports[0])
+            if net not in drivers:
+                return None
+            inst, pin = drivers[net]
+            master = design.components[inst][0]
+            if master.startswith(("BUF", "INV", "HB")):
+                net = pin_of.get((inst, "A"))
+                continue
+            return (inst, pin)
+        return None
+
+    scan_flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
+    plain = [name for name, (master, _) in design.components.items()
+             if master.startswith("DFF") and not master.startswith("DFFASRHQN")]
+    check(not plain, f"no plain flop left ({len(plain)} found)")
+    successor = {}
+    for flop in scan_flops:
+        source = source_of(pin_of.get((flop, "SI")))
+        key = source[1] if source and source[0] == "PIN" else (source[0] if source else None)
+        if key in successor:
+            check(False, f"{key} feeds two scan inputs")
+        successor[key] = flop
+    seen = set()
+    for index in range(CORE_CHAINS + 1):
+        wanted_clock = "clk" if index < CORE_CHAINS else "pclk"
+        end_net = port_nets.get(f"scan_out[{index}]", [None])[0]
+        end_source = source_of(end_net)
+        chain = []
+        flop = successor.get(f"scan_in[{index}]")
+        while flop is not None and flop not in seen:
+            seen.add(flop)
+            chain.append(flop)
+            flop = successor.get(flop)
+        clocks = {clock_root(flop) for flop in chain}
+        check(bool(chain) and end_source is not None and end_source[0] == chain[-1] and end_source[1] == "QN",
+              f"chain {index}: scan_in[{index}] through {len(chain)} flops to scan_out[{index}]")
+        check(clocks == {wanted_clock}, f"chain {index} on {wanted_clock} alone ({sorted(map(str, clocks))})")
+        if chain:
+            check(not re.search(r"(^|\.)meta(\$|\\?\[|$)", chain[-1]),
+                  f"chain {index} ends on {chain[-1]}, no synchronizer first stage")
+    check(seen == scan_flops, f"every scan flop in a chain ({len(seen)} of {len(scan_flops)})")
+
+    if failures:
+        print(f"check_floorplan: {len(failures)} failures")
+        sys.exit(1)
+    print("check_floorplan: all targets met")
+
+
+if __name__ == "__main__":
+    main()
