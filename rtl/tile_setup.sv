@@ -404,15 +404,18 @@ module tile_setup
       leaf_gy <= shadow_gy;
       leaf_gxy <= shadow_gxy;
     end
-    if (load_shadow_origin) begin
-      row_origin <= shadow_d;
-      row_gradient <= shadow_gx;
-    end else begin
-      row_origin <= row_origin + (coord_load ? shadow_gy : leaf_gy);
-      row_gradient <= row_gradient + (coord_load ? shadow_gxy : leaf_gxy);
-    end
-    if (coord_jump) begin
-      beat_step <= row_gradient << $clog2(LANES);
+    // Each axis is added and shifted on its own, so no carry crosses from x to y
+    for (int a = 0; a < 2; a++) begin
+      if (load_shadow_origin) begin
+        row_origin[a] <= shadow_d[a];
+        row_gradient[a] <= shadow_gx[a];
+      end else begin
+        row_origin[a] <= row_origin[a] + (coord_load ? shadow_gy[a] : leaf_gy[a]);
+        row_gradient[a] <= row_gradient[a] + (coord_load ? shadow_gxy[a] : leaf_gxy[a]);
+      end
+      if (coord_jump) begin
+        beat_step[a] <= row_gradient[a] << $clog2(LANES);
+      end
     end
   end
 
