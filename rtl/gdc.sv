@@ -6,7 +6,7 @@
 module gdc
   import gdc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -178,6 +178,10 @@ module tile_setup
   logic [1:0][33:0] delta_wide;
   logic [1:0][33:0] edge_gradient;
   logic [1:0][33:0] cross_gradient;
+  logic [1:0][24:0] east_delta;
+  logic [1:0][25:0] cross_base;
+  logic [1:0][26:0] cross_delta;
+  logic [1:0][33:0] cross_wide;
 
   for (genvar a = 0; a < 2; a++) begin : gen_axis
     logic [23:0] corner_axis;
@@ -196,12 +200,16 @@ module tile_setup
       endcase
     end
 
-    // (P11 - P00) scaled, less gx and gy brought to the cross term's scale
+    // The cross term is P11 - (P10 + P01 - P00). The bracket is summed while
+    // P01 is read, so the last corner meets a single subtraction.
+    assign cross_delta[a] = {{3{corner_axis[23]}}, corner_axis} - {cross_base[a][25], cross_base[a]};
+    assign cross_wide[a] = {{7{cross_delta[a][26]}}, cross_delta[a]};
+
     always_comb begin
       case (gradient_size)
-        3'd3: cross_gradient[a] = (delta_wide[a] << 4) - 34'($signed(shadow_gx[a]) >>> 3) - 34'($signed(shadow_gy[a]) >>> 3);
-        3'd4: cross_gradient[a] = (delta_wide[a] << 2) - 34'($signed(shadow_gx[a]) >>> 4) - 34'($signed(shadow_gy[a]) >>> 4);
-        default: cross_gradient[a] = delta_wide[a] - 34'($signed(shadow_gx[a]) >>> 5) - 34'($signed(shadow_gy[a]) >>> 5);
+        3'd3: cross_gradient[a] = cross_wide[a] << 4;
+        3'd4: cross_gradient[a] = cross_wide[a] << 2;
+        default: cross_gradient[a] = cross_wide[a];
       endcase
     end
   end
@@ -248,9 +256,12 @@ module tile_setup
       end
       3'd2: begin
         shadow_gx <= edge_gradient;
+        east_delta <= corner_delta;
       end
       3'd3: begin
         shadow_gy <= edge_gradient;
+        cross_base[0] <= {{2{corner.sx[23]}}, corner.sx} + {east_delta[0][24], east_delta[0]};
+        cross_base[1] <= {{2{corner.sy[23]}}, corner.sy} + {east_delta[1][24], east_delta[1]};
       end
       3'd4: begin
         shadow_gxy <= cross_gradient;
