@@ -146,3 +146,34 @@ latency, tile setup's shadow registers, the one-cycle delay of the stall cause
 flops and any back-pressure on ``src_req_ready``. The bench's
 ``pixels_per_lane_cycle`` figure on the workload case is the measurement that
 counts. The block map was counted for reads only.
+
+Count again after the address rule and the workload moved
+---------------------------------------------------------
+
+The tables above were counted before two changes. The cache address now counts
+row and word pairs from the footprint's own first row and word, so a bank holds
+``ceil(rows / 2)`` by ``ceil(words / 2)`` entries, and most unit-scale tiles
+fit a half as one unit. With that, no tile of the central crop splits, so the
+workload's crop moved 192 pixels along its row, with the focal length solved
+again for unit scale there, until 19 of its 64 tiles split (see the
+specification, section Workload). The same commands then give, for the
+planned bank map at four lanes:
+
+==========  =====  =====  =====  =====  =========  =====  ======  ======
+view        slope  scale  split  depth  conflicts  start  fill    px/l/c
+==========  =====  =====  =====  =====  =========  =====  ======  ======
+workload    -4.1   1.00   19     0      2,561      404    940     0.807
+workload    -4.1   1.00   19     2      442        404    1,042   0.896
+workload    -4.1   1.00   19     3      154        404    1,054   0.910
+slope 10    10.0   1.00   45     2      665        453    4,370   0.749
+slope 20    20.0   1.01   52     2      1,796      484    5,894   0.667
+rot90       108.8  0.98   21     2      13,337     458    511     0.494
+minify 2    -11.1  1.43   63     2      2,836      524    22,476  0.388
+==========  =====  =====  =====  =====  =========  =====  ======  ======
+
+With the line cache's own window rule (``--window cache``) the workload gives
+454 conflicts and 0.896. The decision stands: two-word windows, the planned
+map. Without windows the workload would miss the limit (0.807). The bench's
+measured figure on the RTL is 0.8696 at four lanes and 0.9666 at two, the
+second with half the output rate, so conflicts and fill waits weigh half as
+much per lane cycle.
