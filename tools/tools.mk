@@ -15,3 +15,7 @@ EQUIV_CMD = tools/eqcheck.sh
 
 # Simulation
 SIM_EXE ?= poppy
+SIM_RUN = $(SIM_EXE) sim --timescale 1ns/1ps --threads 1 --build-threads 1
+
+# Simulator arguments: file list, top module, seed, parameter overrides
+sim_args = -f $(1) --top $(2) --seed $(3) $(foreach parameter,$(4),-G $(parameter))
