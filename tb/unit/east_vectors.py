@@ -33,10 +33,10 @@ def quadratic(origin, linear, square, cross=(0.0, 0.0), cube=0.0):
     return evaluate
 
 
-def rotated(origin, scale, degrees, bend):
+def rotated(origin, scale, degrees, bend, cross=(0.0, 0.0)):
     angle = math.radians(degrees)
     cos, sin = scale * math.cos(angle), scale * math.sin(angle)
-    return quadratic(origin, ((cos, -sin), (sin, cos)), (bend, bend))
+    return quadratic(origin, ((cos, -sin), (sin, cos)), (bend, bend), cross)
 
 
 def with_invalid(inner, center, radius):
@@ -60,6 +60,14 @@ CASES = {
     # steep rotation at unit scale
     "steep": dict(out=(64, 96), src=(256, 256), thresh=0x20,
                   evaluate=rotated((150.5, 10.25), 1.0, 38.0, 0.002)),
+    # Views turned half around, so x and y both fall along rows and along
+    # columns and the cross terms are negative or mixed. The row registers hold
+    # x below y in one word, and these two cases fail when a row step carries
+    # out of x (turned) or the beat step's shift moves x's sign into y (reversed).
+    "turned": dict(out=(64, 64), src=(256, 256), thresh=0x40,
+                   evaluate=rotated((200.4, 180.6), 1.3, 165.0, -0.004, (-0.003, -0.002))),
+    "reversed": dict(out=(96, 64), src=(320, 240), thresh=0x60,
+                     evaluate=rotated((160.3, 150.9), 1.1, 200.0, 0.003, (0.002, -0.003))),
 }
 
 

@@ -12,6 +12,9 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 MODEL = os.path.join(HERE, "..", "..", "model")
+sys.path.insert(0, MODEL)
+
+import gdc_model  # noqa: E402
 
 POS_MIN = -(1 << 23)
 POS_MAX = (1 << 23) - 1
@@ -81,28 +84,7 @@ def lens_for(case):
 
 
 def footprint_fits(points, width, height):
-    cx = [(sx + 2) >> 2 for sx, _ in points]
-    cy = [(sy + 2) >> 2 for _, sy in points]
-    cm = [(sx + 4) >> 3 for sx, _ in points]
-    x_lo = min(cx) >> 6
-    x_hi = (max(cx) >> 6) + 1
-    y_lo = min(cy) >> 6
-    y_hi = (max(cy) >> 6) + 1
-    m_lo = min(cm) >> 6
-    m_hi = (max(cm) >> 6) + 1
-    if x_hi < 0 or x_lo > width - 1 or y_hi < 0 or y_lo > height - 1:
-        return True
-    x_lo = max(x_lo, 0)
-    x_hi = min(x_hi, width - 1)
-    m_lo = max(m_lo, 0)
-    m_hi = min(m_hi, width // 2 - 1)
-    y_lo = max(y_lo, 0)
-    y_hi = min(y_hi, height - 1)
-    w_lo = min(x_lo >> 3, m_lo >> 2)
-    w_hi = max(x_hi >> 3, m_hi >> 2)
-    rows = (y_hi >> 1) - (y_lo >> 1) + 1
-    words = (w_hi >> 1) - (w_lo >> 1) + 1
-    return rows * words <= 64 and w_hi - w_lo + 1 <= 127
+    return gdc_model.footprint(points, width, height).fits()
 
 
 def misses(grid, c, r, half, limit):

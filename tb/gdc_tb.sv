@@ -1,0 +1,709 @@
+// Self-checking top-level testbench of gdc
+module gdc_tb;
+  import gdc_tb_pkg::*;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 1;
+  logic presetn = 1;
+  longint cycle = 0;
+
+  real period_ns = 0.941;
+  real clk_low = 0.470;
+  real clk_high = 0.471;
+  real pclk_origin = 3.0;
+  bit clocks_running = 0;
+
+  // Design ports
+  logic         src_req_valid;
+  logic         src_req_ready;
+  logic [11:0]  src_req_row;
+  logic [8:0]   src_req_word;
+  logic [6:0]   src_req_len;
+  logic         src_beat_valid;
+  logic         src_beat_ready;
+  logic [127:0] src_beat_data;
+  logic         pix_valid;
+  logic         pix_ready;
+  logic [63:0]  pix_data;
+  logic [11:0]  pix_x;
+  logic [11:0]  pix_y;
+  logic         pix_last;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  gdc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .src_req_valid  (src_req_valid),
+    .src_req_ready  (src_req_ready),
+    .src_req_row    (src_req_row),
+    .src_req_word   (src_req_word),
+    .src_req_len    (src_req_len),
+    .src_beat_valid (src_beat_valid),
+    .src_beat_ready (src_beat_ready),
+    .src_beat_data  (src_beat_data),
+    .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready),
+    .pix_data       (pix_data),
+    .pix_x          (pix_x),
+    .pix_y          (pix_y),
+    .pix_last       (pix_last),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  apb_master apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .cycle   (cycle),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  source_model source (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cycle          (cycle),
+    .src_req_valid  (src_req_valid),
+    .src_req_ready  (src_req_ready),
+    .src_req_row    (src_req_row),
+    .src_req_word   (src_req_word),
+    .src_req_len    (src_req_len),
+    .src_beat_valid (src_beat_valid),
+    .src_beat_ready (src_beat_ready),
+    .src_beat_data  (src_beat_data)
+  );
+
+  output_checker sink (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cycle     (cycle),
+    .pix_valid (pix_valid),
+    .pix_ready (pix_ready),
+    .pix_data  (pix_data),
+    .pix_x     (pix_x),
+    .pix_y     (pix_y),
+    .pix_last  (pix_last)
+  );
+
+  // Clock generation. The period is split to whole picoseconds so that it
+  // stays exact, and pclk starts at a seed-dependent phase.
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(clk_low) clk = 1;
+      #(clk_high) clk = 0;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(pclk_origin);
+    forever begin
+      pclk = 1;
+      #5.0 pclk = 0;
+      #5.0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Run settings
+  string test = "";
+  int unsigned seed = 0;
+  int unsigned random_state = 1;
+  int lanes = 0;
+  real watchdog_us = 0.0;
+
+  function automatic int unsigned random_value();
+    random_state = next_random(random_state);
+    return random_state;
+  endfunction
+
+  function automatic real random_ns(real low, real high);
+    return low + (high - low) * real'(random_value() % 10000) / 10000.0;
+  endfunction
+
+  // Reset edges are kept 20 ps away from every clock edge, so that no
+  // reset edge and clock edge share a time step
+  function automatic real edge_distance(real t);
+    real phase;
+    real nearest;
+    phase = t - period_ns * $floor(t / period_ns);
+    nearest = phase;
+    if (period_ns - phase < nearest)
+      nearest = period_ns - phase;
+    if ((phase > clk_low ? phase - clk_low : clk_low - phase) < nearest)
+      nearest = phase > clk_low ? phase - clk_low : clk_low - phase;
+    if (t > pclk_origin) begin
+      phase = (t - pclk_origin) - 5.0 * $floor((t - pclk_origin) / 5.0);
+      if (phase < nearest)
+        nearest = phase;
+      if (5.0 - phase < nearest)
+        nearest = 5.0 - phase;
+    end
+    return nearest;
+  endfunction
+
+  task automatic off_edges();
+    while (edge_distance($realtime) < 0.02)
+      #0.013;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Register programs of the cases
+  string program_case = "";
+  logic [11:0] program_address[$];
+  logic [31:0] program_data[$];
+
+  task automatic load_program(input string name);
+    int fd;
+    string line;
+    int address;
+    int data;
+    if (program_case == name)
+      return;
+    program_address.delete();
+    program_data.delete();
+    fd = open_case(name, "regs.hex");
+    skip_line(fd);
+    while (next_data_line(fd, line)) begin
+      if ($sscanf(line, "%h %h", address, data) != 2)
+        fail({"unparsed line in ", name, "/regs.hex: ", line});
+      program_address.push_back(12'(address));
+      program_data.push_back(32'(data));
+    end
+    $fclose(fd);
+    if (program_address.size() == 0 || program_address[program_address.size() - 1] != CTRL
+        || program_data[program_data.size() - 1][0] != 1)
+      fail({name, "/regs.hex does not end with the START write"});
+    program_case = name;
+  endtask
+
+  // Writes the configuration of a case, without its START write
+  task automatic configure(input string name);
+    load_program(name);
+    for (int i = 0; i < program_address.size() - 1; i++)
+      apb.write(program_address[i], program_data[i]);
+  endtask
+
+  // Arms the models and writes START; returns the cycle count at its acceptance
+  task automatic start_frame(input string name, output longint start_cycle);
+    load_program(name);
+    source.begin_frame(name);
+    sink.begin_frame(name);
+    apb.write(CTRL, program_data[program_data.size() - 1]);
+    start_cycle = apb.accept_cycle;
+  endtask
+
+  task automatic wait_frame(input string name);
+    longint limit;
+    longint waited;
+    limit = 64 * longint'(sink.expected.size()) + 20000;
+    waited = 0;
+    while (!sink.done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: frame not finished after %0d cycles, %0d of %0d groups out, %0d of %0d requests made",
+                       name, waited, sink.count, sink.expected.size(), source.request_index, source.expected.size()));
+    end
+    source.check_complete();
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    apb.read(STATUS, status);
+    if (status[31:24] != 0 || status[15:4] != 0)
+      fail($sformatf("STATUS 0x%08h has unused bits set", status));
+  endtask
+
+  // Polls STATUS until the core is out of reset and idle
+  task automatic wait_idle(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    forever begin
+      read_status(status);
+      if (!status[BUSY] && !status[START_PENDING] && !status[CORE_RESET])
+        break;
+      polls++;
+      if (polls > 200)
+        fail($sformatf("STATUS stays 0x%08h, not idle", status));
+    end
+  endtask
+
+  // One whole frame: START, every group and request checked, STATUS after
+  task automatic run_frame(input string name, input int expect_overflow, output longint cycles);
+    logic [31:0] previous;
+    logic [31:0] status;
+    longint start_cycle;
+    wait_idle(previous);
+    start_frame(name, start_cycle);
+
+    // BUSY is checked once while the output runs, where the frame is long enough
+    while (sink.count == 0 && !sink.done)
+      @(posedge clk);
+    if (sink.expected.size() - sink.count > 256) begin
+      read_status(status);
+      if (!status[BUSY] && !sink.done)
+        fail($sformatf("%s: STATUS 0x%08h shows no BUSY in mid-frame", name, status));
+    end
+
+    wait_frame(name);
+    cycles = sink.last_cycle + 1 - start_cycle;
+    wait_idle(status);
+    if (status[23:16] != 8'(previous[23:16] + 1))
+      fail($sformatf("%s: FRAME_COUNT went from %0d to %0d", name, previous[23:16], status[23:16]));
+    if (expect_overflow >= 0 && status[OVERFLOW] != expect_overflow[0])
+      fail($sformatf("%s: STATUS.OVERFLOW is %0d, expected %0d", name, status[OVERFLOW], expect_overflow));
+    $display("frame %s: %0d groups in %0d cycles, %0d beats, %0d cycles with pix_valid held", name,
+             sink.expected.size(), cycles, source.beats, sink.stalled_cycles);
+  endtask
+
+  function automatic real lane_rate(longint cycles);
+    return 4.0 * real'(sink.expected.size()) / (real'(lanes) * real'(cycles));
+  endfunction
+
+  // Power-up: both resets, then ID and an idle STATUS
+  task automatic power_up();
+    logic [31:0] id;
+    logic [31:0] status;
+    #0.2;
+    rst_n = 0;
+    presetn = 0;
+    #(2.5 * RESET_NS + random_ns(0.0, 10.0));
+    off_edges();
+    presetn = 1;
+    #(random_ns(0.0, 10.0));
+    off_edges();
+    rst_n = 1;
+
+    apb.read(ID, id);
+    if (id[31:8] != ID_CODE || (id[7:0] != 2 && id[7:0] != 4))
+      fail($sformatf("ID reads 0x%08h", id));
+    lanes = id[7:0];
+    wait_idle(status);
+    if (status != 0)
+      fail($sformatf("STATUS reads 0x%08h after reset, expected 0", status));
+  endtask
+
+  // Resets at the minimum length: 0 core, 1 APB, 2 both
+  task automatic assert_resets(input int kind);
+    off_edges();
+    if (kind != 1) begin
+      rst_n = 0;
+      source.abort();
+      sink.abort();
+    end
+    if (kind != 0)
+      presetn = 0;
+  endtask
+
+  task automatic release_resets(input int kind);
+    off_edges();
+    if (kind != 1)
+      rst_n = 1;
+    if (kind != 0)
+      presetn = 1;
+  endtask
+
+  // No transfer may start on any port for this many cycles
+  task automatic expect_quiet(input int count);
+    source.abort();
+    sink.abort();
+    wait_cycles(count);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  task automatic test_workload();
+    longint cycles;
+    configure("workload");
+    run_frame("workload", 0, cycles);
+    $display("FIGURE pixels_per_lane_cycle %0.4f", lane_rate(cycles));
+    $display("FIGURE cycles %0d", cycles);
+  endtask
+
+  // Random back-pressure on both sides, the last group refused three times
+  task automatic test_backpressure();
+    longint cycles;
+    sink.ready_percent = 55;
+    sink.hold_last = 1;
+    source.ready_percent = 50;
+    source.gap_percent = 25;
+    configure("small");
+    run_frame("small", 0, cycles);
+    sink.ready_percent = 25;
+    source.ready_percent = 80;
+    source.gap_percent = 50;
+    run_frame("small", 0, cycles);
+  endtask
+
+  task automatic test_view(input string name, input int expect_overflow, input int ready_percent);
+    longint cycles;
+    sink.ready_percent = ready_percent;
+    source.ready_percent = ready_percent;
+    configure(name);
+    run_frame(name, expect_overflow, cycles);
+    if (name == "minify")
+      $display("FIGURE minify_pixels_per_lane_cycle %0.4f", lane_rate(cycles));
+  endtask
+
+  // Core reset with a group refused on the east port and beats owed on the west port
+  task automatic test_core_reset();
+    logic [31:0] status;
+    longint start_cycle;
+    longint cycles;
+    int waited;
+    configure("small");
+    wait_idle(status);
+    start_frame("small", start_cycle);
+
+    // Beats are held back until a request is owed, then the east port is
+    // refused until a group waits there. Tried again further on in the frame
+    // when the output has run dry meanwhile.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      while (sink.count < (attempt + 2) * sink.expected.size() / 10 && !sink.done)
+        @(posedge clk);
+      source.paused = 1;
+      waited = 0;
+      while (source.outstanding == 0 && !sink.done && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (sink.done || source.outstanding == 0)
+        break;
+      sink.forced_low = 1;
+      waited = 0;
+      while (!(sink.waiting && pix_valid) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (sink.waiting && pix_valid)
+        break;
+      source.paused = 0;
+      sink.forced_low = 0;
+    end
+    if (!(sink.waiting && pix_valid && source.outstanding > 0))
+      fail("core_reset: never a group waiting on the east port while a request is owed");
+    wait_cycles(3);
+    $display("core reset after %0d groups, %0d requests owe beats", sink.count, source.outstanding);
+
+    // Ready is offered on both ports for the whole reset
+    #(random_ns(0.05, 0.9) * period_ns);
+    assert_resets(0);
+    sink.forced_low = 0;
+    sink.set_ready_now(1);
+    source.paused = 0;
+
+    // The APB side sees the reset and refuses a START
+    #(3 * 10.0);
+    read_status(status);
+    if (!status[CORE_RESET])
+      fail($sformatf("STATUS 0x%08h shows no CORE_RESET while rst_n is asserted", status));
+    apb.write(CTRL, 32'h1, 1);
+    read_status(status);
+    if (status[BUSY] || status[START_PENDING])
+      fail($sformatf("STATUS 0x%08h while the core is in reset", status));
+    #(random_ns(5.0, 20.0));
+    release_resets(0);
+
+    // First cycle after the reset: both ports offer, nothing may move
+    expect_quiet(400);
+    wait_idle(status);
+    run_frame("small", 0, cycles);
+  endtask
+
+  // APB reset alone in mid-frame: the frame finishes on its captured configuration
+  task automatic test_apb_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    longint start_cycle;
+    longint cycles;
+    sink.ready_percent = 70;
+    source.ready_percent = 70;
+    configure("small");
+    wait_idle(status);
+    start_frame("small", start_cycle);
+
+    while (sink.count < sink.expected.size() / 3 && !sink.done)
+      @(posedge clk);
+    if (sink.done)
+      fail("apb_reset: the frame ended before the reset");
+    #(random_ns(0.0, 10.0));
+    assert_resets(1);
+    apb.offer_in_reset(OUT_SIZE, 32'hFFFF_FFFF);
+    #(RESET_NS - 10.0 + random_ns(0.0, 1.0));
+    release_resets(1);
+
+    // First cycle after the reset
+    apb.read(ID, data, 0, 1);
+    if (data[31:8] != ID_CODE)
+      fail($sformatf("ID reads 0x%08h in the first access after the APB reset", data));
+    wait_cycles(8);
+    read_status(status);
+    if (!status[BUSY] && sink.expected.size() - sink.count > 64)
+      fail($sformatf("STATUS 0x%08h shows no BUSY after the APB reset in mid-frame", status));
+    for (logic [11:0] address = 12'h008; address <= BORDER; address += 4) begin
+      apb.read(address, data);
+      if (data != 0)
+        fail($sformatf("register 0x%03h reads 0x%08h after the APB reset", address, data));
+    end
+
+    wait_frame("small");
+    wait_idle(status);
+    if (status[23:16] != 1)
+      fail($sformatf("FRAME_COUNT is %0d after the frame under APB reset", status[23:16]));
+    configure("tiny");
+    run_frame("tiny", 0, cycles);
+  endtask
+
+  int apb_trials_finished = 0;
+  int apb_trials_idle = 0;
+
+  // One reset at the minimum length, delay_ns after the START write is
+  // accepted, then the checks of what the core must do afterwards
+  task automatic reset_trial(input int kind, input real delay_ns);
+    logic [31:0] status;
+    longint start_cycle;
+    wait_idle(status);
+    start_frame("tiny", start_cycle);
+    if (apb.accept_time + delay_ns > $realtime)
+      #(apb.accept_time + delay_ns - $realtime);
+    if (sink.done) begin
+      source.check_complete();
+      wait_idle(status);
+    end
+
+    assert_resets(kind);
+    #(RESET_NS);
+    release_resets(kind);
+
+    if (kind == 1) begin
+
+      // The frame either never started or finishes on its captured configuration
+      wait_cycles(8 * 11);
+      read_status(status);
+      if (status[START_PENDING])
+        fail($sformatf("STATUS 0x%08h: a START survived the APB reset", status));
+      if (status[BUSY] || sink.count > 0 || source.request_index > 0) begin
+        if (sink.active)
+          wait_frame("tiny");
+        apb_trials_finished++;
+      end else begin
+        expect_quiet(1500);
+        apb_trials_idle++;
+      end
+      wait_idle(status);
+    end else begin
+
+      // A core reset leaves the core idle
+      expect_quiet(300);
+      wait_idle(status);
+    end
+
+    if (kind != 0)
+      configure("tiny");
+  endtask
+
+  // A core reset while the START write itself is on the bus. Whether that
+  // write is refused depends on when the reset reaches pclk, but the core
+  // must stay idle either way.
+  task automatic reset_in_start_write(input real delay_ns);
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    int transfers;
+    wait_idle(status);
+    load_program("tiny");
+    source.begin_frame("tiny");
+    sink.begin_frame("tiny");
+    transfers = apb.transfers;
+    fork
+      apb.access(1, CTRL, program_data[program_data.size() - 1], unused, error);
+    join_none
+    wait (apb_psel);
+    #(delay_ns);
+    assert_resets(0);
+    wait (apb.transfers != transfers);
+    #(RESET_NS);
+    release_resets(0);
+    expect_quiet(300);
+    wait_idle(status);
+  endtask
+
+  task automatic test_reset_lengths();
+    longint cycles;
+    logic [31:0] status;
+    longint frame_cycles;
+    configure("tiny");
+    run_frame("tiny", 0, frame_cycles);
+
+    // Through the start handshake: a core reset in every clk cycle of its
+    // first 60 ns, the APB reset alone and both resets in every pclk cycle
+    // of its first 110 ns, each at a random phase within the cycle
+    for (int step = 0; step < 4; step++)
+      reset_in_start_write(random_ns(0.0, 20.0));
+    for (int step = 0; step < 64; step++)
+      reset_trial(0, period_ns * (step + random_ns(0.05, 0.95)));
+    for (int kind = 1; kind < 3; kind++)
+      for (int step = 0; step < 11; step++)
+        reset_trial(kind, 10.0 * (step + random_ns(0.0, 1.0)));
+
+    // Random points of a frame
+    for (int trial = 0; trial < 8; trial++)
+      reset_trial(random_value() % 3, random_ns(0.0, 1.2 * period_ns * frame_cycles));
+
+    run_frame("tiny", 0, cycles);
+    $display("APB resets alone: %0d frames finished, %0d never started", apb_trials_finished, apb_trials_idle);
+  endtask
+
+  // Register access rules, and programming while a frame runs
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] status;
+    longint start_cycle;
+    longint cycles;
+
+    // Error responses
+    apb.read(12'h070, data, 1);
+    apb.write(12'h070, 32'h1, 1);
+    apb.read(12'hFFC, data, 1);
+    apb.write(12'h00A, 32'h1, 1);
+    apb.read(12'h009, data, 1);
+    apb.write(STATUS, 32'hFFFF_FFFF, 1);
+    apb.write(ID, 32'h0, 1);
+    apb.read(ID, data);
+    if (data[31:8] != ID_CODE || data[7:0] != lanes)
+      fail($sformatf("ID reads 0x%08h after a write to it", data));
+    apb.read(CTRL, data);
+    if (data != 0)
+      fail($sformatf("CTRL reads 0x%08h", data));
+    apb.write(CTRL, 32'hFFFF_FFFE);
+    expect_quiet(200);
+    wait_idle(status);
+
+    // Every field reads back, unused bits read 0
+    for (logic [11:0] address = 12'h008; address <= BORDER; address += 4) begin
+      apb.write(address, 32'hFFFF_FFFF);
+      apb.read(address, data);
+      if (data != writable_mask(address))
+        fail($sformatf("register 0x%03h reads 0x%08h after writing ones", address, data));
+      apb.write(address, 32'hA5C3_5A3C);
+      apb.read(address, data);
+      if (data != (32'hA5C3_5A3C & writable_mask(address)))
+        fail($sformatf("register 0x%03h reads 0x%08h after writing 0xA5C35A3C", address, data));
+      apb.write(address, 32'h0);
+    end
+
+    // The next frame's configuration is written while the frame runs
+    sink.ready_percent = 80;
+    configure("small");
+    wait_idle(status);
+    start_frame("small", start_cycle);
+    configure("tiny");
+    apb.write(CTRL, 32'h1, 1);
+    apb.read(program_address[program_address.size() - 2], data);
+    if (data != (program_data[program_data.size() - 2] & writable_mask(program_address[program_address.size() - 2])))
+      fail($sformatf("register 0x%03h reads 0x%08h while the frame runs", program_address[program_address.size() - 2], data));
+    read_status(status);
+    if (sink.done || !status[BUSY])
+      fail("apb: the frame ended before its programming was done; the case is too short for this run");
+    wait_frame("small");
+    wait_idle(status);
+    if (status[23:16] != 1)
+      fail($sformatf("FRAME_COUNT is %0d after one frame", status[23:16]));
+    expect_quiet(300);
+    run_frame("tiny", 0, cycles);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      fail("no +test given");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 0;
+      for (int i = 0; i < test.len(); i++)
+        seed = seed * 31 + test[i];
+    end
+    random_state = seed_state(seed, 32'h0BE5_C0DE);
+    source.random_state = seed_state(seed, 32'h5A17_0E11);
+    sink.random_state = seed_state(seed, 32'h0E57_F00D);
+
+    clk_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low = period_ns - clk_high;
+    pclk_origin = random_ns(1.0, 9.0);
+    case (test)
+      "workload": watchdog_us = 200.0;
+      "reset_lengths": watchdog_us = 400.0;
+      default: watchdog_us = 150.0;
+    endcase
+    $timeformat(-9, 3, " ns", 0);
+    $display("test %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", test, seed, period_ns, pclk_origin);
+    clocks_running = 1;
+
+    power_up();
+    case (test)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "slope20": test_view("slope20", 0, 100);
+      "rot90": test_view("rot90", 0, 60);
+      "minify": test_view("minify", 0, 100);
+      "overflow8": test_view("overflow8", 1, 100);
+      "border": test_view("border", -1, 80);
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "reset_lengths": test_reset_lengths();
+      "apb": test_apb();
+      default: fail({"unknown test ", test});
+    endcase
+
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    wait (watchdog_us > 0.0);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test, watchdog_us));
+  end
+
+endmodule
