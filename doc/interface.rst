@@ -3,7 +3,9 @@ Mousehole-GDC interface
 
 This is what integration and verification see of ``gdc``: its ports, its
 registers, its resets, and the outcome wherever two requests meet on one
-address or resource.
+address or resource. How the block works inside is in *Mousehole-GDC
+specification*, and port timing, views and supplies are in *Mousehole-GDC
+integration*.
 
 Ports
 -----
@@ -44,14 +46,44 @@ scan_out           out    9              chain outputs
 =================  =====  =====  ======  ==============================================
 
 Every valid/ready pair transfers at a rising edge of ``clk`` where both are
-high. A sender holds its payload and valid until the transfer. Beats return in
-the order of the requests, ``src_req_len`` beats for each.
+high. A sender holds its payload and valid until the transfer, and the block
+does so on every port it drives. In functional operation ``scan_en`` and
+``test_mode`` are low.
+
+Source
+~~~~~~
+
+A request asks for ``src_req_len`` consecutive beats of source row
+``src_req_row``, starting at 8-pixel word ``src_req_word``. The source must
+return the beats of every request in the order of the requests, and the beats
+of one request in word order. It may take any time to accept a request or to
+start its beats, and may leave gaps between beats. The block can have requests
+outstanding for up to two fill units. ``src_beat_ready`` is high exactly while
+accepted requests still owe beats.
+
+A beat holds eight pixels of YUYV 4:2:2: byte 0 is Y0, byte 1 U0, byte 2 Y1,
+byte 3 V0, and so on to byte 15 (V3). Word w of a row holds pixels 8w to
+8w + 7.
+
+The source shares ``rst_n`` with the block. When ``rst_n`` falls it must drop
+every request it has accepted and every beat it has not yet delivered, because
+beats carry no tag and a leftover beat would shift every later fill.
+
+Output
+~~~~~~
+
+An output group holds four pixels of one row in the same byte order, at column
+``pix_x`` (a multiple of 4) and row ``pix_y``. Groups come in output order:
+32 x 32 tiles in raster order, the leaves of a tile in Z order (NW, NE, SW, SE,
+recursively), and inside a leaf the rows top to bottom and the groups left to
+right. ``pix_last`` is set on the frame's last group only. The receiver may
+hold ``pix_ready`` low for any time.
 
 Registers
 ---------
 
-Offsets are byte addresses on ``apb_paddr``; every register is 32 bits wide and
-unused bits read 0.
+Offsets are byte addresses on ``apb_paddr``. Every register is 32 bits wide,
+unused bits read 0, and every RW register resets to 0.
 
 ======  ==========  ====  ===================================================
 offset  name        kind  fields
@@ -84,5 +116,162 @@ offset  name        kind  fields
 0x060   THETA_MAX   RW    [23:0] unsigned Q2.22
 0x064   THRESH      RW    [15:0] unsigned 8.8
 0x068   BORDER      RW    [7:0] Y, [15:8] U, [23:16] V
-0x06C   ID          R     [7:0] lanes, [31:8] 0x474443
+0x06C   ID          R     [7:0] lanes (2), [31:8] 0x474443
 ======  ==========  ====  ===================================================
+
+A frame needs the output and source sizes given in *Mousehole-GDC
+specification*, Frame processing. With any other sizes the output is undefined
+and the frame may never end, and a core reset returns the block to idle. Every
+other field may take any value.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The slave answers every transfer without wait states: ``apb_pready`` is high
+in every cycle except while the APB reset is active, when it is low and no
+transfer completes. Address decode and read data are taken in the setup phase
+and presented in the access phase, so ``apb_prdata`` and ``apb_pslverr`` come
+straight from flops. ``apb_pslverr`` is high in the access phase of these
+transfers, which then have no effect, and a read among them returns 0:
+
+* an address above 0x06C, or with ``apb_paddr[1:0]`` not zero,
+* a write to STATUS or ID,
+* a write of CTRL with START set while STATUS shows BUSY, START_PENDING or
+  CORE_RESET in the setup phase.
+
+A write of CTRL with START clear does nothing and is not an error.
+
+Status
+~~~~~~
+
+==============  ==========================================================
+field           meaning
+==============  ==========================================================
+BUSY            a frame runs, from its start until the handshake of its
+                last group
+START_PENDING   a START was accepted and the start handshake has not
+                finished
+OVERFLOW        an 8 x 8 leaf of the running frame, or of the last one if
+                none runs, was truncated
+CORE_RESET      the core reset is active
+FRAME_COUNT     frames finished since the core reset, modulo 256
+==============  ==========================================================
+
+BUSY, START_PENDING, OVERFLOW and FRAME_COUNT reach ``pclk`` through
+two-flop synchronizers, so they follow the core by two to three ``pclk``
+cycles. BUSY rises before START_PENDING falls, so a second START is always
+refused while a frame runs. CORE_RESET follows the pin at once when it falls.
+
+Starting a frame
+----------------
+
+Software writes the configuration registers, then CTRL with START set. The
+accepted START raises a request that the core takes through a four-phase
+handshake. The core captures every configuration register within four
+``clk`` edges of the ``pclk`` edge that completes the START write, and runs
+the frame on that copy. START_PENDING reads 1 from the START until the
+handshake ends, and BUSY from shortly after the START until the frame's last
+group is taken. FRAME_COUNT then counts up by one.
+
+The frame uses exactly the register values written by transfers that
+completed before the START's. Writes are accepted at any time, during a frame
+too, and reads return the written value, but a write that completes after the
+START goes to the next frame. A frame can be started as soon as STATUS shows
+BUSY and START_PENDING clear.
+
+Resets
+------
+
+Each reset asserts asynchronously and releases through a two-flop reset
+synchronizer of its own domain, two edges of that domain's clock after the pin
+rises. The lengths below assume that both clocks run.
+
+===========  ========  ==============================================================
+pin          minimum   what it clears
+===========  ========  ==============================================================
+``rst_n``    20 ns     the whole core: the frame, every request, beat count and cache
+                       half. In ``pclk`` it clears the start request, BUSY,
+                       START_PENDING, OVERFLOW and FRAME_COUNT, and sets CORE_RESET.
+                       The configuration registers are kept.
+``presetn``  10 ns     the configuration registers (to 0) and the start request. A
+                       frame that has started runs to its end on its captured
+                       configuration, and BUSY, OVERFLOW and FRAME_COUNT are kept.
+===========  ========  ==============================================================
+
+The core reset must be low for two ``pclk`` periods. The start request in
+``pclk`` has to be cleared before the core leaves reset, two ``clk`` edges
+after the pin rises, or a START accepted just before the reset would start a
+frame after it. The reset reaches the request asynchronously to ``pclk``, so
+only the second ``pclk`` edge after the pin falls is sure to clear it. The same
+20 ns give the core more than 21 ``clk`` edges, where its pipelines need one.
+CORE_RESET stays high until two ``pclk`` edges after ``rst_n`` rises, which is
+after the core has left reset, so a START in the first transfer after
+CORE_RESET reads 0 is taken.
+
+The APB reset must be low for one ``pclk`` period. The registers and the start
+request need one ``pclk`` edge of reset, and the synchronizer holds the reset
+for two more edges after the pin rises. A transfer may start in the cycle after
+``presetn`` rises. Its access phase waits until ``apb_pready`` rises and then
+completes normally.
+
+A transfer in progress when ``presetn`` falls does not complete while the reset
+lasts. The APB master is expected to share ``presetn`` and abandon it. A master
+that holds the transfer through the reset completes it afterwards like a new
+one, so a held START would then start a frame on the cleared registers, which
+are not a valid configuration.
+
+While the core is in reset, ``src_req_valid``, ``src_beat_ready`` and
+``pix_valid`` are low, from the fall of ``rst_n`` until a new frame drives
+them, so a group on the east port is withdrawn when the reset asserts. While
+the APB side is in reset, ``apb_pready`` is low.
+
+Where requests meet
+-------------------
+
+==========================  ==========================================  ================================================
+resource                    requests                                    outcome
+==========================  ==========================================  ================================================
+configuration register      APB write during a frame                    written at once and read back, used from the
+                                                                        next START
+configuration registers     writes before and after a START             the frame uses the writes that completed before
+                                                                        the START, later writes the next frame
+start request               START while BUSY, START_PENDING or          refused with ``apb_pslverr``, no effect
+                            CORE_RESET
+start request               START and a core reset                      no frame runs after the reset: a START in the
+                                                                        handshake is cancelled and a started frame is
+                                                                        aborted. A START whose setup phase passes before
+                                                                        the reset asserts and whose access phase comes
+                                                                        after it completes without an error and is dropped
+start request               START and an APB reset                      a START whose access phase completed starts its
+                                                                        frame on the registers written before it. A START
+                                                                        whose access phase meets the reset does not
+                                                                        complete during the reset (see `Resets`_)
+west port                   accepted requests and a core reset          the source drops them (see `Source`_)
+east port                   a group on the port and a core reset        ``pix_valid`` falls at once and the group is lost
+node macro (single port)    evaluator write and corner read in one      the write goes first and the read waits one
+                            cycle                                       cycle, on both macros
+cache macro entry           fill write and lane read                    never meet, because they are never in the same
+                                                                        half
+cache macro                 fill write of one half and lane read of     both proceed, on the write and the read port
+                            the other in one cycle
+cache macro word            two lanes (or lane pairs) on the same word  one read serves both
+cache macro                 lanes on different words in one group       one read pass for each new word, in lane order,
+                                                                        and the lanes hold for the extra passes
+==========================  ==========================================  ================================================
+
+The fill writes unit n into half n mod 2 only after the line cache has released
+that half, which happens in the cycle after the last read pass of unit n - 2,
+and the lanes start reading unit n only after its last beat is written and the
+half is marked ready. A write and a read of one entry therefore never fall in
+the same cycle, and the order of the two macro ports never matters. Should a
+read meet a write of the same address, the read would return the old word.
+
+When lanes need different words of one macro, the read window may already hold
+some of them, and a group takes one pass more when it needs both window words
+and a new one. The outcome is always the same taps, and only the cycle count
+changes. The rules are in *Mousehole-GDC specification*, Line cache.
+
+The order is free between APB writes to different registers, between request
+acceptance and beat delivery (the source may accept later requests before
+sending the beats of earlier ones), and between the node rows that the two node
+macros hold.

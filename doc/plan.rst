@@ -10,7 +10,44 @@ SRAM macros.
 
 The reference model in ``model/`` is the executable form of this document.
 Where the two disagree, the disagreement is a defect in one of them and is
-fixed in both.
+fixed in both. What the block shows at its ports and registers is specified
+in *Mousehole-GDC interface*, and what SoC integration needs in
+*Mousehole-GDC integration*.
+
+Overview
+--------
+
+The front end in the west evaluates the exact mapping at the tile corners and
+at check points, decides how each 32 x 32 tile is subdivided and queues its
+leaves. The fill reads each tile's footprint from the source into one half of
+the line cache while the lanes in the east work from the other half. Tile
+setup turns every leaf's corners into an origin and gradients, the lanes
+interpolate each pixel's source position and filter it, and the output stage
+packs the pixels into 64-bit groups. One stall with three causes holds the
+pipeline.
+
+=================  ==============================================================
+unit               job
+=================  ==============================================================
+``apb_regs``       APB registers on ``pclk``: configuration, start, status
+``cdc``            start handshake, status synchronizers, configuration capture
+``tile_sched``     tile walk, grid node requests, the evaluator's request port
+``proj_eval``      exact mapping, one position every 8 cycles
+``node_store``     two node macros holding the corner rows
+``curve_check``    curvature check and the leaf queue
+``fill``           fill units, source requests, cache writes, half status
+``line_cache``     eight cache macros, read windows, read passes
+``tile_setup``     leaf walk, origin and gradients, the broadcast to the lanes
+``lane``           one per lane: coordinate, taps, bilinear filter
+``out_pack``       64-bit groups, the east output and skid registers
+``stall_ctrl``     the three stall cause flops and their regional replicas
+=================  ==============================================================
+
+The lane count ``LANES`` is 2 or 4, and we build two lanes. Two lanes place
+48,485 cells against 58,240 at four, which is nearer the 50,000 that the
+block is planned for, and they also give more pixels per lane and cycle (see
+`Throughput`_). Both lane counts are built and tested. Three lanes are not offered, because an output group holds four
+pixels and a third lane would need a packer that splits lanes across groups.
 
 Frame processing
 ----------------
@@ -458,29 +495,29 @@ Every unit also has ``clk``, ``rst``, ``scan_en`` and ``stall``, and
 ``tile_sched`` and ``curve_check`` take ``cfg``. ``tile_sched`` alone has
 ``start``. A valid below is taken at an edge where ``stall`` is low.
 
-==================================  =====  ==========  =============================================
-signal                              width  from        meaning
-==================================  =====  ==========  =============================================
-``node_write``                      1      tile_sched  evaluator answer for a node
-``node_write_odd``                  1      tile_sched  the node's row is odd (macro 1)
-``node_write_col``                  7      tile_sched  the node's column, the macro address
-``node_write_pos``                  48     tile_sched  the node's source position
-``fetch``                           1      tile_sched  read the corners of the tile just handed
-``fetch_odd``, ``fetch_col``        1, 7   tile_sched  the tile's row parity and column
-``fetch_done``                      1      node_store  the east pair is presented (corners read)
-``corner_valid``                    1      node_store  a corner pair is presented
-``corner_east``                     1      node_store  the pair is the east column
-``corner_north``, ``corner_south``  48     node_store  corners of rows ty and ty + 1
-``tile_valid``, ``tile_ready``      1      both        tile hand-off
-``tile_tx``, ``tile_ty``            7      tile_sched  the tile
-``tile_last``                       1      tile_sched  the frame's last tile
-``check_valid``                     1      curve_check a check point is requested
-``check_c``, ``check_r``            3      curve_check its place on the grid
-``check_taken``                     1      tile_sched  the evaluator took it
-``point_valid``                     1      tile_sched  evaluator answer for a check point
-``point_c``, ``point_r``            3      tile_sched  its place on the grid
-``point_pos``                       48     tile_sched  its source position
-==================================  =====  ==========  =============================================
+==================================  =====  ===========  =============================================
+signal                              width  from         meaning
+==================================  =====  ===========  =============================================
+``node_write``                      1      tile_sched   evaluator answer for a node
+``node_write_odd``                  1      tile_sched   the node's row is odd (macro 1)
+``node_write_col``                  7      tile_sched   the node's column, the macro address
+``node_write_pos``                  48     tile_sched   the node's source position
+``fetch``                           1      tile_sched   read the corners of the tile just handed
+``fetch_odd``, ``fetch_col``        1, 7   tile_sched   the tile's row parity and column
+``fetch_done``                      1      node_store   the east pair is presented (corners read)
+``corner_valid``                    1      node_store   a corner pair is presented
+``corner_east``                     1      node_store   the pair is the east column
+``corner_north``, ``corner_south``  48     node_store   corners of rows ty and ty + 1
+``tile_valid``, ``tile_ready``      1      both         tile hand-off
+``tile_tx``, ``tile_ty``            7      tile_sched   the tile
+``tile_last``                       1      tile_sched   the frame's last tile
+``check_valid``                     1      curve_check  a check point is requested
+``check_c``, ``check_r``            3      curve_check  its place on the grid
+``check_taken``                     1      tile_sched   the evaluator took it
+``point_valid``                     1      tile_sched   evaluator answer for a check point
+``point_c``, ``point_r``            3      tile_sched   its place on the grid
+``point_pos``                       48     tile_sched   its source position
+==================================  =====  ===========  =============================================
 
 ``tile_sched`` connects to ``proj_eval`` by the evaluator's own port names.
 ``curve_check`` carries the leaf queue's reader ports of `Unit interfaces`_.
@@ -531,6 +568,34 @@ A footprint fits a cache half when ``nrp * nwp <= 64`` and
 Bilinear interpolation keeps every pixel's position inside the box of its leaf's
 corners, so a footprint covers every tap of every pixel inside the frame.
 
+
+Footprint unit
+~~~~~~~~~~~~~~
+
+``footprint`` computes this box for a stream of points, one a cycle. The check
+and the fill each have one, the check for the corners of every tile and child
+and the fill for the leaf corners of every node it tries. Because the rounding, shifting and clipping
+above are monotonic in each coordinate, the unit only needs the extreme
+positions. For a source of even width W and height H,
+
+* ``w_lo = clip((min sx + 2) >> 11, 0, (W - 1) >> 3)``,
+* ``w_hi = clip((max sx + 516) >> 11, 0, (W - 1) >> 3)``,
+* ``r_lo = clip((min sy + 2) >> 8, 0, H - 1)``,
+* ``r_hi = clip((max sy + 258) >> 8, 0, H - 1)``.
+
+The luma bound is never above the chroma bound at the low end and never below
+it at the high end, and for an even W the two clip limits are equal. The set is
+empty when every point lies beyond the same side: ``sx < -258``,
+``sx >= 256 W - 2``, ``sy < -258`` or ``sy >= 256 H - 2``. For an odd W the
+result can differ from the formulas above, which is why the source width must
+be even.
+
+The first stage clips each point's word and row bounds and keeps their running
+minimum and maximum, and the second forms ``nrp``, ``nwp``, the fit test and
+the empty flag. ``box_valid`` rises two unheld cycles after the last point and
+stays high until the next ``clear`` or point. For an empty set only ``empty``
+and ``fits`` have a meaning. The unit obeys the skid cause through ``hold``.
+
 Fill units
 ----------
 
@@ -552,51 +617,287 @@ issued once its half is free, that is, once every leaf of the unit that last
 used that half has passed the cache read. A unit with an empty footprint issues
 no requests.
 
+Fill
+----
+
+The fill has a planner, a two-entry unit queue (one entry for each cache
+half), a requester and a beat writer.
+
+**Planner.** It takes a tile record from the leaf queue and finds its fill
+units. For every node that it tries it feeds the node's leaf corners to the
+footprint unit, lowest point index first, one a cycle: four corners for an
+unsplit tile, child or leaf, nine points for a split child, and the 3 x 3 or
+5 x 5 grid points that are leaf corners of a split tile. A node that does not
+fit and is not a leaf is split into its children in Z order. A leaf that does
+not fit is truncated and sets ``overflow``, which stays set until the next
+``start``. When every unit of the record is placed, the planner pulses
+``lq_fill_next``. A tile that fits takes about ``points + 6`` cycles. The
+planner obeys the skid cause.
+
+**Unit queue.** Unit n goes into entry ``n mod 2`` once tile setup has taken
+that entry's previous unit and its last beat has been written. Tile setup
+sees the entry of its next unit on the ``unit_*`` ports and gives one
+``unit_next`` pulse per unit.
+
+**Requester.** For each unit in turn it waits until the unit's half is free,
+then sends the requests of `Fill units`_. A half is free at reset and at
+``start``, and again after each ``half_free`` pulse for it. An empty unit
+sends nothing and only takes the half. The requester leaves one idle cycle
+between units, and its requests may run ahead of the previous unit's beats.
+
+**Beat writer.** It counts the beats that accepted requests still owe, and
+``src_beat_ready`` is high exactly while that count is not zero. It follows the
+rows and words of each unit in request order and writes each beat at the edge
+after its handshake, into bank ``{row[0], word[0]}`` at the address of
+`Line cache`_. The luma word is bytes 0, 2 .. 14 of the beat and the chroma
+word bytes 1, 3 .. 15.
+
+``half_ready[h]`` rises one edge after the last beat of the unit in half h is
+taken, which is the edge at which the macro writes that beat, and falls with
+the ``half_free[h]`` pulse. For an empty unit it rises as soon as the unit
+takes the half.
+
+The requester and the beat writer obey no stall cause, because a handshake
+that a stall repeated would take a request or a beat twice. ``src_req_ready``,
+``src_beat_valid`` and ``src_beat_data`` arrive late in the cycle, so they only
+select between values formed from flops, and every source port output comes
+from a flop. ``src_req_valid`` and ``src_beat_ready`` are also gated low by the
+reset.
+
 Line cache
 ----------
 
 Bank (a, b) holds the source rows with ``row mod 2 = a`` and the words with
 ``word mod 2 = b``. Each bank has a luma macro and a chroma macro, written at the
-same address by the same beat. Within a half, row r and word w of the unit are
-at
+same address by the same beat. Within a half, row r and word w of a unit with
+the box (``r_lo``, ``w_lo``, ``nwp``) are at
 
 ``address = 64 half + ((r - r_lo) >> 1) * nwp + ((w - w_lo) >> 1)``.
 
-Two words of one bank differ by an even number of rows or words, so the
-address is unique within the bank, and the unit takes at most ``nrp * nwp``
-entries of each bank.
+For example, a unit in half 1 with ``r_lo = 101``, ``w_lo = 6`` and ``nwp = 3``
+keeps row 104, word 9 in bank (0, 1) at ``64 + 1 * 3 + 1 = 68``. Two words of
+one bank differ by an even number of rows or words, so the address is unique
+within the bank, and the unit takes at most ``nrp * nwp`` entries of each bank.
 
 A beat holds eight pixels, byte 0 first: ``Y0 U0 Y1 V0 Y2 U1 Y3 V1 ...``. The
 luma word written from it is ``Y0 .. Y7`` (Y_i in byte i), and the chroma word is
 ``U0 V0 U1 V1 U2 V2 U3 V3`` (U_p in byte 2p, V_p in byte 2p+1). Chroma column m
 is in word ``m >> 2``, at pair ``m & 3``.
 
-Each macro keeps the last two words it read in a tagged read window. The lanes
-take their taps from the windows and from the words read for the current group.
-The address stage reads only the words that no window holds. When a macro needs
-more than one new word for a group, the group takes one read pass for each
-word, and the conflict stall cause holds the stages before the read until the
-last pass is issued.
+The line cache turns each group's taps into reads of its eight macros and
+returns the four luma and four chroma tap bytes of every lane. A macro reads
+one word a cycle. It keeps a small read window, so most taps come from words
+already read for an earlier group, and a group that needs more new words from
+one macro than it can read in one cycle takes one read pass for each.
+
+Requests
+~~~~~~~~
+
+A lane needs at most one word from each macro for a group. Its rows y0 and y1
+differ by at most one, so exactly one of them has the macro's row bit, and the
+same holds for the words ``x0 >> 3`` and ``x1 >> 3`` and the macro's word bit.
+Lane k requests from luma macro (a, b) the row of y0 and y1 with
+``row mod 2 = a`` and the word of x0 and x1 with ``word mod 2 = b``. When y1
+equals y0, or x1 lies in the word of x0, the lane requests nothing from the
+macros of the other row bank or word bank.
+
+Chroma requests are made once for each lane pair, from the even lane's rows and
+chroma columns, with the word ``m >> 2``. A lane with ``tap_skip`` set makes no
+luma request, and a pair makes no chroma request when its even lane has
+``tap_skip`` set. A macro therefore sees at most ``LANES`` luma requests or
+``LANES / 2`` chroma requests for a group, numbered by lane or pair. Requests
+for the same word are one word.
+
+The cache computes the address modulo 64, because every entry of a unit lies
+below ``nrp * nwp <= 64`` in its half, so only ``grp_half``, the low six bits
+of the row and word pairs, and ``nwp`` enter it.
+
+Read windows
+~~~~~~~~~~~~
+
+The window of a macro holds two words: R, the word on the macro's output, which
+the macro keeps until its next read, and S, a saved copy of an earlier output.
+Each is tagged with the low six bits of its row pair and word pair. That is
+enough, because the window is cleared after the last group of every fill unit
+(``grp_unit_last``), and within one unit the rows and words span at most 64
+pairs each. Clearing it at every unit also keeps a refilled half, or the next
+frame, from hitting stale words.
+
+A request that matches R or S is a hit. The other distinct words are new words,
+taken in request order. With k new words in a macro, the group's plan for that
+macro is:
+
+==========================  ======  ==============================================
+group needs                 passes  reads
+==========================  ======  ==============================================
+no new word                 1       none
+new words, S but not R      k       the first read keeps S, the others move R to S
+new words, R and S          k + 1   none in pass 1, then one a pass, moving R to S
+new words, not S            k       one a pass, each moving R to S
+==========================  ======  ==============================================
+
+After the group the window holds the last word read as R. S holds the second
+last when k is 2 or more. When k is 1, S is the old S if the read kept it, and
+the old R otherwise. The extra pass of the third row is needed because a read
+replaces R on the macro output before the group's taps are captured, so when R
+and S are both needed the first pass only captures them.
+
+The group takes P passes, the largest count over its eight macros, and at
+least one. P is at most ``LANES``. At a rotation of 90 degrees, for example,
+four lanes sit on rows r to r+3 and their second taps reach r+4, so row bank
+``r mod 2`` needs rows r, r+2 and r+4 of one word column (three passes). A
+horizontal minification of 16 gives words w, w+2, w+4 and w+6 in one word bank
+(four passes).
+
+Each tap is captured at the end of the pass that shows its word. A hit on S is
+captured in pass 1 from the saved word. A hit on R is captured in pass 1 from
+the macro output, or from the saved word when pass 1 reads a new word, because
+that read moved R there. A new word of rank j (from 0) is captured from the
+macro output in pass j + 1, or in pass j + 2 when the group needs R and S.
+
+Against a window of two independent words, this rule costs about 0.6% of the
+workload's groups in extra passes. A second saved word in every macro would
+win that back for 512 flip-flops, which we do not consider worth it. The
+counts are in the run record *Conflict count of the line cache read windows*.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The window lookup and the pass plan take a whole cycle, so the cache has a
+lookup register in front of the address stage, and the conflict cause is
+computed from registers alone.
+
+====================  ==========================================  ================================
+register              loads at an edge where                      contents
+====================  ==========================================  ================================
+lookup register       no cause is set                             the group's plan, the window
+                                                                  tags move on
+address stage         no cause is set                             the addresses of every pass
+read stage            skid and fill causes are low and the        the pass just issued (macro
+                      address stage holds a group                 reads, saved words)
+tap capture           skid cause is low                           the taps of the pass, ``out_*``
+====================  ==========================================  ================================
+
+The address stage issues one pass at every edge where the skid and fill causes
+are low, so the macros read and the saved words load at that edge. It takes the
+next group at the edge of its last pass. ``conflict_next`` is set in a cycle
+exactly when the address stage will still have passes to issue after the
+coming edge:
+
+* when the lanes advance at the coming edge, if the lookup register holds a
+  group of two or more passes;
+* otherwise, if the address stage has three or more passes left and the skid
+  and fill causes are low, or two or more passes left and one of them is set.
+
+The tap capture takes the taps of each pass as it comes. ``out_valid`` is set
+after the group's last pass only, so the multiply stage sees one empty cycle
+for each extra pass, and the stages after the capture move on while the lanes
+hold. A capture register of the group on ``out_*`` is overwritten only at an
+edge where the skid cause is low, which is the edge at which the multiply
+stage takes that group.
+
+``half_free[h]`` is a one-cycle pulse in the cycle after the last pass of the
+last group of a unit in half h. By then the window of every macro is cleared,
+and no read of the old unit is issued again, so the fill may overwrite the
+half.
+
+Two assertions run in every simulation. The conflict cause must equal the
+address stage's "passes left after this one" bit, or the lanes and the address
+stage have lost step. And a group that is taken must have y1 and x1 at most one
+above y0 and x0, and m1 at most one above m0, on every lane that does not skip.
+
+Tile setup
+----------
+
+Tile setup walks the leaves of the leaf queue's current tile record in Z order.
+For each leaf it reads the four corners through ``lq_setup_point`` and
+``lq_setup_pos``, one a cycle, in the order P00, P10, P01, P11, and computes
+``D``, ``gx``, ``gy`` and ``gxy`` of both axes (see `Lanes`_) into its shadow
+registers. A fifth cycle completes ``gxy`` and copies the leaf's origin and
+size, and the half, box and ``nwp`` of the unit at the head of the unit queue.
+A leaf takes five unstalled cycles to set up, while the shortest leaf keeps the
+lanes busy for 16 cycles at four lanes and 32 at two, so the shadow is
+normally full before the lanes need it and leaves follow each other without a
+bubble.
+
+A leaf of tile (tx, ty) at grid point (c, r) has its origin at
+(32 tx + 8 c, 32 ty + 8 r). The leaf is its unit's last when the unit is the
+tile and the leaf is the tile's last, when the unit is a child and the leaf is
+the child's last (the child itself or its leaf 3), or when the unit is the
+leaf. ``unit_next`` pulses in the cycle that completes the unit's last leaf,
+and ``lq_setup_next`` in the cycle that completes the tile's last leaf. The
+frame's last leaf is the last leaf of the record with ``last`` set.
+
+Row registers
+~~~~~~~~~~~~~
+
+The shadow registers stay in tile setup. What it broadcasts to the lanes is the
+origin and gradient of the row that they load next, and the step between two
+beats of the current row:
+
+==================  =======================================================
+register            value
+==================  =======================================================
+``row_origin``      ``D + j gy`` of the next row j, or the next leaf's ``D``
+                    once the lanes are in their leaf's last row
+``row_gradient``    ``gx + j gxy`` of the next row, or the next leaf's ``gx``
+``beat_step``       ``LANES (gx + j gxy)`` of the current row
+==================  =======================================================
+
+A lane jumps to ``row_origin + k row_gradient`` at the start of every row and
+leaf (``coord_jump``), and otherwise adds ``beat_step``, so a leaf switch is the
+same operation as a row switch. The next leaf's ``D`` and ``gx`` are final three
+cycles into its setup, which is when they are copied into the row registers if
+the lanes are already in their last row. Each axis is added on its own.
+
+The values are kept in 34 bits, in units of 2^-18 pixel. Every corner lies in
+[-2^23, 2^23) in 16.8, so every position of a leaf lies in [-2^33, 2^33), and
+all sums are taken modulo 2^34. The result is exact even though gradients and
+intermediate sums may wrap.
+
+Fill wait
+~~~~~~~~~
+
+A leaf may start only when its unit is empty or its unit's half is written
+(``half_ready``, retimed by one flop in tile setup because it comes from the
+west). When the lanes' coordinate register has reached the end of its leaf, or
+holds no beat, and the shadow's half is not ready, the register loads an empty
+beat and ``fill_wait_next`` is set, so that the fill cause holds every stage
+before the cache read until the half is ready. When the shadow is not valid
+yet, because the leaf queue or the unit queue is behind, the coordinate
+register loads empty beats without a stall. Tile setup itself obeys all three
+causes.
+
+The fill cause cannot hold back the release of the half that the lanes wait
+for. The next leaf belongs either to the current unit n, whose half is ready,
+or to unit n+1. Unit n+1's half is released once the last group of unit n-1 has
+passed the read. That group left the coordinate register before the first beat
+of unit n, and unit n has at least 16 beats. A group passes the read four
+unstalled edges after it enters the coordinate register, and its extra passes
+are issued at edges where only the conflict cause is set. So the half is
+released before the lanes reach the end of unit n, and the fill's requests and
+writes, which obey no cause, complete it.
 
 Lanes
 -----
 
-Lane k handles pixel k of each group of four (with two lanes, pixels k and
-k+2). Tile setup sends every leaf's corners to all lanes as an origin and
-gradients, in units of 2^-18 pixel, for each axis:
+Lane k handles pixel ``i = k + LANES b`` in beat b of each leaf row, so at four
+lanes a beat is an output group and at two lanes lane k handles pixels k and
+k+2 of every group, in two beats. Tile setup sends every leaf's corners to the
+lanes as an origin and gradients, in units of 2^-18 pixel, for each axis:
 
 * ``D = P00 << 10``
 * ``gx = (P10 - P00) << (10 - s)``, ``gy = (P01 - P00) << (10 - s)``
 * ``gxy = (P11 - P10 - P01 + P00) << (10 - 2 s)``
 
 where ``S = 2^s`` is the leaf size. Pixel (i, j) of the leaf is at
-``P = D + i gx + j gy + i j gxy`` exactly. The lanes step this sum row by row,
-and no error accumulates.
+``P = D + i gx + j gy + i j gxy`` exactly. The lanes step this sum row by row
+(see `Row registers`_), and no error accumulates.
 
-From P (each axis), in 1/64 pixel units, ``c = (P + 2^11) >> 12``; the integer tap
-is ``c >> 6`` and the weight is ``c & 63``. A pixel is a border pixel when its
-luma tap x0 or y0 lies outside the source frame, that is, outside 0 .. W-1 or
-0 .. H-1. A border pixel outputs ``BORDER_Y``.
+From P (each axis), in 1/64 pixel units, ``c = (P + 2^11) >> 12``. The integer
+tap is ``c >> 6`` and the weight is ``c & 63``. A pixel is a border pixel when
+its luma tap x0 or y0 lies outside the source frame, that is, outside 0 .. W-1
+or 0 .. H-1. A border pixel outputs ``BORDER_Y``.
 
 Chroma is sited on the even luma columns, so both chroma samples of an output
 pair are filtered at the even pixel's position. For the even pixel's x,
@@ -605,10 +906,16 @@ tap and weight are the even pixel's luma ones. The even lane filters U and the
 odd lane filters V. When the even pixel is a border pixel, both output
 ``BORDER_U`` and ``BORDER_V``.
 
-The second taps are ``x1 = x0 + 1``, ``y1 = y0 + 1`` and ``m1 = m0 + 1``. Every tap is
-then clamped into the fill unit's box: luma columns to
-``8 w_lo .. min(8 w_hi + 7, W - 1)``, chroma columns to
-``4 w_lo .. min(4 w_hi + 3, W/2 - 1)``, rows to ``r_lo .. r_hi``.
+The second taps are ``x1 = x0 + 1``, ``y1 = y0 + 1`` and ``m1 = m0 + 1``. Every
+tap is then clamped into the fill unit's box:
+
+=============  ===============================================
+taps           range
+=============  ===============================================
+luma columns   ``8 w_lo`` to ``min(8 w_hi + 7, W - 1)``
+chroma         ``4 w_lo`` to ``min(4 w_hi + 3, W/2 - 1)``
+rows           ``r_lo`` to ``r_hi``
+=============  ===============================================
 
 The filter, with A at (x0, y0), B at (x1, y0), C at (x0, y1) and D at (x1, y1), is
 
@@ -616,12 +923,538 @@ The filter, with A at (x0, y0), B at (x1, y0), C at (x0, y1) and D at (x1, y1), 
 
 which needs no saturation.
 
+Lane stages
+~~~~~~~~~~~
+
+Each lane has four registers. The coordinate register holds the lane's
+position P of both axes. The tap register holds the clamped taps, the weights,
+the border flag and ``tap_skip``, which is set when the lane needs no taps:
+on an even lane when its pixel is a border pixel, and on an odd lane when
+both it and its even partner are. Even lanes also compute the chroma column
+tap, and an odd lane drives its partner's chroma taps towards the cache. The
+box bounds come from tile setup with every leaf.
+
+The multiply stage forms ``(64 - wx) A + wx B`` and ``(64 - wx) C + wx D`` for
+luma, and the same for chroma with the even lane's chroma weight. The sum
+stage forms ``((64 - wy) top + wy bottom + 2048) >> 12``, with the even lane's
+row weight for chroma. This is the filter above with the sum regrouped, so it
+is bit exact.
+
+The weights, border flags and the beat's place travel with the group through
+the line cache as a side payload of ``SIDE_W = 19 LANES + 25`` bits (63 at two
+lanes):
+
+==========================  ==================================================
+bits                        field
+==========================  ==================================================
+``19 k + 5 .. 19 k``        lane k luma column weight
+``19 k + 11 .. 19 k + 6``   lane k row weight
+``19 k + 17 .. 19 k + 12``  lane k chroma column weight (even lanes, else 0)
+``19 k + 18``               lane k border flag
+``19 LANES + 11 .. +0``     column of the beat's first pixel
+``19 LANES + 23 .. +12``    row
+``19 LANES + 24``           last beat of the frame
+==========================  ==================================================
+
 Output
 ------
 
 An output group holds four pixels of one row, in YUYV order, at column
-``pix_x`` (a multiple of 4) and row ``pix_y``. ``pix_last`` marks the frame's
-last group.
+``pix_x`` (a multiple of 4) and row ``pix_y``, and ``pix_last`` marks the
+frame's last group. Lane k gives bytes 2k and 2k+1 at four lanes. At two lanes
+the first beat of a group (pixels 0 and 1) waits in a half-group register for
+the second.
+
+The east output register moves on its own handshake: it loads when it is empty
+or when ``pix_valid`` and ``pix_ready`` are both high. When a group arrives and
+the output register is held, the group goes into the skid register beside it,
+whose state is the skid cause (``skid_next`` is its next state). Because the sum
+stage offers a group only at edges where that cause is low, the skid register
+is always empty when a group arrives, and no group is lost or repeated when
+``pix_ready`` falls or rises. ``pix_valid`` is forced low while the reset is
+asserted. ``frame_done`` is a one-cycle pulse in the cycle after the handshake
+of the group with ``pix_last``.
+
+Global stall
+------------
+
+The stall has three causes, each a flop, built in ``stall_ctrl``:
+
+===========  ======================================================
+cause        set when
+===========  ======================================================
+skid         the output skid register is full
+fill         the half of the next leaf is not completely written
+conflict     the address stage needs another read pass for its group
+===========  ======================================================
+
+Every cause reaches every unit's clock gate enables and all ten macro enables
+in the next cycle, and each unit obeys the causes it must:
+
+===================================================  =====  =====  ========
+registers                                            skid   fill   conflict
+===================================================  =====  =====  ========
+lane coordinates and taps, tile setup                yes    yes    yes
+cache lookup register and address stage              yes    yes    yes
+cache read stage and its macro read enables          yes    yes    no
+tap capture, multiply, sum and round, half-group     yes    no     no
+evaluator, check, node macros, fill planner          yes    no     no
+fill requests, beat counters, cache writes           no     no     no
+east output and skid registers (own handshake)       no     no     no
+===================================================  =====  =====  ========
+
+The front end and the fill planner ignore the fill cause because they are what
+ends it, and the read stage ignores the conflict cause because it resolves the
+conflict. The leaf queue's reader pointers move at any edge.
+
+``stall_ctrl`` holds nine flops, one replica of each cause for each of the
+west, middle and east regions, so that the one-cycle stall path stays within
+a region and only the replicas' inputs cross the die. Every replica loads the
+same next state (``skid_next``, ``fill_wait_next``, ``conflict_next``) and
+resets to 0, so the three replicas of a cause are equal in every cycle, and
+synthesis must keep them apart. The front end and the fill take the west
+replica of the skid cause, the line cache the middle replicas, and tile setup,
+the lanes and ``out_pack`` the east ones.
+
+Stalled registers sit behind ``clock_gate`` instances whose enable is the reset
+or the stage's valid and not its stall, so the stall drives gate enables and
+macro enables rather than every flop, and a held register still sees its
+synchronous reset.
+
+Latency
+-------
+
+A pixel's latency is counted in unstalled edges from the edge that loads it
+into the lane's coordinate register to the edge that loads its group into the
+east output register, with the macro's own sampling as one edge:
+
+=====  ===============================================================
+edge   register
+=====  ===============================================================
+0      lane coordinate register
+1      lane tap register
+2      cache lookup register
+3      cache address stage
+4      macro sampling and the cache read stage
+5      tap capture
+6      lane multiply stage
+7      lane sum and round
+8      east output register at four lanes, half-group register at two
+9      east output register at two lanes
+=====  ===============================================================
+
+With no stall that is 8 edges at four lanes and 9 at two, where the first
+beat of a group waits for its partner. The limit is 9, so at two lanes no stage
+can be added on this path, and a wire on it that needs pipelining must be
+shortened by placement instead.
+``out_pack`` contains an assertion that counts, for every beat, the edges at
+which no cause is set between its entry to the coordinate register
+(``coord_enter``) and its group's arrival in the output or skid register, and
+fails when the count exceeds 9.
+
+Throughput
+----------
+
+Peak output is one pixel per lane per cycle. The limit is 0.82 pixels per lane
+per cycle on the workload (see `Workload`_), which allows the frame
+``1 / 0.82 - 1 = 22%`` more cycles than the ideal 65,536 / ``LANES``. We budget
+3% of the ideal for the frame's start and 15% for read conflicts and fill
+waits, and leave 4% for what the model's estimate does not count. The model
+estimates the losses as follows:
+
+=============================  ===============  ===============
+loss (cycles)                  four lanes       two lanes
+=============================  ===============  ===============
+ideal                          16,384           32,768
+frame start                    404 (2.5%)       404 (1.2%)
+extra read passes              454 (2.8%)       133 (0.4%)
+fill waits                     1,037 (6.3%)     498 (1.5%)
+estimate                       18,285 (0.896)   33,809 (0.969)
+=============================  ===============  ===============
+
+The testbench's workload run prints ``FIGURE pixels_per_lane_cycle``, which is
+65,536 / (``LANES`` x the cycles from the edge that accepts the START write to
+the handshake of the group with ``pix_last``). It measures 0.8696 at four
+lanes and 0.9666 at two, which are 15.0% and 3.5% above the ideal cycle count.
+Two lanes lose less because they take twice as long over every unit, which
+hides the fill and the check behind the lanes, and because two lanes span
+fewer source rows than four.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` and ``pclk`` are unrelated, and ``cdc`` holds every crossing between
+them. The configuration stays in the ``pclk`` registers of ``apb_regs`` and is
+captured into shadow registers in ``clk`` when the synchronized start arrives.
+
+Start is a four-phase handshake:
+
+1. An accepted START write sets the request flop in ``pclk``.
+2. A two-flop synchronizer brings it into ``clk``. At the first edge where the
+   synchronized request is high and the acknowledge is low, the core captures
+   the whole configuration (``cfg_t``) into its shadow registers.
+3. At the next edge ``start`` rises for one cycle, and BUSY and the
+   acknowledge are set, so ``cfg`` is stable one cycle before ``start``.
+4. The acknowledge returns through a synchronizer into ``pclk`` and clears the
+   request. The acknowledge falls when the core sees the request low.
+
+START_PENDING is the request or the synchronized acknowledge. BUSY is set with
+the acknowledge and cleared by ``frame_done``. FRAME_COUNT counts
+``frame_done`` in Gray code in ``clk`` and is turned back to binary after its
+synchronizers. OVERFLOW is the fill's ``overflow`` level.
+
+The configuration crossing is qualified by the request. The shadow registers
+load within four ``clk`` edges of the ``pclk`` edge that sets the request (two
+synchronizer edges, one more if the first one resolves late, and the capture).
+The APB registers cannot change for one ``pclk`` period after that edge,
+because the next write completes two edges later and an APB reset clears them
+at the next edge at the earliest. This holds for any ``clk`` period below
+2.5 ns, so the paths from the APB registers to the shadow registers need no
+synchronizer. Every path between the two clocks, these and the synchronized
+bits (request, acknowledge, busy, overflow and the eight Gray count bits),
+takes a maximum delay of one ``clk`` period and no hold check, which also keeps
+the Gray bits within one ``pclk`` cycle of each other. During a core reset
+the shadow registers load the APB registers at every edge, so they are never
+unknown after reset.
+
+Each reset asserts asynchronously and releases through a two-flop reset
+synchronizer (``reset_sync``) in its own domain. The core reset also reaches
+``pclk`` through a third reset synchronizer in ``cdc``, which clears the start
+request and the status synchronizers and shows CORE_RESET. Every other flop
+resets synchronously or not at all, because no ASAP7 scan flop has an
+asynchronous reset, and the six reset synchronizer flops are the block's only
+non-scan flops. A core reset alone aborts the frame, and an APB reset alone
+leaves a running frame to finish on its captured configuration. What each
+reset clears, and its minimum length, are given in *Mousehole-GDC interface*,
+Resets.
+
+Every valid and ready that the block drives is forced low by the synchronized
+reset, which asserts asynchronously, so no port accepts a transfer while the
+logic behind it is in reset.
+
+Test
+----
+
+Scan is full. Chains are stitched by location after global placement: eight
+chains on ``clk`` (``scan_in[0]`` to ``scan_in[7]``) and one on ``pclk``
+(``scan_in[8]``). A chain never mixes clocks and never ends on the first stage
+of a synchronizer, whose scan output would otherwise be a second reader of
+that stage. ASAP7 scan flops have only QN, so the chains invert. In the shift
+mode ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns, and in
+``test_mode`` each reset pin replaces its synchronized reset, so scan controls
+the resets directly.
+
+Every clock gate is a ``clock_gate`` wrapper around the kit's integrated clock
+gate, with ``scan_en`` as its test enable, so every flop shifts whatever its
+functional enable.
+
+Unit interfaces
+---------------
+
+Every unit has ``clk``, ``rst`` (active high, synchronous, from the core's
+reset synchronizer) and ``scan_en`` for its clock gates' test enable. The units
+that use the configuration take ``cfg`` (``gdc_pkg::cfg_t``), which is constant
+during a frame, and ``start``, a one-cycle pulse at the first cycle of a frame.
+Positions are ``pos_t``, two signed 16.8 words (``sx`` in the upper half). A
+valid between units that obey the same stall causes is taken only at an edge
+where those causes are low. The front end's own signals are listed under
+`Ports between the front-end units`_.
+
+Evaluator ports
+~~~~~~~~~~~~~~~
+
+=================  =====  ===  ===============================================
+port               width  dir  meaning
+=================  =====  ===  ===============================================
+``req_valid``      1      in   a position is requested
+``req_ready``      1      out  high in the first cycle of each 8-cycle round
+``req_u, req_v``   12     in   output position
+``req_tag``        8      in   returned with the answer
+``resp_valid``     1      out  one cycle, held through stalled cycles
+``resp_pos``       48     out  source position
+``resp_tag``       8      out  the request's tag
+``stall``          1      in   skid cause, west replica
+=================  =====  ===  ===============================================
+
+A request is taken at an edge where ``req_valid`` and ``req_ready`` are high
+and ``stall`` is low, and answered after the latency given under
+`Schedule and latency`_.
+
+Leaf queue reader ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``curve_check`` has two reader ports, ``lq_fill_*`` for the fill and
+``lq_setup_*`` for tile setup:
+
+==================  =====  ===  ==================================================
+port                width  dir  meaning
+==================  =====  ===  ==================================================
+``lq_*_valid``      1      out  a record is at the reader's pointer
+``lq_*_tx, _ty``    7      out  the record's tile
+``lq_*_split32``    1      out  the tile is split
+``lq_*_split16``    4      out  the children are split, NW NE SW SE
+``lq_*_last``       1      out  the frame's last tile
+``lq_*_next``       1      in   pulse: move the reader to the next record
+``lq_*_point``      5      in   point ``5 r + c`` of the record
+``lq_*_pos``        48     out  that point, read combinationally
+==================  =====  ===  ==================================================
+
+Footprint ports
+~~~~~~~~~~~~~~~
+
+================  =====  ===  ===========================================================
+port              width  dir  meaning
+================  =====  ===  ===========================================================
+``hold``          1      in   no register changes (the skid cause)
+``clear``         1      in   the point taken with it, or the next one, starts a new set
+``point_valid``   1      in   ``point`` is added to the set
+``point``         48     in   a position, which should come from a flop
+``box_valid``     1      out  the outputs cover every point taken before this cycle
+``empty, fits``   1      out  the set's footprint is empty, or fits a cache half
+``r_lo, r_hi``    12     out  rows
+``w_lo, w_hi``    9      out  words
+``nwp``           7      out  word pairs, valid when ``fits``
+================  =====  ===  ===========================================================
+
+Fill ports
+~~~~~~~~~~
+
+Besides the source ports of the block and its leaf queue reader, the fill has:
+
+==================  =====  ===  ===============================================
+port                width  dir  meaning
+==================  =====  ===  ===============================================
+``stall_skid``      1      in   skid cause, west replica (planner only)
+``unit_valid``      1      out  the next unit for tile setup is in the queue
+``unit_half``       1      out  its half
+``unit_level``      2      out  0 tile, 1 child, 2 leaf
+``unit_index``      4      out  the child, or the child and leaf, as two 2-bit
+                                Z-order digits
+``unit_empty``      1      out  the unit's footprint is empty
+``unit_r_lo, _hi``  12     out  rows of the box
+``unit_w_lo, _hi``  9      out  words of the box
+``unit_nwp``        7      out  word pairs
+``unit_next``       1      in   pulse: tile setup has taken the unit
+``half_ready``      2      out  every beat of the unit in that half is written
+``half_free``       2      in   pulse: the unit in that half has passed the read
+``overflow``        1      out  an 8 x 8 leaf was truncated since ``start``
+``cache_wen``       1      out  a beat was taken at the last edge
+``cache_wbank``     2      out  row bit, word bit
+``cache_waddr``     7      out  entry in the bank
+``cache_wdata_y``   64     out  luma word, Y_i in byte i
+``cache_wdata_c``   64     out  chroma word, U_p in byte 2p, V_p in byte 2p+1
+==================  =====  ===  ===============================================
+
+The record's ``tx``, ``ty`` and ``last`` are not used by the fill.
+
+Tile setup ports
+~~~~~~~~~~~~~~~~
+
+Besides its leaf queue reader, the unit queue and the three east causes, tile
+setup has:
+
+==================  ==========  ===  ===========================================
+port                width       dir  meaning
+==================  ==========  ===  ===========================================
+``fill_wait_next``  1           out  to ``stall_ctrl``
+``coord_jump``      1           out  lanes load ``row_origin + k row_gradient``
+``coord_enter``     1           out  a beat enters the coordinate registers
+``row_origin``      2 x 34      out  see `Row registers`_, x then y
+``row_gradient``    2 x 34      out
+``beat_step``       2 x 34      out
+``box_x_lo, _hi``   12          out  luma column clamp of the current leaf
+``box_m_lo, _hi``   11          out  chroma column clamp
+``box_r_lo, _hi``   12          out  row clamp
+``grp_valid``       1           out  a group beside the lanes' tap registers
+``grp_half``        1           out  the unit's half
+``grp_r_lo``        12          out  the unit's first row
+``grp_w_lo``        9           out  the unit's first word
+``grp_nwp``         7           out  the unit's word pairs
+``grp_unit_last``   1           out  the unit's last group
+``grp_place``       25          out  column, row and last flag of the beat
+==================  ==========  ===  ===========================================
+
+Lane and line cache ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane takes the broadcast above and the three east causes. Between the
+lanes and the line cache:
+
+==================  ===================  ============  ===============================================
+signal              width                from          meaning
+==================  ===================  ============  ===============================================
+``tap_y0, tap_y1``  12 a lane            lane          rows, clamped into the unit's box
+``tap_x0, tap_x1``  12 a lane            lane          luma columns, clamped
+``tap_m0, tap_m1``  11 a lane            lane          chroma columns of the pair's even pixel
+``tap_skip``        1 a lane             lane          the lane needs no taps
+``grp_side``        ``SIDE_W``           lanes, setup  carried unchanged to ``out_side``
+``out_valid``       1                    line cache    a group on ``out_*``, held while skid is set
+``out_y``           4 x 8 a lane         line cache    luma taps A, B, C, D
+``out_c``           4 x 8 a lane         line cache    chroma taps A, B, C, D, U on even lanes
+``out_side``        ``SIDE_W``           line cache    the group's side payload
+``conflict_next``   1                    line cache    to ``stall_ctrl``
+``half_free``       2                    line cache    to the fill, one pulse a unit, in unit order
+==================  ===================  ============  ===============================================
+
+Taps of a lane with ``tap_skip`` set, and chroma taps of a pair whose even lane
+has it set, are undefined. An odd lane takes its partner's ``border_next`` and
+chroma taps (``pair_border_next``, ``pair_m0``, ``pair_m1``). The line cache
+also takes the fill's write port and its own three causes, the middle
+replicas. Its macros are ``u_bank_y00`` to ``u_bank_y11`` and ``u_bank_c00`` to
+``u_bank_c11``, the digits giving row bank and word bank.
+
+Output and stall ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+``out_pack`` takes each lane's ``pixel_y`` and ``pixel_c`` byte, and
+``cache_valid`` and the place bits of ``cache_side`` to follow the group
+through the multiply and sum stages. It drives the ``pix_*`` ports,
+``skid_next`` and ``frame_done``, and takes ``coord_enter`` and the fill and
+conflict causes for its latency assertion only. ``stall_ctrl`` takes
+``skid_next``, ``fill_wait_next`` and ``conflict_next`` and drives
+``stall_skid_w``, ``stall_skid_m``, ``stall_skid_e`` and the same for
+``stall_fill`` and ``stall_conflict``.
+
+Configuration and crossing ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_regs`` drives ``cfg_p``, the configuration in ``pclk``, and
+``start_write``, a one-cycle pulse for an accepted START, and shows the five
+``status_*`` signals that ``cdc`` returns. ``cdc`` drives ``cfg`` and
+``start`` into the core and takes ``frame_done`` and ``overflow``.
+
+Wrappers
+~~~~~~~~
+
+==============  ============================================================================
+wrapper         contents
+==============  ============================================================================
+``node_ram``    one ``fakeram7_128x64`` (``u_macro``), 48 data bits, the upper 16 written
+                as 0. With ``ce`` high it writes when ``we`` is high and reads otherwise,
+                and ``rdata`` holds between reads.
+``cache_ram``   one ``fakeregfile_128x64`` (``u_macro``), both ports on ``clk``, full-word
+                writes. A read of the address written at the same edge returns the old word.
+``clock_gate``  the kit's ``ICGx1_ASAP7_75t_L``, with ``test_enable`` on its scan enable.
+``sync_bit``    two flops. The reset acts only on the first, so nothing lies between them,
+                and a reset of two edges clears the output.
+``reset_sync``  two flops with asynchronous set and synchronous release, output active
+                high. In ``test_mode`` the output is the inverted pin.
+==============  ============================================================================
+
+The behavioural models of the two macros in ``macros/`` have the LEF's pin
+names and directions. They make the read data unknown when an enable is
+unknown, and serve simulation only.
+
+Memories
+--------
+
+==========  ======================  ==============  ==============================================
+instances   macro                   size (um)       use
+==========  ======================  ==============  ==============================================
+2           ``fakeram7_128x64``     16.72 x 21.6    node rows, single port, 48 of 64 bits used
+8           ``fakeregfile_128x64``  8.36 x 33.6     cache banks (Y and C, 2 rows x 2 words), one
+                                                    read and one write port, full-word writes
+==========  ======================  ==============  ==============================================
+
+Both have their pins on one edge, on M4, and obstruct M1 to M4. The kit ships no
+usable simulation model for either (see `Wrappers`_). Each has a single
+Liberty view (clock to output 218 ps, setup and hold 50 ps), so macro paths
+carry a 10% derate for the typical-only view, and every timing figure through
+a macro is an estimate.
+
+Floorplan
+---------
+
+The data flows from west to east: source requests and beats on the west edge,
+the front end and the fill beside them, the line cache in the middle, and the
+lanes and the output in the east. The outline is a 1.6:1 rectangle with its
+long axis west to east.
+
+::
+
+   north +-------------+------------------------+-------------+
+         | node macros |  Y00  C00 Y01  C01     |             |
+         | evaluator   |  row bank 0 (flush)    |  tile setup |
+   west  | check       |  corridor: lookup,     |  lanes      | east
+   src_* | fill        |  address, read and     |  out_pack   | pix_*
+         | apb, cdc    |  capture, stall        |             |
+         |             |  Y10  C10 Y11  C11     |             |
+   south +-------------+------------------------+-------------+
+           apb_*, pclk       clk, rst_n             scan_*
+
+Size
+~~~~
+
+The core is sized from synthesis at 54% utilization, counting the standard
+cells and the macros by their LEF sizes, and is fixed at RTL freeze. The macros
+take 2 x 361.2 + 8 x 280.9 = 2,969.5 um2. At two lanes synthesis gives 44,206
+cells of 6,800.4 um2, so the core needs (6,800.4 + 2,969.5) / 0.54 = 18,092
+um2. At 1.6:1 the height is sqrt(18,092 / 1.6) = 106.3 um, rounded up to whole
+rows, which gives a core of 170.10 x 106.38 um, and the die adds 1.08 um on
+every side. The first placement at four lanes, with 8,202 um2 of cells, derived
+181.60 x 113.94 um (see the run record *First synthesis and placement of gdc*).
+
+The cache macros take 4 x 8.36 + 2 x 8 = 49.4 um of width, well inside the
+middle third (56.7 um). With both rows flush with the edges, the corridor
+between them is 106.38 - 2 x 33.6 = 39.2 um high. It carries the cache's
+lookup, address, read and capture registers, the conflict logic, the stall
+replicas of the middle region and the broadcast from tile setup to the lanes.
+The node macros take 2 x 16.72 + 10 = 43.4 um of the west third.
+
+Macros
+~~~~~~
+
+The cache macros are placed with row bank 0 flush with the
+north edge and row bank 1 flush with the south edge. In each row the Y and C
+macros of one word bank face each other across an 8 um channel (Y mirrored with
+its pins east, C unmirrored with its pins west), and the two pairs stand back
+to back, so each channel holds one bank's address, write data and read
+capture. The node macros sit flush with the north edge in the west third, 10 um
+apart, with their pins east toward the evaluator. The placement script finds
+every macro by its master and instance name and fails unless it finds exactly
+eight and two.
+
+Every macro has a 2 um halo. Through global placement a 6 um strip on the pin
+side of every macro is held at half density, so that hold buffers at the macro
+inputs find room after the clock tree. The strips are removed before detailed
+placement, which would count the taps under them as faults.
+
+Pins
+~~~~
+
+=========================================  ======================================
+ports                                      edge
+=========================================  ======================================
+``src_*``                                  west, below the node macros, on M4
+``pix_*``                                  east, on M4
+``apb_*``, ``pclk``, ``presetn``           south, west third, on M5
+``clk``, ``rst_n``                         south, at the center, on M5
+``scan_*``, ``test_mode``                  south, east third, on M5
+supply (``VDD``, ``VSS``)                  M9 straps over the whole block
+=========================================  ======================================
+
+Power
+~~~~~
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch,
+M7 straps at 21.6 um that join M6 to M8, and an M8 and M9 mesh at 21.6 um whose
+M9 straps are the block's supply pins. The macros' M4 supply bars are joined by
+M5 straps at 2.16 um. M8 and M9 carry no signal, and signals are routed on M2
+to M7, with M1 left to cell pins and rails. The static drop limit is 3% per
+rail, with 1.5 mW on each cache macro and 0.8 mW on each node macro.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the center of the south edge, so its root is as far from
+the west end as from the east end. One tree drives the registers and the ten
+macros, and the clock gates sit in it. ``pclk`` drives only ``apb_regs``, the
+``pclk`` side of ``cdc`` and the APB reset synchronizer. After the tree is built the
+constraints are read again with propagated clocks, so the port budgets count
+from the tree's mean arrival, and timing is repaired after that.
+
+Synthesis uses LVT cells first and SLVT cells where timing needs them, at most
+25% of the cells.
 
 Test source image
 -----------------
@@ -658,9 +1491,10 @@ focal length solved again at each step, until at least 8 of its 64 tiles
 split. At 176 pixels 4 split, and at 192 pixels 19 split (14 of them for
 curvature), so the crop stands at CU = -64, CV = 128, with a focal length of
 344.125 output pixels. The frame has 79 fill units (59 tiles and 20 children),
-2,724 requests and 13,367 beats. The model's estimate is 18,285 cycles at four
-lanes, or 0.896 pixels per lane per cycle, which the testbench's figure
-replaces.
+2,724 requests and 13,367 beats. In the workload run the source answers each
+request 16 cycles after accepting it, then sends one beat a cycle, and
+``pix_ready`` stays high. The model's estimate and the testbench's figures are
+under `Throughput`_.
 
 ==========  ==========  ======================
 register    value       meaning
@@ -724,111 +1558,3 @@ match in order. The ``info.txt`` of each case gives the model's split and
 unit counts, the overflow bit and the group count, which the testbench can
 report beside its own.
 
-Unit interfaces
----------------
-
-The ports below are the contract between units. Every unit also has ``clk``,
-``rst`` and ``scan_en``, and the units that use the configuration take
-``cfg`` (``gdc_pkg::cfg_t``), which is constant during a frame. ``start`` is a
-one-cycle pulse at the first cycle of a frame, after ``cfg`` is captured.
-
-**proj_eval.** ``req_valid``, ``req_ready``, ``req_u`` [11:0], ``req_v`` [11:0],
-``req_tag`` [7:0] in; ``resp_valid``, ``resp_pos`` (``pos_t``), ``resp_tag`` out;
-``stall`` in (skid cause). A request is taken at an edge where ``req_valid``,
-``req_ready`` are high and ``stall`` is low. ``req_ready`` is high in at most one
-cycle of every 8. Responses come back in request order after a fixed number of
-unstalled cycles, as a one-cycle ``resp_valid`` that is held through stalled
-cycles.
-
-**Leaf queue** (in ``curve_check``). Three tile records in tile order, each
-with ``tx``, ``ty`` [6:0], ``split32``, ``split16`` [3:0] (child order NW, NE,
-SW, SE), ``last`` (the frame's last tile) and the 5 x 5 points. There are two
-readers, the fill and tile setup, each with its own pointer:
-``lq_fill_valid`` and the record out, ``lq_fill_next`` in (a pulse that moves
-the fill's pointer to the next record), ``lq_fill_point`` [4:0] in
-(``5 r + c``) and ``lq_fill_pos`` out, a combinational read of that point in the
-fill's current record. Tile setup has the same ports named ``lq_setup_*``, and
-its ``lq_setup_next`` also frees the record.
-
-**fill.** To the line cache: ``cache_wen``, ``cache_wbank`` [1:0] (row bit,
-word bit), ``cache_waddr`` [6:0], ``cache_wdata_y`` [63:0], ``cache_wdata_c``
-[63:0]. To tile setup: the unit queue, two entries, one for each half, with
-``unit_valid``, ``unit_half``, ``unit_level`` [1:0] (0 tile, 1 child, 2 leaf),
-``unit_index`` [3:0] (the child, or the child and leaf, as two 2-bit Z-order
-digits), ``unit_empty``, ``unit_r_lo``, ``unit_r_hi`` [11:0], ``unit_w_lo``,
-``unit_w_hi`` [8:0], ``unit_nwp`` [6:0], and ``unit_next`` in (tile setup has
-taken the entry). ``half_ready`` [1:0] out: every beat of the unit in that half
-is written. ``half_free`` [1:0] in, from the line cache: a pulse when the last
-group of the unit in that half has passed the read. ``overflow`` out: an 8 x 8
-leaf was truncated in this frame.
-
-**tile_setup to lanes and line cache.** One leaf at a time, loaded into shadow
-registers during the previous leaf: the leaf's output origin (x, y), size
-exponent s, ``D``, ``gx``, ``gy``, ``gxy`` for each axis (40-bit signed, units of
-2^-18 pixel), and the unit's half, box, ``nwp``, an ``unit_last`` flag on the
-unit's last leaf and a ``frame_last`` flag on the frame's last leaf.
-``fill_wait_next`` out to ``stall_ctrl``.
-
-**lane to line_cache.** For each group, a common valid, and for each lane the
-clamped taps ``y0``, ``y1`` [11:0], ``x0``, ``x1`` [11:0] (luma columns) and
-``m0``, ``m1`` [10:0] (chroma columns), with the unit's half, ``r_lo``, ``w_lo``
-and ``nwp``, the ``unit_last`` flag, and a side payload that the cache carries
-unchanged with the group (weights, border flags, group position). The cache
-returns, for each lane, the luma taps A, B, C, D and the chroma taps A, B, C, D
-(8 bits each) with the side payload and a valid, one group per cycle at most,
-and gives ``conflict_next`` to ``stall_ctrl`` and ``half_free`` to the fill.
-
-**out_pack.** Per lane the Y and C byte, with the group's ``pix_x``,
-``pix_y``, ``pix_last`` and a valid, from the lanes' last stage. It drives the
-``pix_*`` ports and gives ``skid_next`` to ``stall_ctrl``, and a ``frame_done``
-pulse at the handshake of the last group.
-
-**stall_ctrl.** ``skid_next``, ``fill_wait_next``, ``conflict_next`` in;
-out, for each region (``_w`` west, ``_m`` middle, ``_e`` east), the three cause
-flops ``stall_skid``, ``stall_fill`` and ``stall_conflict``. The replicas load
-the same next state, so they are equal in every cycle.
-
-Conventions shared by every unit:
-
-* One clock, ``clk``. The internal reset ``rst`` is active high, synchronous,
-  and comes from the reset synchronizer.
-* Registers that hold on a stall are clocked through a ``clock_gate`` instance
-  whose enable is ``rst`` or (the stage's valid and not its stall). Each unit
-  takes ``scan_en`` for its gates' test enable.
-* Between units that obey the same stall causes, a valid is taken only at an
-  edge where those causes are low.
-
-Global stall
-------------
-
-The stall has three causes, each a flop, built in ``stall_ctrl``:
-
-===========  ======================================================
-cause        set when
-===========  ======================================================
-skid         the output skid register is full
-fill         the half of the next leaf is not completely written
-conflict     the address stage needs another read pass for its group
-===========  ======================================================
-
-Which unit obeys which cause:
-
-================================================  =====  =====  ========
-registers                                         skid   fill   conflict
-================================================  =====  =====  ========
-lane coordinates, tile setup, address stage       yes    yes    yes
-cache read stage and its macro read enables       yes    yes    no
-tap capture, multiply, sum and round              yes    no     no
-evaluator, check, node macros, fill footprint     yes    no     no
-fill requests, beat counters, cache writes        no     no     no
-east output and skid registers                    own handshake
-================================================  =====  =====  ========
-
-Each cause flop has a replica in the west, middle and east regions.
-
-Latency
--------
-
-Counting every clock edge after the lane's coordinate register, with the
-macro's own sampling as one edge, a pixel reaches the east output register in 6
-unstalled cycles at four lanes. The limit is 9. An RTL assertion checks it.

@@ -1,0 +1,66 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+saw only the requirements and the plan. Each finding below came with a worked
+failing case. The plan was changed where the table says so, and every row names
+the test or run that covers it. A second set of cases (S1 to S5) was found later
+by reading the plan against the requirements.
+
+Testbench runs are named by the testbench's ``+test`` argument, and the unit
+benches by their source file in ``tb/unit`` without its extension.
+
+========  ========  ===========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                 fix, or reason for none                             covering test or run
+========  ========  ===========================================================  ==================================================  ==========================================
+R1        high      A stall built from a registered ``pix_ready`` freezes the    The east output register moves on its own           testbench run ``backpressure``: random
+                    east output register one cycle late. When ready falls with   handshake, beside a one-group skid register. The    ``pix_ready``, every group checked against
+                    group G0 on the port, G1 is still loaded and G0 is lost;     stall cause is "skid full", a flop.                 the model, the last one refused three
+                    when ready rises, G1 is sent twice.                                                                              times
+R2        high      A group needs rows 10 and 12, both in row bank 0. If the     A conflict holds only the stages before the read.   testbench runs ``slope20`` and ``rot90``,
+                    conflict turns off every read enable, the second word is     The read stage issues passes until every missing    and ``cache_tb`` (rotation by 90 degrees,
+                    never read, or the stall never clears.                       word is captured, with per-lane capture enables.    three rows in one row bank)
+R3        high      Four lanes on one output row touch three source rows. At a   Two-word tagged read windows on every macro. The    run record *Conflict count of the line
+                    5 degree slope 26% of groups take two cycles, at 10 degrees  model counts conflicts on the workload and on 0,    cache read windows*, and the
+                    52%, against a throughput limit of 0.82.                     10 and 20 degree slopes before the cache RTL.       ``pixels_per_lane_cycle`` figure of
+                                                                                                                                     testbench run ``workload``
+R4        high      With ``pix_ready`` low, the gated pixel path sees no clock   Clock gate enables include the reset, and every     testbench run ``core_reset``: core reset
+                    edge, so its synchronous reset never acts, and a stale       valid and ready that the block drives is forced     with ``pix_ready`` low and a group on the
+                    group can be taken during reset.                             low by the asynchronously asserted reset.           port; ``east_tb`` with a reset in
+                                                                                                                                     mid-frame; the four-state reset simulation
+                                                                                                                                     is still to be written
+R5        high      Three requests are accepted and 2 of 18 beats returned when  The source shares ``rst_n`` and drops accepted      testbench run ``core_reset``: reset with
+                    ``rst_n`` asserts. The next frame's first request receives   requests. The interface states it, and the core     requests outstanding, both ports offering
+                    16 stale beats.                                              reset's minimum length covers it.                   in the first cycle after release, then a
+                                                                                                                                     whole frame
+R6        medium    The latency count left out the macro's own edge and a        Every edge is counted, and the macro output goes    the latency assertion in ``out_pack`` in
+                    channel register, giving 9 cycles at four lanes and 10 at    straight into the tap capture registers. The        every testbench run, the latency check of
+                    two, against the cap of 9.                                   lookup register of the read windows makes it 8 at   ``cache_tb``, and ``east_tb`` at both lane
+                                                                                 four lanes and 9 at two.                            counts
+R7        medium    With the check one tile ahead, every split tile waits for    The check runs up to three tiles ahead of the       testbench run ``workload``, with the
+                    its evaluations and its fill in series, about 12.5% of the   lanes, the depth of the leaf queue.                 model's count of split tiles
+                    workload's time.
+R8        medium    The stall reached only the pixel path and eight of the ten   The three causes reach every unit's clock gate      stall and broadcast report from the routed
+                    macro enables, so the stall report would measure a net that  enables and all ten macro enables, with replicas    database at both corners, to come with
+                    never crosses the die.                                       in the west, middle and east.                       routing
+R9        low       A crop downscaled by 1.37 needs 92 entries per bank for a    None. Overflow splits the fill as the requirements  testbench run ``minify``, checked against
+                    32 x 32 tile, so most tiles overflow a half and throughput   ask, and the workload is at unit scale. The         the model, printing its throughput
+                    falls to about 0.54.                                         behaviour is specified and its throughput stated.
+S1        high      V filtered at the odd pixel's own position is displaced      Both chroma samples of a pair are filtered at the   model test ``test_chroma_at_even_pixel``,
+                    half a chroma sample from U, so colour edges fringe, and     even pixel's position, which the odd lane           and every testbench run (the model is the
+                    the model written from the same sentence agrees.             receives. The siting is stated in the               reference)
+                                                                                 specification.
+S2        high      At a 90 degree rotation four lanes need rows r to r+4, so    Read passes repeat until every missing word is      testbench run ``rot90``, and ``cache_tb``
+                    one row bank needs three new words, but only two passes      captured, with the conflict cause held until then.  (four words in one word bank under
+                    existed.                                                                                                         minification by 16)
+S3        high      The conflict held the multiply stage while the macro read    The conflict holds only the stages before the       ``cache_tb`` with random stalls and
+                    moved on, so a new word replaced a tap that the held group   read. The stages after the capture keep moving and  back-to-back conflicts, and testbench run
+                    still needed.                                                take one empty slot for each extra pass.            ``slope20``
+S4        high      Output back-pressure froze the fill's handshakes, so a       Request valid, beat ready, the write address and    testbench run ``backpressure`` with the
+                    request was accepted once each stalled cycle and beats       the beat counters obey no stall cause. Only the     source's ready and beats randomized,
+                    overwrote each other.                                        fill planner obeys the skid cause.                  checking the request list against the
+                                                                                                                                     model; ``west_fill_tb``
+S5        high      A core reset during the start handshake cleared the          The core reset is synchronized into ``pclk``.       testbench run ``reset_lengths``: a core
+                    acknowledge before ``pclk`` saw it, and the frame restarted  While it is active the start request is cleared     reset in each cycle of the start handshake
+                    when the reset ended.                                        and new starts are refused.                         leaves the core idle; ``west_apb_cdc_tb``
+========  ========  ===========================================================  ==================================================  ==========================================

@@ -1,0 +1,153 @@
+Mousehole-GDC integration
+=========================
+
+``gdc`` is handed to the SoC as one flat hard block, and the SoC carries two
+instances of it, each time-shared across the camera's output views. This note
+lists what the SoC needs to place, connect, time and test the block. The ports
+and registers are specified in *Mousehole-GDC interface*, and the design in
+*Mousehole-GDC specification*.
+
+Hand-off views
+--------------
+
+The views are built by ``make`` from a clean checkout into ``build/gdc``.
+Timing views cover the slow corner (SS, 0.63 V, 100 C) for setup and hold and
+the fast corner for hold.
+
+======================  ============================================  ==================================
+view                    contents                                      built by
+======================  ============================================  ==================================
+netlist                 synthesized netlist, ``synth/gdc.v``          ``make synth``
+placed netlist and DEF  scan-stitched, ``place/gdc_placed.v`` and     ``make place``
+                        ``place/gdc_placed.def``
+SDC by mode             ``func`` and ``shift``, ideal clocks          ``constraints/`` (source files)
+GDS                     merged layout                                 still to come
+LEF                     abstract with pins and obstructions           still to come
+Liberty                 timing model, one per corner                  still to come
+SPEF                    extracted parasitics, one per corner          still to come
+SDC, routed             the two modes with propagated clocks          still to come
+======================  ============================================  ==================================
+
+The other targets are ``make floorplan``, ``make check-floorplan`` (the
+placed design against the floorplan and scan targets), ``make equivalence``
+(the placed netlist against the RTL), ``make early`` (the early sign-off
+checks on the placed design) and ``make clean``. The clock tree, routing and
+the final views above come next. Until then every figure in the run records
+stops at detailed placement.
+
+The memories have a typical-only Liberty view, so timing through them is an
+estimate in every view.
+
+Clocks and resets
+-----------------
+
+=========  ======  ==============================================================
+clock      period  notes
+=========  ======  ==============================================================
+``clk``    941 ps  core, enters at the center of the south edge on M5
+``pclk``   10 ns   APB, asynchronous to ``clk``, south edge, west third
+=========  ======  ==============================================================
+
+Both clocks must run while either reset is asserted and until it is released,
+because every flop except the reset synchronizers resets synchronously. The
+resets assert asynchronously and need no timing at the SoC, and their minimum
+lengths are in *Mousehole-GDC interface*, Resets. The source of requests and
+beats must share ``rst_n`` with the block.
+
+The constraints use 28 ps of setup and 8 ps of hold uncertainty and a 5%
+derate both ways (10% on the memories). In the shift mode both clocks run at
+10 ns with ``scan_en`` and ``test_mode`` high.
+
+Port timing
+-----------
+
+Each budget is the part of the ``clk`` or ``pclk`` cycle that lies outside the
+block, counted from the mean clock arrival at the block's registers: an input
+budget is the delay from that edge to the pin, an output budget the time that
+the SoC needs after the pin. Every port is driven by a ``BUFx2_ASAP7_75t_L``
+and loaded with 5 fF. The hold budget of every port is 0.
+
+===================================================  =====  ==================  ============
+ports                                                dir    budget, ``func``    ``shift``
+===================================================  =====  ==================  ============
+``src_req_ready``, ``src_beat_*`` inputs             in     424 ps              5 ns
+``src_req_*`` outputs, ``src_beat_ready``            out    424 ps              5 ns
+``pix_ready``                                        in     470 ps              5 ns
+``pix_*`` outputs                                    out    376 ps              5 ns
+``apb_*`` inputs                                     in     5 ns                5 ns
+``apb_*`` outputs                                    out    5 ns                5 ns
+``scan_in[0..7]``, ``scan_out[0..7]``                both   half of ``clk``     5 ns
+``scan_in[8]``, ``scan_out[8]``                      both   5 ns                5 ns
+===================================================  =====  ==================  ============
+
+The block's mean clock arrival will be reported from the routed database, and
+the SoC's clock should reach the launching and capturing flops outside at the
+same time. Two paths are asynchronous: ``rst_n`` forces ``src_req_valid``,
+``src_beat_ready`` and ``pix_valid`` low within one ``clk`` period of its fall,
+and ``presetn`` forces ``apb_pready`` low within one ``pclk`` period.
+
+Placement and supplies
+----------------------
+
+The block is a 1.6:1 rectangle with its long axis west to east. The source
+ports (``src_*``) are on the west edge, the output ports (``pix_*``) on the
+east edge, and APB, clocks, resets and scan on the south edge. Its size is
+derived in *Mousehole-GDC specification*, Floorplan, and the LEF will carry the
+final figure.
+
+``VDD`` and ``VSS`` are M9 straps, 1.6 um wide at a 21.6 um pitch, the first
+3.0 um inside the core, over the whole block. The SoC grid connects to them
+from above. Sign-off checks the block's static drop with supply on every second
+pair of straps, 43.2 um apart, so the SoC must feed at least those. The block
+keeps its drop within 3% per rail measured from its M9 pins, assuming 1.5 mW
+for each cache macro and 0.8 mW for each node macro. The SoC's drop down to
+those pins adds to it and must be budgeted at the SoC level.
+
+Signals inside the block use M1 to M7, and M8 and M9 carry only the supply
+mesh, so no SoC signal can be routed over the block.
+
+Source duties
+-------------
+
+The memory controller that answers the west port must:
+
+* return the beats of every request in request order, and the beats of one
+  request in word order, because beats carry no tag;
+* share ``rst_n`` and drop every accepted request and every undelivered beat
+  when it falls;
+* expect up to two fill units of requests outstanding, and any number of
+  requests accepted before their beats are sent.
+
+The throughput figure in the specification assumes that the source answers a
+request 16 cycles after accepting it and then sends one beat a cycle. A slower
+source lowers the throughput and changes nothing else.
+
+Scan
+----
+
+Scan is full, with nine chains: ``scan_in[0]`` to ``scan_in[7]`` and
+``scan_out[0]`` to ``scan_out[7]`` on ``clk``, and ``scan_in[8]`` and
+``scan_out[8]`` on ``pclk``. The ``clk`` flops are cut into eight chains of
+equal length, and the run records give the lengths of each placement. ASAP7
+scan flops have only QN, so every chain inverts, and the test program must
+count the inversions of each chain.
+
+For shift, ``scan_en`` and ``test_mode`` are high and both clocks run at
+10 ns. With ``test_mode`` high, each reset pin drives its reset directly, so
+the reset synchronizers, the only six flops outside the chains, are bypassed
+and the tester controls the resets. In functional operation both pins must be
+low.
+
+Latency to the view blender
+---------------------------
+
+The view blender east of the block aligns views by cycle count, so the block
+keeps a fixed pipeline. At two lanes, with no stall, every group reaches the
+east output register exactly 9 ``clk`` cycles after its first pixel entered the
+lane's coordinate register. With stalls, the cycles between the two in which
+no stall cause is set never number more than 9, the specification's limit.
+Back-pressure on ``pix_ready`` sets the skid cause only once the skid register
+beside the output register is full. The pipeline is the same for every group,
+every frame and both instances, and the ID register reads the lane count. An
+assertion checks the count in every simulation. At two lanes no stage can be
+added on this path without breaking the contract.
