@@ -10,6 +10,8 @@ module fakeram7_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // An edge without the enable leaves the read data unknown, as the kit's
+  // models do
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
       if (we_in === 1'b1)
@@ -19,7 +21,7 @@ module fakeram7_128x64 (
       else
         rd_out <= 64'bx;
     end
-    else if (ce_in !== 1'b0) begin
+    else begin
       rd_out <= 64'bx;
     end
   end

@@ -14,11 +14,12 @@ module fakeregfile_128x64 (
   reg [63:0] mem [0:127];
 
   // Both ports sample at their own edge, so a read of the address written at
-  // the same edge returns the old word.
+  // the same edge returns the old word. An edge without the read enable
+  // leaves the read data unknown, as the kit's models do.
   always @(posedge rclk) begin
     if (ren_in === 1'b1)
       rdata_out <= mem[raddr_in];
-    else if (ren_in !== 1'b0)
+    else
       rdata_out <= 64'bx;
   end
 

@@ -140,12 +140,17 @@ module apb_regs
   // Setup phase capture
   logic       start_request;
   logic       start_refused;
+  logic       frame_empty;
   logic [4:0] index_q;
   logic       bad_access_q;
   logic       start_request_q;
 
   assign start_request = apb_pwrite & mapped & (index == 5'(CTRL)) & apb_pwdata[0];
-  assign start_refused = status_busy | status_start_pending | status_core_reset;
+  // A frame with no tile or no source pixel would never end, so its START is
+  // refused as well. This also catches a START held through an APB reset.
+  assign frame_empty = (out_width[11:5] == 7'd0) | (out_height[11:5] == 7'd0)
+                     | (src_width[12:1] == 12'd0) | (src_height == 13'd0);
+  assign start_refused = status_busy | status_start_pending | status_core_reset | frame_empty;
 
   // pslverr comes straight from a flop, because the APB budgets leave no
   // time for a path from psel or penable to the port.

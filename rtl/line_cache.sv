@@ -403,14 +403,14 @@ module line_cache
     assign wen[bank] = cache_wen & (cache_wbank == 2'(bank));
   end
 
-  cache_ram u_bank_y00 (.clk(clk), .ren(y_ren[0]), .raddr(y_raddr[0]), .rdata(y_rdata[0]), .wen(wen[0]), .waddr(cache_waddr), .wdata(cache_wdata_y));
-  cache_ram u_bank_y01 (.clk(clk), .ren(y_ren[1]), .raddr(y_raddr[1]), .rdata(y_rdata[1]), .wen(wen[1]), .waddr(cache_waddr), .wdata(cache_wdata_y));
-  cache_ram u_bank_y10 (.clk(clk), .ren(y_ren[2]), .raddr(y_raddr[2]), .rdata(y_rdata[2]), .wen(wen[2]), .waddr(cache_waddr), .wdata(cache_wdata_y));
-  cache_ram u_bank_y11 (.clk(clk), .ren(y_ren[3]), .raddr(y_raddr[3]), .rdata(y_rdata[3]), .wen(wen[3]), .waddr(cache_waddr), .wdata(cache_wdata_y));
-  cache_ram u_bank_c00 (.clk(clk), .ren(c_ren[0]), .raddr(c_raddr[0]), .rdata(c_rdata[0]), .wen(wen[0]), .waddr(cache_waddr), .wdata(cache_wdata_c));
-  cache_ram u_bank_c01 (.clk(clk), .ren(c_ren[1]), .raddr(c_raddr[1]), .rdata(c_rdata[1]), .wen(wen[1]), .waddr(cache_waddr), .wdata(cache_wdata_c));
-  cache_ram u_bank_c10 (.clk(clk), .ren(c_ren[2]), .raddr(c_raddr[2]), .rdata(c_rdata[2]), .wen(wen[2]), .waddr(cache_waddr), .wdata(cache_wdata_c));
-  cache_ram u_bank_c11 (.clk(clk), .ren(c_ren[3]), .raddr(c_raddr[3]), .rdata(c_rdata[3]), .wen(wen[3]), .waddr(cache_waddr), .wdata(cache_wdata_c));
+  cache_ram u_bank_y00 (.clk(clk), .scan_en(scan_en), .ren(y_ren[0]), .raddr(y_raddr[0]), .rdata(y_rdata[0]), .wen(wen[0]), .waddr(cache_waddr), .wdata(cache_wdata_y));
+  cache_ram u_bank_y01 (.clk(clk), .scan_en(scan_en), .ren(y_ren[1]), .raddr(y_raddr[1]), .rdata(y_rdata[1]), .wen(wen[1]), .waddr(cache_waddr), .wdata(cache_wdata_y));
+  cache_ram u_bank_y10 (.clk(clk), .scan_en(scan_en), .ren(y_ren[2]), .raddr(y_raddr[2]), .rdata(y_rdata[2]), .wen(wen[2]), .waddr(cache_waddr), .wdata(cache_wdata_y));
+  cache_ram u_bank_y11 (.clk(clk), .scan_en(scan_en), .ren(y_ren[3]), .raddr(y_raddr[3]), .rdata(y_rdata[3]), .wen(wen[3]), .waddr(cache_waddr), .wdata(cache_wdata_y));
+  cache_ram u_bank_c00 (.clk(clk), .scan_en(scan_en), .ren(c_ren[0]), .raddr(c_raddr[0]), .rdata(c_rdata[0]), .wen(wen[0]), .waddr(cache_waddr), .wdata(cache_wdata_c));
+  cache_ram u_bank_c01 (.clk(clk), .scan_en(scan_en), .ren(c_ren[1]), .raddr(c_raddr[1]), .rdata(c_rdata[1]), .wen(wen[1]), .waddr(cache_waddr), .wdata(cache_wdata_c));
+  cache_ram u_bank_c10 (.clk(clk), .scan_en(scan_en), .ren(c_ren[2]), .raddr(c_raddr[2]), .rdata(c_rdata[2]), .wen(wen[2]), .waddr(cache_waddr), .wdata(cache_wdata_c));
+  cache_ram u_bank_c11 (.clk(clk), .scan_en(scan_en), .ren(c_ren[3]), .raddr(c_raddr[3]), .rdata(c_rdata[3]), .wen(wen[3]), .waddr(cache_waddr), .wdata(cache_wdata_c));
 
   // Saved words. A read that shifts moves the old macro output here.
   logic [3:0][63:0] y_saved_word;

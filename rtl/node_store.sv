@@ -56,6 +56,7 @@ module node_store
 
   node_ram u_ram0 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ce0),
     .we(write0),
     .addr(addr),
@@ -65,6 +66,7 @@ module node_store
 
   node_ram u_ram1 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ce1),
     .we(write1),
     .addr(addr),

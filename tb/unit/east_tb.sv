@@ -42,10 +42,8 @@ module east_tb;
   logic stall_skid_w;
   logic stall_skid_m;
   logic stall_skid_e;
-  logic stall_fill_w;
   logic stall_fill_m;
   logic stall_fill_e;
-  logic stall_conflict_w;
   logic stall_conflict_m;
   logic stall_conflict_e;
 
@@ -58,10 +56,8 @@ module east_tb;
     .stall_skid_w(stall_skid_w),
     .stall_skid_m(stall_skid_m),
     .stall_skid_e(stall_skid_e),
-    .stall_fill_w(stall_fill_w),
     .stall_fill_m(stall_fill_m),
     .stall_fill_e(stall_fill_e),
-    .stall_conflict_w(stall_conflict_w),
     .stall_conflict_m(stall_conflict_m),
     .stall_conflict_e(stall_conflict_e)
   );

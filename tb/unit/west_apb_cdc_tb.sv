@@ -212,6 +212,11 @@ module tb;
     return 32'd0;
   endfunction
 
+  // START is refused for a frame without a tile or a source pixel
+  function automatic bit frame_empty();
+    return (mirror[2][11:5] == 0) || (mirror[2][27:21] == 0) || (mirror[3][12:1] == 0) || (mirror[3][28:16] == 0);
+  endfunction
+
   function automatic bit settled();
     return ($realtime - last_event > 200.0) && !frame_active && rst_n && presetn && !prst;
   endfunction
@@ -232,14 +237,14 @@ module tb;
     apb_paddr = address;
     apb_pwdata = data;
     @(posedge pclk);
-    start_refused_at_access = status_busy | status_start_pending | status_core_reset;
+    start_refused_at_access = status_busy | status_start_pending | status_core_reset | frame_empty();
     @(negedge pclk);
     apb_penable = 1'b1;
     forever begin
       @(posedge pclk);
       if (apb_pready === 1'b1)
         break;
-      start_refused_at_access = status_busy | status_start_pending | status_core_reset;
+      start_refused_at_access = status_busy | status_start_pending | status_core_reset | frame_empty();
     end
     read_data = apb_prdata;
     read_error = apb_pslverr;
@@ -327,7 +332,7 @@ module tb;
         starts_refused++;
       else
         starts_accepted++;
-      if (was_settled && settled_at_access && read_error) begin
+      if (was_settled && settled_at_access && read_error && !frame_empty()) begin
         $error("START refused while idle");
         errors++;
       end
@@ -392,6 +397,8 @@ module tb;
       $error("write in the first cycle after APB reset lost: %h", read_data);
       errors++;
     end
+    apb_transfer(1'b1, 12'h008, 32'h0040_0040);
+    apb_transfer(1'b1, 12'h00c, 32'h0080_0080);
     core_reset_pulse();
     wait (status_core_reset === 1'b0);
     apb_transfer(1'b1, 12'h000, 32'd1);

@@ -1,3 +1,5 @@
+sim/cells/ICGx1_ASAP7_75t_L.sv
+rtl/clock_gate.sv
 macros/fakeram7_128x64.v
 macros/fakeregfile_128x64.v
 rtl/node_ram.sv

@@ -23,7 +23,7 @@ module tb;
   logic [47:0] node_rdata;
   logic [47:0] node_model [128];
 
-  node_ram u_node (.clk(clk), .ce(node_ce), .we(node_we), .addr(node_addr), .wdata(node_wdata),
+  node_ram u_node (.clk(clk), .scan_en(1'b0), .ce(node_ce), .we(node_we), .addr(node_addr), .wdata(node_wdata),
                    .rdata(node_rdata));
 
   // Cache RAM against an array
@@ -35,21 +35,20 @@ module tb;
   logic [63:0] cache_wdata = '0;
   logic [63:0] cache_model [128];
 
-  cache_ram u_cache (.clk(clk), .ren(cache_ren), .raddr(cache_raddr), .rdata(cache_rdata),
+  cache_ram u_cache (.clk(clk), .scan_en(1'b0), .ren(cache_ren), .raddr(cache_raddr), .rdata(cache_rdata),
                      .wen(cache_wen), .waddr(cache_waddr), .wdata(cache_wdata));
 
   // Stall causes
   logic skid_next = 1'b0;
   logic fill_wait_next = 1'b0;
   logic conflict_next = 1'b0;
-  logic [8:0] stalls;
+  logic [6:0] stalls;
 
   stall_ctrl u_stall (.clk(clk), .rst(rst), .skid_next(skid_next), .fill_wait_next(fill_wait_next),
                       .conflict_next(conflict_next),
                       .stall_skid_w(stalls[0]), .stall_skid_m(stalls[1]), .stall_skid_e(stalls[2]),
-                      .stall_fill_w(stalls[3]), .stall_fill_m(stalls[4]), .stall_fill_e(stalls[5]),
-                      .stall_conflict_w(stalls[6]), .stall_conflict_m(stalls[7]),
-                      .stall_conflict_e(stalls[8]));
+                      .stall_fill_m(stalls[3]), .stall_fill_e(stalls[4]),
+                      .stall_conflict_m(stalls[5]), .stall_conflict_e(stalls[6]));
 
   // Synchronizer and reset synchronizer
   logic sync_d = 1'b0;
@@ -69,7 +68,7 @@ module tb;
     // Reset: causes and synchronizer clear within two edges
     sync_d = 1'b1;
     repeat (2) @(negedge clk);
-    check(stalls === 9'd0 && sync_q === 1'b0, "stall or sync not cleared by reset");
+    check(stalls === 7'd0 && sync_q === 1'b0, "stall or sync not cleared by reset");
     rst = 1'b0;
 
     // Reset synchronizer: asynchronous assertion, release after two edges
@@ -126,7 +125,7 @@ module tb;
       #0.1;
       check(node_rdata === node_expect, $sformatf("node read %h, expected %h", node_rdata, node_expect));
       check(cache_rdata === cache_expect, $sformatf("cache read %h, expected %h", cache_rdata, cache_expect));
-      check(stalls === {{3{cause_history[2]}}, {3{cause_history[1]}}, {3{cause_history[0]}}},
+      check(stalls === {{2{cause_history[2]}}, {2{cause_history[1]}}, {3{cause_history[0]}}},
             "stall replicas differ from the next state");
       if (cycle > 2)
         check(sync_q === sync_history[1], "sync_bit latency is not two edges");
