@@ -64,3 +64,38 @@ S5        high      A core reset during the start handshake cleared the         
                     acknowledge before ``pclk`` saw it, and the frame restarted  While it is active the start request is cleared     reset in each cycle of the start handshake
                     when the reset ended.                                        and new starts are refused.                         leaves the core idle; ``west_apb_cdc_tb``
 ========  ========  ===========================================================  ==================================================  ==========================================
+
+
+Review of the architecture changes
+----------------------------------
+
+The changes made while the units were built (two lanes, the cache's lookup
+register, the read window as built, the cache address rule, the moved workload
+crop, the fill wait and the shared midpoints) were reviewed in the same way,
+by a reviewer who had no part in them.
+
+========  ========  ==========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                fix, or reason for none                             covering test or run
+========  ========  ==========================================================  ==================================================  ==========================================
+A1        high      The read windows and the node store take a word from a      Each wrapper clocks its macro through a clock gate  every testbench run and the cache unit
+                    macro's output several edges after its read, but the kit's  on the enable, so the output holds between reads.   bench, with the stricter macro models
+                    models leave the output unknown after an edge without the   The macro models give unknown data on an edge
+                    enable. With such a model the cache unit bench fails from   without the enable.
+                    the first window hit.
+A2        medium    The fill and conflict causes do not reach the west units    No change to the design. The units that end a       stall and broadcast report
+                    or the node macros, and the conflict cause reaches no       cause must not obey it (S4, S3). The skid cause,    (scripts/stall_report.py)
+                    macro enable, so only one of the three causes crosses the   which every unit obeys, reaches every region and
+                    whole die.                                                  all ten macro enables. The specification's
+                                                                                sentence is corrected.
+A3        low       An overflowing 8 x 8 leaf is cut to 8 row pairs and 8 word  No change. Truncation is a flagged degraded mode    testbench run overflow8, against the model
+                    pairs whatever its shape, so a tall, narrow leaf keeps 16   (STATUS.OVERFLOW), and a cut by shape would need a
+                    rows where 64 would fit.                                    division in the fill. Listed as a known weakness.
+A4        low       The moved workload splits 19 tiles but no 16 x 16 child,    The testbench also runs the curve case, whose       testbench run curve
+                    so its figure leaves out 8 x 8 leaves and leaf-sized fill   tiles and children split for curvature, and prints
+                    units.                                                      its throughput.
+A5        low       The specification quoted placed cell counts from before     The figures now name the run they come from.        runs/lanes_choice.rst
+                    the last tile setup fix.
+A6        low       At two lanes the unstalled latency is 9 cycles, the limit,  No change. The paths across the die are held to     RTL assertion in every run, and the
+                    so no stage can be added for wire pipelining between the    one cycle by placement, and the count is checked.   latency check (scripts/latency_check.py)
+                    corridor and the east lanes.
+========  ========  ==========================================================  ==================================================  ==========================================

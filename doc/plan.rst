@@ -43,11 +43,12 @@ unit               job
 ``stall_ctrl``     the three stall cause flops and their regional replicas
 =================  ==============================================================
 
-The lane count ``LANES`` is 2 or 4, and we build two lanes. Two lanes place
-48,485 cells against 58,240 at four, which is nearer the 50,000 that the
-block is planned for, and they also give more pixels per lane and cycle (see
-`Throughput`_). Both lane counts are built and tested. Three lanes are not offered, because an output group holds four
-pixels and a third lane would need a packer that splits lanes across groups.
+The lane count ``LANES`` is 2 or 4, and we build two lanes. At the first full
+synthesis two lanes placed 48,485 cells against 58,240 at four, which is
+nearer the 50,000 that the block is planned for, and they also give more
+pixels per lane and cycle (see `Throughput`_). Both lane counts are built and
+tested. Three lanes are not offered, because an output group holds four pixels
+and a third lane would need a packer that splits lanes across groups.
 
 Frame processing
 ----------------
@@ -988,8 +989,11 @@ fill         the half of the next leaf is not completely written
 conflict     the address stage needs another read pass for its group
 ===========  ======================================================
 
-Every cause reaches every unit's clock gate enables and all ten macro enables
-in the next cycle, and each unit obeys the causes it must:
+Each cause reaches, in the next cycle, the clock gate enables and macro
+enables of every unit that obeys it. The skid cause is obeyed everywhere, so it
+reaches every region and all ten macro enables. The units that end the fill
+and conflict causes must not obey them, because their handshakes and reads are
+what end them, so those two causes reach only the middle and east regions:
 
 ===================================================  =====  =====  ========
 registers                                            skid   fill   conflict
