@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -74,6 +74,7 @@
       "+test=minify",
       "+test=overflow8",
       "+test=border",
+      "+test=curve",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_lengths",

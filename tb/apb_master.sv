@@ -26,6 +26,7 @@ module apb_master (
   int wait_limit = 100;
   longint accept_cycle = 0;
   realtime accept_time = 0;
+  bit last_error = 0;
   int transfers = 0;
 
   // Outputs change this long after a pclk edge. Verilator runs the
@@ -41,15 +42,11 @@ module apb_master (
     if (armed && !presetn && pready)
       fail("apb_pready is high while presetn is asserted");
 
-  // One transfer. With start_now set, the setup phase is driven at once
-  // instead of at the next edge, for an access in the first cycle after a reset.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output bit error, input bit start_now = 0);
+                        output logic [31:0] read_data, output bit error);
     int waited;
-    if (!start_now) begin
-      @(posedge pclk);
-      #(DRIVE_NS);
-    end
+    @(posedge pclk);
+    #(DRIVE_NS);
     psel = 1;
     penable = 0;
     pwrite = write;
@@ -75,6 +72,7 @@ module apb_master (
     error = pslverr;
     accept_cycle = cycle;
     accept_time = $realtime;
+    last_error = pslverr;
     transfers++;
     #(DRIVE_NS);
     psel = 0;
@@ -82,25 +80,26 @@ module apb_master (
     pwrite = 0;
   endtask
 
-  task automatic write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0,
-                       input bit start_now = 0);
+  task automatic write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
     logic [31:0] unused;
     bit error;
-    access(1, address, data, unused, error, start_now);
+    access(1, address, data, unused, error);
     if (error != expect_error)
       fail($sformatf("write of 0x%08h to 0x%03h: apb_pslverr %0d, expected %0d", data, address, error, expect_error));
   endtask
 
-  task automatic read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0,
-                      input bit start_now = 0);
+  // A read that fails returns 0
+  task automatic read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
     bit error;
-    access(0, address, 32'h0, data, error, start_now);
+    access(0, address, 32'h0, data, error);
     if (error != expect_error)
       fail($sformatf("read of 0x%03h: apb_pslverr %0d, expected %0d", address, error, expect_error));
+    if (error && data != 0)
+      fail($sformatf("failed read of 0x%03h returns 0x%08h", address, data));
   endtask
 
-  // Drives a write while presetn is asserted, as far as the access phase.
-  // The caller takes the bus back when it releases the reset.
+  // Holds a write on the bus while presetn is asserted. It must not
+  // complete, and the caller abandons it when the reset is released.
   task automatic offer_in_reset(input logic [11:0] address, input logic [31:0] data);
     psel = 1;
     penable = 0;

@@ -214,6 +214,22 @@ module gdc_tb;
     program_case = name;
   endtask
 
+  // The model's overflow bit for a case, from its info.txt
+  function automatic int case_overflow(input string name);
+    int fd;
+    string line;
+    int value;
+    value = -1;
+    fd = open_case(name, "info.txt");
+    while (next_data_line(fd, line))
+      if ($sscanf(line, "overflow: %d", value) == 1)
+        break;
+    $fclose(fd);
+    if (value < 0)
+      fail({name, "/info.txt has no overflow line"});
+    return value;
+  endfunction
+
   // Writes the configuration of a case, without its START write
   task automatic configure(input string name);
     load_program(name);
@@ -266,8 +282,9 @@ module gdc_tb;
   endtask
 
   // One whole frame: START, every group and request checked, STATUS after
-  task automatic run_frame(input string name, input int expect_overflow, output longint cycles);
+  task automatic run_frame(input string name, output longint cycles);
     logic [31:0] previous;
+    int expect_overflow;
     logic [31:0] status;
     longint start_cycle;
     wait_idle(previous);
@@ -287,7 +304,8 @@ module gdc_tb;
     wait_idle(status);
     if (status[23:16] != 8'(previous[23:16] + 1))
       fail($sformatf("%s: FRAME_COUNT went from %0d to %0d", name, previous[23:16], status[23:16]));
-    if (expect_overflow >= 0 && status[OVERFLOW] != expect_overflow[0])
+    expect_overflow = case_overflow(name);
+    if (status[OVERFLOW] != expect_overflow[0])
       fail($sformatf("%s: STATUS.OVERFLOW is %0d, expected %0d", name, status[OVERFLOW], expect_overflow));
     $display("frame %s: %0d groups in %0d cycles, %0d beats, %0d cycles with pix_valid held", name,
              sink.expected.size(), cycles, source.beats, sink.stalled_cycles);
@@ -304,7 +322,7 @@ module gdc_tb;
     #0.2;
     rst_n = 0;
     presetn = 0;
-    #(2.5 * RESET_NS + random_ns(0.0, 10.0));
+    #(5.0 * CORE_RESET_NS + random_ns(0.0, 10.0));
     off_edges();
     presetn = 1;
     #(random_ns(0.0, 10.0));
@@ -320,7 +338,7 @@ module gdc_tb;
       fail($sformatf("STATUS reads 0x%08h after reset, expected 0", status));
   endtask
 
-  // Resets at the minimum length: 0 core, 1 APB, 2 both
+  // Resets by kind: 0 core, 1 APB, 2 both
   task automatic assert_resets(input int kind);
     off_edges();
     if (kind != 1) begin
@@ -340,6 +358,30 @@ module gdc_tb;
       presetn = 1;
   endtask
 
+  // Each reset at its minimum length, asserted together when both
+  task automatic pulse_resets(input int kind);
+    assert_resets(kind);
+    if (kind == 0) begin
+      #(CORE_RESET_NS);
+      release_resets(0);
+    end else begin
+      #(APB_RESET_NS);
+      release_resets(1);
+      if (kind == 2) begin
+        #(CORE_RESET_NS - APB_RESET_NS);
+        release_resets(0);
+      end
+    end
+  endtask
+
+  // After a core reset STATUS reads 0 once CORE_RESET has cleared
+  task automatic expect_reset_status();
+    logic [31:0] status;
+    wait_idle(status);
+    if (status != 0)
+      fail($sformatf("STATUS reads 0x%08h after a core reset", status));
+  endtask
+
   // No transfer may start on any port for this many cycles
   task automatic expect_quiet(input int count);
     source.abort();
@@ -353,7 +395,7 @@ module gdc_tb;
   task automatic test_workload();
     longint cycles;
     configure("workload");
-    run_frame("workload", 0, cycles);
+    run_frame("workload", cycles);
     $display("FIGURE pixels_per_lane_cycle %0.4f", lane_rate(cycles));
     $display("FIGURE cycles %0d", cycles);
   endtask
@@ -366,21 +408,22 @@ module gdc_tb;
     source.ready_percent = 50;
     source.gap_percent = 25;
     configure("small");
-    run_frame("small", 0, cycles);
-    sink.ready_percent = 25;
+    run_frame("small", cycles);
+    sink.ready_percent = 75;
     source.ready_percent = 80;
-    source.gap_percent = 50;
-    run_frame("small", 0, cycles);
+    source.gap_percent = 10;
+    configure("random");
+    run_frame("random", cycles);
   endtask
 
-  task automatic test_view(input string name, input int expect_overflow, input int ready_percent);
+  task automatic test_view(input string name, input int ready_percent);
     longint cycles;
     sink.ready_percent = ready_percent;
     source.ready_percent = ready_percent;
     configure(name);
-    run_frame(name, expect_overflow, cycles);
-    if (name == "minify")
-      $display("FIGURE minify_pixels_per_lane_cycle %0.4f", lane_rate(cycles));
+    run_frame(name, cycles);
+    if (name == "minify" || name == "curve")
+      $display("FIGURE %s_pixels_per_lane_cycle %0.4f", name, lane_rate(cycles));
   endtask
 
   // Core reset with a group refused on the east port and beats owed on the west port
@@ -389,9 +432,9 @@ module gdc_tb;
     longint start_cycle;
     longint cycles;
     int waited;
-    configure("small");
+    configure("random");
     wait_idle(status);
-    start_frame("small", start_cycle);
+    start_frame("random", start_cycle);
 
     // Beats are held back until a request is owed, then the east port is
     // refused until a group waits there. Tried again further on in the frame
@@ -430,22 +473,22 @@ module gdc_tb;
     sink.set_ready_now(1);
     source.paused = 0;
 
-    // The APB side sees the reset and refuses a START
-    #(3 * 10.0);
+    // The APB side sees the reset at once and refuses a START. The other
+    // STATUS bits follow through their synchronizers, so they are read last.
     read_status(status);
     if (!status[CORE_RESET])
-      fail($sformatf("STATUS 0x%08h shows no CORE_RESET while rst_n is asserted", status));
+      fail($sformatf("STATUS reads 0x%08h just after rst_n is asserted", status));
     apb.write(CTRL, 32'h1, 1);
     read_status(status);
-    if (status[BUSY] || status[START_PENDING])
-      fail($sformatf("STATUS 0x%08h while the core is in reset", status));
-    #(random_ns(5.0, 20.0));
+    if (status != (1 << CORE_RESET))
+      fail($sformatf("STATUS reads 0x%08h while rst_n is asserted", status));
+    #(random_ns(0.0, 10.0));
     release_resets(0);
 
     // First cycle after the reset: both ports offer, nothing may move
     expect_quiet(400);
-    wait_idle(status);
-    run_frame("small", 0, cycles);
+    expect_reset_status();
+    run_frame("random", cycles);
   endtask
 
   // APB reset alone in mid-frame: the frame finishes on its captured configuration
@@ -467,14 +510,14 @@ module gdc_tb;
     #(random_ns(0.0, 10.0));
     assert_resets(1);
     apb.offer_in_reset(OUT_SIZE, 32'hFFFF_FFFF);
-    #(RESET_NS - 10.0 + random_ns(0.0, 1.0));
+    #(APB_RESET_NS + random_ns(5.0, 15.0));
     release_resets(1);
+    apb.release_bus();
 
-    // First cycle after the reset
-    apb.read(ID, data, 0, 1);
+    // A transfer in the first cycle after the reset
+    apb.read(ID, data);
     if (data[31:8] != ID_CODE)
       fail($sformatf("ID reads 0x%08h in the first access after the APB reset", data));
-    wait_cycles(8);
     read_status(status);
     if (!status[BUSY] && sink.expected.size() - sink.count > 64)
       fail($sformatf("STATUS 0x%08h shows no BUSY after the APB reset in mid-frame", status));
@@ -489,14 +532,13 @@ module gdc_tb;
     if (status[23:16] != 1)
       fail($sformatf("FRAME_COUNT is %0d after the frame under APB reset", status[23:16]));
     configure("tiny");
-    run_frame("tiny", 0, cycles);
+    run_frame("tiny", cycles);
   endtask
 
-  int apb_trials_finished = 0;
-  int apb_trials_idle = 0;
-
-  // One reset at the minimum length, delay_ns after the START write is
-  // accepted, then the checks of what the core must do afterwards
+  // One reset pulse delay_ns after the START write is accepted. A core reset
+  // leaves the core idle. An APB reset alone lets the frame run to its end
+  // on the configuration it captured, after which the registers are written
+  // again.
   task automatic reset_trial(input int kind, input real delay_ns);
     logic [31:0] status;
     longint start_cycle;
@@ -509,46 +551,33 @@ module gdc_tb;
       wait_idle(status);
     end
 
-    assert_resets(kind);
-    #(RESET_NS);
-    release_resets(kind);
-
+    pulse_resets(kind);
     if (kind == 1) begin
-
-      // The frame either never started or finishes on its captured configuration
-      wait_cycles(8 * 11);
-      read_status(status);
-      if (status[START_PENDING])
-        fail($sformatf("STATUS 0x%08h: a START survived the APB reset", status));
-      if (status[BUSY] || sink.count > 0 || source.request_index > 0) begin
-        if (sink.active)
-          wait_frame("tiny");
-        apb_trials_finished++;
-      end else begin
-        expect_quiet(1500);
-        apb_trials_idle++;
-      end
+      if (sink.active)
+        wait_frame("tiny");
       wait_idle(status);
     end else begin
-
-      // A core reset leaves the core idle
       expect_quiet(300);
-      wait_idle(status);
+      expect_reset_status();
     end
-
     if (kind != 0)
       configure("tiny");
   endtask
 
-  // A core reset while the START write itself is on the bus. Whether that
-  // write is refused depends on when the reset reaches pclk, but the core
-  // must stay idle either way.
+  int starts_refused = 0;
+  int starts_dropped = 0;
+
+  // A core reset while the START write itself is on the bus. The START is
+  // refused when the reset asserts before its setup phase is sampled, and
+  // completes without error but is dropped when the reset meets its access
+  // phase. The core stays idle either way.
   task automatic reset_in_start_write(input real delay_ns);
-    logic [31:0] status;
     logic [31:0] unused;
     bit error;
     int transfers;
-    wait_idle(status);
+    realtime setup_edge;
+    realtime reset_time;
+    expect_reset_status();
     load_program("tiny");
     source.begin_frame("tiny");
     sink.begin_frame("tiny");
@@ -557,27 +586,38 @@ module gdc_tb;
       apb.access(1, CTRL, program_data[program_data.size() - 1], unused, error);
     join_none
     wait (apb_psel);
+    setup_edge = $realtime + 10.0 - apb.DRIVE_NS;
     #(delay_ns);
     assert_resets(0);
-    wait (apb.transfers != transfers);
-    #(RESET_NS);
+    reset_time = $realtime;
+    #(CORE_RESET_NS);
     release_resets(0);
+    wait (apb.transfers != transfers);
+    if (apb.last_error != (reset_time < setup_edge))
+      fail($sformatf("START with a core reset %0.3f ns after its setup edge: apb_pslverr %0d",
+                     reset_time - setup_edge, apb.last_error));
+    if (apb.last_error)
+      starts_refused++;
+    else
+      starts_dropped++;
     expect_quiet(300);
-    wait_idle(status);
+    expect_reset_status();
   endtask
 
   task automatic test_reset_lengths();
     longint cycles;
-    logic [31:0] status;
     longint frame_cycles;
     configure("tiny");
-    run_frame("tiny", 0, frame_cycles);
+    run_frame("tiny", frame_cycles);
+
+    // A core reset before, during and after the setup phase of the START
+    pulse_resets(0);
+    for (int step = 0; step < 6; step++)
+      reset_in_start_write(random_ns(0.0, 18.0));
 
     // Through the start handshake: a core reset in every clk cycle of its
     // first 60 ns, the APB reset alone and both resets in every pclk cycle
     // of its first 110 ns, each at a random phase within the cycle
-    for (int step = 0; step < 4; step++)
-      reset_in_start_write(random_ns(0.0, 20.0));
     for (int step = 0; step < 64; step++)
       reset_trial(0, period_ns * (step + random_ns(0.05, 0.95)));
     for (int kind = 1; kind < 3; kind++)
@@ -588,8 +628,8 @@ module gdc_tb;
     for (int trial = 0; trial < 8; trial++)
       reset_trial(random_value() % 3, random_ns(0.0, 1.2 * period_ns * frame_cycles));
 
-    run_frame("tiny", 0, cycles);
-    $display("APB resets alone: %0d frames finished, %0d never started", apb_trials_finished, apb_trials_idle);
+    run_frame("tiny", cycles);
+    $display("START with a core reset: %0d refused, %0d dropped", starts_refused, starts_dropped);
   endtask
 
   // Register access rules, and programming while a frame runs
@@ -630,11 +670,11 @@ module gdc_tb;
       apb.write(address, 32'h0);
     end
 
-    // The next frame's configuration is written while the frame runs
+    // The next frame's configuration is written right after START
     sink.ready_percent = 80;
-    configure("small");
+    configure("random");
     wait_idle(status);
-    start_frame("small", start_cycle);
+    start_frame("random", start_cycle);
     configure("tiny");
     apb.write(CTRL, 32'h1, 1);
     apb.read(program_address[program_address.size() - 2], data);
@@ -643,12 +683,12 @@ module gdc_tb;
     read_status(status);
     if (sink.done || !status[BUSY])
       fail("apb: the frame ended before its programming was done; the case is too short for this run");
-    wait_frame("small");
+    wait_frame("random");
     wait_idle(status);
     if (status[23:16] != 1)
       fail($sformatf("FRAME_COUNT is %0d after one frame", status[23:16]));
     expect_quiet(300);
-    run_frame("tiny", 0, cycles);
+    run_frame("tiny", cycles);
   endtask
 
   //--------------------------------------------------------------------------
@@ -682,11 +722,12 @@ module gdc_tb;
     case (test)
       "workload": test_workload();
       "backpressure": test_backpressure();
-      "slope20": test_view("slope20", 0, 100);
-      "rot90": test_view("rot90", 0, 60);
-      "minify": test_view("minify", 0, 100);
-      "overflow8": test_view("overflow8", 1, 100);
-      "border": test_view("border", -1, 80);
+      "slope20": test_view("slope20", 100);
+      "rot90": test_view("rot90", 60);
+      "minify": test_view("minify", 100);
+      "overflow8": test_view("overflow8", 100);
+      "border": test_view("border", 80);
+      "curve": test_view("curve", 100);
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_lengths": test_reset_lengths();

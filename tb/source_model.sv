@@ -124,6 +124,8 @@ module source_model (
       src_beat_valid <= 0;
       src_req_ready <= 1;
     end else begin
+      if (armed && src_beat_ready != (accepted.size() > 0))
+        fail($sformatf("src_beat_ready is %0d with %0d requests owing beats", src_beat_ready, accepted.size()));
 
       // requests
       if (request_waiting && !(src_req_valid && {src_req_row, src_req_word, src_req_len} == held))
