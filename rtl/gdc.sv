@@ -50,6 +50,8 @@ module gdc
   assign scan_out = '0;
 
   // Resets
+  logic rst_async;
+  logic prst_async;
   logic rst;
   logic prst;
 
@@ -57,15 +59,44 @@ module gdc
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst(rst)
+    .rst(rst_async)
   );
 
   reset_sync u_reset_apb (
     .clk(pclk),
     .rst_n(presetn),
     .test_mode(test_mode),
-    .rst(prst)
+    .rst(prst_async)
   );
+
+  // The units take each reset one flop after its synchronizer, so that the
+  // reset pins reach no clock gate enable without a flop between. Only the
+  // port valids and readys below see the asynchronous assertion. In test
+  // mode the pins drive the units directly, as they drive the synchronizers.
+  logic rst_registered;
+  logic prst_registered;
+
+  always_ff @(posedge clk) begin
+    rst_registered <= rst_async;
+  end
+
+  always_ff @(posedge pclk) begin
+    prst_registered <= prst_async;
+  end
+
+  assign rst = test_mode ? rst_async : rst_registered;
+  assign prst = test_mode ? prst_async : prst_registered;
+
+  // Port valids and readys, forced low while a reset is asserted
+  logic pack_pix_valid;
+  logic fill_req_valid;
+  logic fill_beat_ready;
+  logic regs_pready;
+
+  assign pix_valid = pack_pix_valid & ~rst_async;
+  assign src_req_valid = fill_req_valid & ~rst_async;
+  assign src_beat_ready = fill_beat_ready & ~rst_async;
+  assign apb_pready = regs_pready & ~prst_async;
 
   // Configuration registers and crossing
   cfg_t       cfg_p;
@@ -90,7 +121,7 @@ module gdc
     .apb_paddr(apb_paddr),
     .apb_pwdata(apb_pwdata),
     .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
+    .apb_pready(regs_pready),
     .apb_pslverr(apb_pslverr),
     .status_busy(status_busy),
     .status_start_pending(status_start_pending),
@@ -366,13 +397,13 @@ module gdc
     .half_ready(half_ready),
     .half_free(half_free),
     .overflow(overflow),
-    .src_req_valid(src_req_valid),
+    .src_req_valid(fill_req_valid),
     .src_req_ready(src_req_ready),
     .src_req_row(src_req_row),
     .src_req_word(src_req_word),
     .src_req_len(src_req_len),
     .src_beat_valid(src_beat_valid),
-    .src_beat_ready(src_beat_ready),
+    .src_beat_ready(fill_beat_ready),
     .src_beat_data(src_beat_data),
     .cache_wen(cache_wen),
     .cache_wbank(cache_wbank),
@@ -558,7 +589,7 @@ module gdc
     .cache_side(cache_side),
     .pixel_y(pixel_y),
     .pixel_c(pixel_c),
-    .pix_valid(pix_valid),
+    .pix_valid(pack_pix_valid),
     .pix_ready(pix_ready),
     .pix_data(pix_data),
     .pix_x(pix_x),
