@@ -1079,7 +1079,9 @@ estimate                       18,285 (0.896)   33,809 (0.969)
 The testbench's workload run prints ``FIGURE pixels_per_lane_cycle``, which is
 65,536 / (``LANES`` x the cycles from the edge that accepts the START write to
 the handshake of the group with ``pix_last``). It measures 0.8696 at four
-lanes and 0.9666 at two, which are 15.0% and 3.5% above the ideal cycle count.
+lanes and 0.9665 at two (33,903 cycles), which are 15.0% and 3.5% above the
+ideal cycle count. The count moves by up to 7 cycles with the seed, because
+the START can meet the evaluator's 8-cycle round at any phase.
 Two lanes lose less because they take twice as long over every unit, which
 hides the fill and the check behind the lanes, and because two lanes span
 fewer source rows than four.
@@ -1553,6 +1555,10 @@ overflow8   64x64     the workload view downscaled by 8, every 8x8 leaf truncate
                       overflow status set
 border      64x64     yaw 93, pitch -42 degrees, focal 300: positions beyond ``THETA_MAX``, above
                       the source's top row and inside it, with empty and truncated units
+theta_edge  32x32     one tile of the border view with ``THETA_MAX`` 3 LSB above the angle of one
+                      node, so that a single low bit of the limit decides that node
+outside     64x64     a magnified view on a 1280x64 source whose tiles lie wholly left of column
+                      0, wholly below the last row, beyond both, and truncated
 tiny        32x32     the workload view, one tile, for the reset length tests
 small       64x32     the workload view, two tiles, for the reset, APB and back-pressure tests
 ==========  ========  ==========================================================================

@@ -2,6 +2,7 @@
 """Write the testbench cases in tests/cases/ from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -10,6 +11,7 @@ from dataclasses import replace
 
 import conflicts
 import gdc_model
+import proj
 import views
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -44,6 +46,37 @@ def random_view(seed):
     return views.with_scale(view, rng.uniform(0.8, 1.2))
 
 
+def theta_edge_view():
+    """Tile (1, 1) of the border view as a 32 x 32 frame, with THETA_MAX just above one node.
+
+    The node at output (8, 32) is the border view's (40, 64), its largest valid
+    incidence angle. THETA_MAX is the first value from that angle up whose bit 4
+    is set, so the node stays valid, and with bit 4 of THETA_MAX cleared it
+    would not be. No other node lies between the two limits or between them and
+    95 degrees, so the frame is tile (1, 1) of the border case.
+    """
+    view = views.View(32, 32, yaw=93.0, pitch=-42.0, focal=300.0, cu=0, cv=0)
+    theta = proj.trace_node(views.registers(view), 8, 32)["theta"]
+    limit = next(value for value in range(theta, theta + 16) if value & 16)
+    view = replace(view, theta_max=math.degrees(limit / (1 << 22)))
+    assert views.registers(view)["theta_max"] == limit
+    return view
+
+
+def outside_view():
+    """A view along the lens axis magnified 39 times, on a source 64 rows high.
+
+    The lens (K1 = 2000, scale 3.9) is centered 2 pixels left of the source and
+    2 rows below it, on the corner that the four tiles share. Tile (0, 0) lies
+    wholly left of column 0 and crosses the rows, tile (1, 1) wholly below the
+    last row and across more than 127 words, tile (0, 1) beyond both, and tile
+    (1, 0) splits down to truncated leaves inside the source. The threshold is
+    high enough that nothing splits for curvature.
+    """
+    return views.View(64, 64, focal=200.0, cu=32, cv=32, lens=(2000.0, 0.0, 0.0, 0.0, 0.0),
+                      src_center=(-2.0, 66.0), src_size=(1280, 64), scale=3.9, thresh=128.0)
+
+
 def case_views():
     workload = views.workload(views.WORKLOAD_SHIFT)
     half_size = views.workload(0.0, size=128)
@@ -58,6 +91,8 @@ def case_views():
         "border": views.View(64, 64, yaw=93.0, pitch=-42.0, focal=300.0, cu=32, cv=32),
         "tiny": views.workload(0.0, size=32),
         "small": replace(views.workload(0.0, size=64), out_height=32, cv=16),
+        "theta_edge": theta_edge_view(),
+        "outside": outside_view(),
     }
 
 

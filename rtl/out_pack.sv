@@ -196,7 +196,10 @@ module out_pack
       entry_write <= 4'd0;
       entry_read <= 4'd0;
       entry_used <= 5'd0;
-    end else begin
+    end
+    // Nothing is tracked or checked before the first reset has acted, which
+    // in four-state simulation is the first edges with an unknown reset.
+    else if (!rst) begin
       edge_count <= edge_count_next;
       if (coord_enter) begin
         entry_count[entry_write] <= edge_count_next;

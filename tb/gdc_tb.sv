@@ -392,12 +392,22 @@ module gdc_tb;
   //--------------------------------------------------------------------------
   // Runs
 
+  // The workload, and its cycle count against the throughput limit and
+  // against the count recorded in the specification (a performance
+  // regression bound, with the evaluator round's phase as the only slack)
   task automatic test_workload();
     longint cycles;
+    longint bound;
     configure("workload");
     run_frame("workload", cycles);
     $display("FIGURE pixels_per_lane_cycle %0.4f", lane_rate(cycles));
     $display("FIGURE cycles %0d", cycles);
+    if (lane_rate(cycles) < WORKLOAD_LIMIT)
+      fail($sformatf("workload: %0.4f pixels per lane and cycle, below the limit of %0.2f",
+                     lane_rate(cycles), WORKLOAD_LIMIT));
+    bound = (lanes == 2 ? WORKLOAD_CYCLES_2 : WORKLOAD_CYCLES_4) + ROUND_SLACK;
+    if (cycles > bound)
+      fail($sformatf("workload: %0d cycles at %0d lanes, above the regression bound of %0d", cycles, lanes, bound));
   endtask
 
   // Random back-pressure on both sides, the last group refused three times
@@ -414,6 +424,21 @@ module gdc_tb;
     source.gap_percent = 10;
     configure("random");
     run_frame("random", cycles);
+  endtask
+
+  // Positions beyond the lens field and the source: the border case, then
+  // THETA_MAX one node's angle away, then tiles wholly beyond the source's
+  // left and lower edges
+  task automatic test_border();
+    longint cycles;
+    sink.ready_percent = 80;
+    source.ready_percent = 80;
+    configure("border");
+    run_frame("border", cycles);
+    configure("theta_edge");
+    run_frame("theta_edge", cycles);
+    configure("outside");
+    run_frame("outside", cycles);
   endtask
 
   task automatic test_view(input string name, input int ready_percent);
@@ -533,6 +558,64 @@ module gdc_tb;
       fail($sformatf("FRAME_COUNT is %0d after the frame under APB reset", status[23:16]));
     configure("tiny");
     run_frame("tiny", cycles);
+    test_mode_resets();
+  endtask
+
+  // With test_mode high and scan_en low the design works as in functional
+  // operation, except that each reset pin drives its reset directly: the APB
+  // side is in reset exactly while presetn is low, and CORE_RESET exactly
+  // while rst_n is
+  task automatic test_mode_resets();
+    logic [31:0] status;
+    logic [31:0] data;
+    longint cycles;
+    off_edges();
+    test_mode = 1;
+    configure("tiny");
+    apb.read(OUT_SIZE, data);
+    if (data != program_data[0])
+      fail($sformatf("test mode: OUT_SIZE reads 0x%08h after writing 0x%08h", data, program_data[0]));
+
+    // APB reset: apb_pready follows the pin both ways, the registers clear
+    // and FRAME_COUNT is kept
+    read_status(status);
+    assert_resets(1);
+    #0.005;
+    if (apb_pready)
+      fail("test mode: apb_pready high while presetn is asserted");
+    #(APB_RESET_NS);
+    release_resets(1);
+    #0.005;
+    if (!apb_pready)
+      fail("test mode: apb_pready low after presetn is released");
+    for (logic [11:0] address = 12'h008; address <= BORDER; address += 4) begin
+      apb.read(address, data);
+      if (data != 0)
+        fail($sformatf("test mode: register 0x%03h reads 0x%08h after the APB reset", address, data));
+    end
+    read_status(data);
+    if (data != status)
+      fail($sformatf("test mode: STATUS reads 0x%08h after the APB reset, 0x%08h before", data, status));
+
+    // A frame, then a core reset: CORE_RESET is set in the reset and clear
+    // in the first transfer after it
+    configure("tiny");
+    run_frame("tiny", cycles);
+    assert_resets(0);
+    read_status(status);
+    if (!status[CORE_RESET])
+      fail($sformatf("test mode: STATUS reads 0x%08h just after rst_n is asserted", status));
+    read_status(status);
+    if (status != (1 << CORE_RESET))
+      fail($sformatf("test mode: STATUS reads 0x%08h while rst_n is asserted", status));
+    release_resets(0);
+    read_status(status);
+    if (status != 0)
+      fail($sformatf("test mode: STATUS reads 0x%08h in the first transfer after rst_n is released", status));
+    expect_quiet(300);
+    run_frame("tiny", cycles);
+    off_edges();
+    test_mode = 0;
   endtask
 
   // One reset pulse delay_ns after the START write is accepted. A core reset
@@ -541,8 +624,9 @@ module gdc_tb;
   // again.
   task automatic reset_trial(input int kind, input real delay_ns);
     logic [31:0] status;
+    logic [31:0] previous;
     longint start_cycle;
-    wait_idle(status);
+    wait_idle(previous);
     start_frame("tiny", start_cycle);
     if (apb.accept_time + delay_ns > $realtime)
       #(apb.accept_time + delay_ns - $realtime);
@@ -556,6 +640,9 @@ module gdc_tb;
       if (sink.active)
         wait_frame("tiny");
       wait_idle(status);
+      if (status[23:16] != 8'(previous[23:16] + 1))
+        fail($sformatf("FRAME_COUNT went from %0d to %0d over a frame with an APB reset",
+                       previous[23:16], status[23:16]));
     end else begin
       expect_quiet(300);
       expect_reset_status();
@@ -726,7 +813,7 @@ module gdc_tb;
       "rot90": test_view("rot90", 60);
       "minify": test_view("minify", 100);
       "overflow8": test_view("overflow8", 100);
-      "border": test_view("border", 80);
+      "border": test_border();
       "curve": test_view("curve", 100);
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();

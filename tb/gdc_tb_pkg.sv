@@ -23,6 +23,16 @@ package gdc_tb_pkg;
   // Source latency in cycles, from request accepted to first beat offered
   localparam int SOURCE_LATENCY = 16;
 
+  // Workload cycles. The specification's throughput limit is 0.82 pixels per
+  // lane and cycle, and its Throughput section records the workload run at
+  // 0.9666 (two lanes, 33,902 cycles) and 0.8696 (four lanes, 18,841 cycles).
+  // The evaluator's 8-cycle round runs from the core reset, so the START
+  // meets it at any of its phases and the count varies by up to 7 cycles.
+  localparam real WORKLOAD_LIMIT = 0.82;
+  localparam int WORKLOAD_CYCLES_2 = 33902;
+  localparam int WORKLOAD_CYCLES_4 = 18841;
+  localparam int ROUND_SLACK = 7;
+
   bit failed = 0;
 
   function automatic void fail(string reason);
