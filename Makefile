@@ -1,4 +1,4 @@
-# gdc build: synthesis, floorplan and placement
+# gdc build: synthesis, floorplan, placement, clock trees, routing and views
 #
 # Each stage is keyed by a hash of the contents of its inputs and of the key of
 # the stage before it, so a stage is redone when an input changes and never
@@ -19,16 +19,23 @@ THREADS ?= 8
 RTL_FILES ?= rtl/gdc_pkg.sv $(filter-out rtl/gdc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
+include tb/unit/units.mk
 
 hash_files = $(shell { echo $(1); cat $(2); } | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/unit_counts.py
 SYNTH_KEY := $(call hash_files,$(RTL_FILES),$(SYNTH_INPUTS))
 FLOORPLAN_INPUTS := flow/config.mk flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl tools/tools.mk
+  flow/scan_swap.tcl flow/rc.tcl tools/tools.mk
 FLOORPLAN_KEY := $(call hash_files,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_INPUTS := flow/pin_room.tcl flow/scan_stitch.tcl flow/pin_room_release.tcl flow/report_place.tcl
 PLACE_KEY := $(call hash_files,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
+CTS_INPUTS := flow/cts.tcl constraints/layout.sdc
+CTS_KEY := $(call hash_files,$(PLACE_KEY),$(CTS_INPUTS))
+GRT_KEY := $(call hash_files,$(CTS_KEY),flow/pin_access.tcl flow/port_buffers.tcl)
+ROUTE_KEY := $(call hash_files,$(GRT_KEY),flow/config.mk)
+FINAL_KEY := $(call hash_files,$(ROUTE_KEY),flow/rc.tcl)
+ECO_KEY := $(call hash_files,$(FINAL_KEY),flow/eco.tcl)
 
 STAMPS := $(BUILD_DIR)/stamps
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -38,10 +45,11 @@ ORFS_WORK := $(BUILD_DIR)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/gdc/base
 PLACED_DEF := $(BUILD_DIR)/place/gdc_placed.def
 
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* *DFFLQx4*
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
   GDC_ROOT=$(ROOT) GDC_NETLIST=$(NETLIST) GDC_OUTLINE=$(OUTLINE) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* *DFFLQx4*' $(ORFS_TOOLS)
+  DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS)
 
 LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -102,3 +110,124 @@ early: place
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Layout stages after placement
+# Each runs one or more steps of the flow scripts on the database of the stage
+# before it, then reports timing at both corners in its own folder.
+STAGE_REPORT = cd $(BUILD_DIR)/$(1) && GDC_ROOT=$(ROOT) GDC_RESULTS=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  GDC_STAGE=$(2) GDC_WIRES=$(3) $(PNR_CMD) $(ROOT)/flow/report_stage.tcl > report.log 2>&1 \
+  || { tail -30 report.log; exit 1; }; sed -n 1,4p timing.rpt
+
+.PHONY: cts
+cts: $(STAMPS)/cts.$(CTS_KEY)
+
+# Clock trees, then timing repair against the budgets of the built tree
+$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.* $(STAMPS)/views.*
+	rm -rf $(BUILD_DIR)/cts
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	mkdir -p $(BUILD_DIR)/cts
+	$(ORFS_MAKE) do-cts
+	$(call STAGE_REPORT,cts,4_cts,placement)
+	touch $@
+
+.PHONY: grt route final
+grt: $(STAMPS)/grt.$(GRT_KEY)
+route: $(STAMPS)/route.$(ROUTE_KEY)
+final: $(STAMPS)/final.$(FINAL_KEY)
+
+# Global route with repair on its wires; judged for overflow and slack
+$(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.* $(STAMPS)/views.*
+	rm -rf $(BUILD_DIR)/grt
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
+	mkdir -p $(BUILD_DIR)/grt
+	$(ORFS_MAKE) do-5_1_grt
+	grep -h -A12 'GRT-0096' $(ORFS_WORK)/logs/asap7/gdc/base/5_1_grt.log > $(BUILD_DIR)/grt/overflow.txt
+	cat $(BUILD_DIR)/grt/overflow.txt
+	$(call STAGE_REPORT,grt,5_1_grt,global_routing)
+	touch $@
+
+# Detailed route and filler cells
+$(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
+	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/eco.* $(STAMPS)/views.*
+	rm -rf $(BUILD_DIR)/route
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	mkdir -p $(BUILD_DIR)/route
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call STAGE_REPORT,route,5_route,extracted)
+	touch $@
+
+# Final database, netlist, parasitics and GDS, in the places sign-off reads
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/final.* $(STAMPS)/eco.* $(STAMPS)/views.*
+	rm -rf $(BUILD_DIR)/final
+	rm -f $(RESULTS)/6_*
+	mkdir -p $(BUILD_DIR)/final
+	$(ORFS_MAKE) do-finish
+	$(ORFS_MAKE) do-gds
+	cp $(RESULTS)/6_final.def $(BUILD_DIR)/final/gdc.def
+	cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final/gdc.gds
+	cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final/gdc.odb
+	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final/gdc.v
+	cp $(RESULTS)/6_final.spef $(BUILD_DIR)/final/gdc.spef
+	cp $(RESULTS)/6_final.sdc $(BUILD_DIR)/final/gdc.sdc
+	touch $@
+
+# Small layout picture for the documents
+.PHONY: picture
+picture: final
+	PLATFORM_DIR=$(PLATFORM_DIR) GDC_DEF=$(BUILD_DIR)/final/gdc.def GDC_IMAGE=$(ROOT)/doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl > $(BUILD_DIR)/final/image.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/final/image.log; exit 1; }
+
+# Timing ECO on the routed database
+# Where extracted timing misses a margin, the ECO repairs it, routes the
+# touched nets and streams a new GDS into the final folder, which sign-off
+# reads. The database before it is kept in the ECO folder. Routing takes up
+# to 7 ps of the fast corner's hold slack at the memory inputs, so every end
+# is brought back to 8 ps.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 8
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/gdc/eco
+
+.PHONY: eco
+eco: $(STAMPS)/eco.$(ECO_KEY)
+
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/final.$(FINAL_KEY)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/views.*
+	rm -rf $(BUILD_DIR)/eco $(ECO_RESULTS)
+	mkdir -p $(BUILD_DIR)/eco/before $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/gdc/eco $(ORFS_WORK)/reports/asap7/gdc/eco
+	cp $(BUILD_DIR)/final/gdc.* $(BUILD_DIR)/eco/before/
+	cd $(BUILD_DIR)/eco && GDC_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) GDC_FINAL=$(BUILD_DIR)/final GDC_ECO=$(BUILD_DIR)/eco \
+	  GDC_SETUP_MARGIN=$(ECO_SETUP_MARGIN) GDC_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS='$(DONT_USE)' \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	  $(PNR_CMD) $(ROOT)/flow/eco.tcl > eco.log 2>&1 || { tail -30 eco.log; exit 1; }
+	grep '^eco:' $(BUILD_DIR)/eco/eco.log
+	if [ -f $(BUILD_DIR)/eco/gdc.def ]; then \
+	  cp $(BUILD_DIR)/eco/gdc.def $(ECO_RESULTS)/6_final.def; \
+	  $(ORFS_MAKE) FLOW_VARIANT=eco do-gds; \
+	  cp $(BUILD_DIR)/eco/gdc.def $(BUILD_DIR)/eco/gdc.odb $(BUILD_DIR)/eco/gdc.v $(BUILD_DIR)/eco/gdc.spef $(BUILD_DIR)/final/; \
+	  cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/final/gdc.gds; \
+	fi
+	touch $@
+
+# Hand-off views: GDS, abstract, Liberty per corner, netlist, parasitics and constraints
+.PHONY: views
+views: $(STAMPS)/views.$(ECO_KEY)
+
+$(STAMPS)/views.$(ECO_KEY): $(STAMPS)/eco.$(ECO_KEY) flow/views.tcl
+	rm -rf $(BUILD_DIR)/final/views
+	mkdir -p $(BUILD_DIR)/final/views
+	for corner in abstract SS TT FF; do \
+	  GDC_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) GDC_FINAL=$(BUILD_DIR)/final GDC_CORNER=$$corner \
+	    $(PNR_CMD) flow/views.tcl > $(BUILD_DIR)/final/views/$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/final/views/$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/final/gdc.gds $(BUILD_DIR)/final/gdc.v $(BUILD_DIR)/final/gdc.spef $(BUILD_DIR)/final/gdc.sdc \
+	  $(BUILD_DIR)/final/views/
+	touch $@
+
+# Unit benches, the project's own checks and continuous integration
+include scripts/checks.mk
+include scripts/ci.mk

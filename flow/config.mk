@@ -8,11 +8,18 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(GDC_NETLIST)
 export VERILOG_FILES = $(GDC_NETLIST)
 export SDC_FILE = $(GDC_ROOT)/constraints/func.sdc
-export GDC_SDC = $(GDC_ROOT)/constraints/func.sdc
+export GDC_SDC = $(GDC_ROOT)/constraints/layout.sdc
 
 # Slow corner, LVT first and SLVT where timing needs it
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
+
+# Setup is repaired at the slow corner and hold at the fast one, with the
+# memories' single view in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(GDC_ROOT)/flow/rc.tcl
 
 # Memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
@@ -42,7 +49,16 @@ export PRE_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/pin_room.tcl
 export POST_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(GDC_ROOT)/flow/pin_room_release.tcl
 
-# Clock tree: port budgets follow the tree, so the constraints are read again
-# once it is built and timing is repaired after that.
+# Clock trees
+# Port budgets follow the tree, so the constraints are read again before
+# timing is repaired.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GDC_ROOT)/flow/cts.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(GDC_ROOT)/flow/pin_access.tcl
+export POST_GLOBAL_ROUTE_TCL = $(GDC_ROOT)/flow/port_buffers.tcl

@@ -57,13 +57,16 @@ set site_width 0.054
 set cache_master [[lindex $cache 0] getMaster]
 set cache_width [ord::dbu_to_microns [$cache_master getWidth]]
 set cache_height [ord::dbu_to_microns [$cache_master getHeight]]
-set block_width [expr {4 * $cache_width + 2 * $channel}]
+# The two pairs stand back to back one site apart. Snapped to the sites, an
+# exact abutment would leave a 10 nm sliver between their obstructions, which
+# breaks M1 to M3 spacing.
+set block_width [expr {4 * $cache_width + 2 * $channel + $site_width}]
 set block_left [on_grid [expr {($core_left + $core_right - $block_width) / 2.0}] $site_width]
 foreach inst $cache {
   if {![regexp {u_bank_([yc])([01])([01])} [$inst getName] -> kind row word]} {
     error "macros: cannot tell the bank of [$inst getName]"
   }
-  set pair_left [expr {$block_left + $word * (2 * $cache_width + $channel)}]
+  set pair_left [expr {$block_left + $word * (2 * $cache_width + $channel + $site_width)}]
   if {$kind eq "y"} {
     set x $pair_left
     set orient MY

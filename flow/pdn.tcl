@@ -1,6 +1,9 @@
 # Power grid
 # M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are
 # the block's supply pins. M7 straps join M6 to M8, which run the same way.
+# They stand at half the mesh pitch, because no M7 pair of the full pitch
+# crossed the cache memories, and their supply then ran 10 um along the thin
+# M6 straps (3.7% of drop at the memories, against 3%).
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -13,15 +16,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays here break the cut spacing rules of V6 and V8.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Default via arrays here break the cut spacing rules of V6 and V8. The V6
+# cuts between M6 and M7 straps need 45 nm of space (rule V6.S.1-2-3).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -2,3 +2,13 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 flow_bringup,3_5 detailed placement,-36.1,-153.6,20.9,,,9638
 first_placement,3_5 detailed placement,-29.9,-575.3,33.0,,,12419
 lanes_choice,3_5 detailed placement,14.3,0.0,28.6,,,10913
+clock_tree,4 clock trees (memories joined after the tree),35.0,0.0,9.9,,,
+clock_tree,4 clock trees (memories on the tree),17.8,0.0,10.0,,,
+route_first,5_2 detailed route,,,,9,2116,11730
+route_first,5_2 detailed route (memory pin keep-out),25.9,0.0,9.1,6,6,11730
+route_first,6 final (memory pairs one site apart),23.8,0.0,7.4,22,0,11730
+signoff_first,6 final (sign-off timing only),34.5,0.0,7.5,22,0,11730
+signoff_first,6 final (whole sign-off),13.6,0.0,7.9,22,0,11730
+signoff_first,6 final (M7 straps at 10.8 um),5.6,0.0,3.0,38,0,
+signoff_first,eco (hold to 8 ps),5.6,0.0,10.4,38,0,
+signoff_first,eco (partial sign-off after ECO),9.3,0.0,10.0,38,0,

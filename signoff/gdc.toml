@@ -23,6 +23,11 @@ model = ["macros/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies above bit 28 (SRC_SIZE height is the highest), so the top three write data bits are never stored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -38,7 +43,7 @@ reason = "four-phase start handshake, two flops each way"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.busy", "u_cdc.frame_gray", "overflow*"]
+from = ["u_cdc.busy", "u_cdc.frame_gray", "u_fill.overflow"]
 modes = ["func"]
 reason = "status back to pclk: busy, overflow and the Gray frame count"
 
@@ -63,15 +68,21 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode replaces each synchronized reset by its pin, so scan controls the resets directly"
 
-[[crossing]]
-scheme = "other"
-from = ["u_cdc.*", "u_apb_regs.*"]
-modes = ["shift"]
-reason = "scan_en holds every flop on its scan input, and no chain mixes clocks, so no functional crossing is captured"
-
-# Bumps on every second pair of M9 supply straps, 43.2 um apart. The straps
-# stand at 21.6 um from 3.0 um inside the core (flow/pdn.tcl), so these points
-# follow the core's origin and not its size.
+# Supply feed points: an area array at 43.2 um in both directions, on every
+# second M9 strap where it crosses an M8 strap of its own net. The straps of
+# each rail stand 21.6 um apart from 3.0 um inside the core (flow/pdn.tcl),
+# ground first and supply 3.2 um after it, so these points follow the core's
+# origin and not its size. A point off such a crossing reaches the mesh only
+# through a long run of the thin M9 strap, which is not how the upper grid
+# lands on the block.
 [power]
-sources.VSS = [["M9", 4.08, 50.0], ["M9", 47.28, 50.0], ["M9", 90.48, 50.0], ["M9", 133.68, 50.0]]
-sources.VDD = [["M9", 7.28, 50.0], ["M9", 50.48, 50.0], ["M9", 93.68, 50.0], ["M9", 136.88, 50.0]]
+sources.VSS = [
+  ["M9", 4.08, 4.08], ["M9", 47.28, 4.08], ["M9", 90.48, 4.08], ["M9", 133.68, 4.08],
+  ["M9", 4.08, 47.28], ["M9", 47.28, 47.28], ["M9", 90.48, 47.28], ["M9", 133.68, 47.28],
+  ["M9", 4.08, 90.48], ["M9", 47.28, 90.48], ["M9", 90.48, 90.48], ["M9", 133.68, 90.48],
+]
+sources.VDD = [
+  ["M9", 7.28, 7.28], ["M9", 50.48, 7.28], ["M9", 93.68, 7.28], ["M9", 136.88, 7.28],
+  ["M9", 7.28, 50.48], ["M9", 50.48, 50.48], ["M9", 93.68, 50.48], ["M9", 136.88, 50.48],
+  ["M9", 7.28, 93.68], ["M9", 50.48, 93.68], ["M9", 93.68, 93.68], ["M9", 136.88, 93.68],
+]
