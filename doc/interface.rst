@@ -129,7 +129,9 @@ Register access
 
 The slave answers every transfer without wait states: ``apb_pready`` is high
 in every cycle except while the APB reset is active, when it is low and no
-transfer completes. Address decode and read data are taken in the setup phase
+transfer completes. It falls at once with ``presetn`` and rises one ``pclk``
+edge after the registers have left reset (two edges after the pin rises, or
+one in test mode). Address decode and read data are taken in the setup phase
 and presented in the access phase, so ``apb_prdata`` and ``apb_pslverr`` come
 straight from flops. ``apb_pslverr`` is high in the access phase of these
 transfers, which then have no effect, and a read among them returns 0:
@@ -201,7 +203,9 @@ pin          minimum   what it clears
 The core reset must be low for two ``pclk`` periods. The start request in
 ``pclk`` has to be cleared before the core leaves reset, two ``clk`` edges
 after the pin rises, or a START accepted just before the reset would start a
-frame after it. The reset reaches the request asynchronously to ``pclk``, so
+frame after it (the core leaves reset three ``clk`` edges after the pin rises:
+two synchronizer edges and the units' reset flop). The reset reaches the
+request asynchronously to ``pclk``, so
 only the second ``pclk`` edge after the pin falls is sure to clear it. The same
 20 ns give the core more than 21 ``clk`` edges, where its pipelines need one.
 CORE_RESET stays high until two ``pclk`` edges after ``rst_n`` rises, which is

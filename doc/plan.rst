@@ -1136,7 +1136,11 @@ Resets.
 
 Every valid and ready that the block drives is forced low by the synchronized
 reset, which asserts asynchronously, so no port accepts a transfer while the
-logic behind it is in reset.
+logic behind it is in reset. The units themselves take each reset one flop
+after its synchronizer (in ``gdc``), so that no reset pin reaches a clock gate
+enable, which is a latch, without a flop between. The ports therefore stay
+forced low for one more edge of their clock after the synchronizer releases,
+while the units leave reset.
 
 Test
 ----
@@ -1147,8 +1151,9 @@ chains on ``clk`` (``scan_in[0]`` to ``scan_in[7]``) and one on ``pclk``
 of a synchronizer, whose scan output would otherwise be a second reader of
 that stage. ASAP7 scan flops have only QN, so the chains invert. In the shift
 mode ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns, and in
-``test_mode`` each reset pin replaces its synchronized reset, so scan controls
-the resets directly.
+``test_mode`` each reset pin bypasses its synchronizer: it forces the ports at
+once, and the units' reset flops, which are on the chains, take it at the next
+edge, so scan controls the resets.
 
 Every clock gate is a ``clock_gate`` wrapper around the kit's integrated clock
 gate, with ``scan_en`` as its test enable, so every flop shifts whatever its
@@ -1337,9 +1342,12 @@ wrapper         contents
 ==============  ============================================================================
 ``node_ram``    one ``fakeram7_128x64`` (``u_macro``), 48 data bits, the upper 16 written
                 as 0. With ``ce`` high it writes when ``we`` is high and reads otherwise,
-                and ``rdata`` holds between reads.
+                and ``rdata`` holds between reads. The macro is clocked through a clock
+                gate on ``ce``, so it sees no edge when it is not enabled.
 ``cache_ram``   one ``fakeregfile_128x64`` (``u_macro``), both ports on ``clk``, full-word
                 writes. A read of the address written at the same edge returns the old word.
+                The read clock passes a clock gate on ``ren``, so ``rdata`` holds between
+                reads whatever the macro does on an edge without its enable.
 ``clock_gate``  the kit's ``ICGx1_ASAP7_75t_L``, with ``test_enable`` on its scan enable.
 ``sync_bit``    two flops. The reset acts only on the first, so nothing lies between them,
                 and a reset of two edges clears the output.

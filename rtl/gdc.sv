@@ -72,7 +72,8 @@ module gdc
   // The units take each reset one flop after its synchronizer, so that the
   // reset pins reach no clock gate enable without a flop between. Only the
   // port valids and readys below see the asynchronous assertion. In test
-  // mode the pins drive the units directly, as they drive the synchronizers.
+  // mode the pins bypass the synchronizers, and these flops, being on the
+  // scan chains, give scan control of the units' reset.
   logic rst_registered;
   logic prst_registered;
 
@@ -84,8 +85,8 @@ module gdc
     prst_registered <= prst_async;
   end
 
-  assign rst = test_mode ? rst_async : rst_registered;
-  assign prst = test_mode ? prst_async : prst_registered;
+  assign rst = rst_registered;
+  assign prst = prst_registered;
 
   // Port valids and readys, forced low while a reset is asserted
   logic pack_pix_valid;

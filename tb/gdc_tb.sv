@@ -562,9 +562,9 @@ module gdc_tb;
   endtask
 
   // With test_mode high and scan_en low the design works as in functional
-  // operation, except that each reset pin drives its reset directly: the APB
-  // side is in reset exactly while presetn is low, and CORE_RESET exactly
-  // while rst_n is
+  // operation, except that each reset pin bypasses its synchronizer: the APB
+  // port is held from the moment presetn falls to the first pclk edge after
+  // it rises, and CORE_RESET follows rst_n
   task automatic test_mode_resets();
     logic [31:0] status;
     logic [31:0] data;
@@ -576,8 +576,8 @@ module gdc_tb;
     if (data != program_data[0])
       fail($sformatf("test mode: OUT_SIZE reads 0x%08h after writing 0x%08h", data, program_data[0]));
 
-    // APB reset: apb_pready follows the pin both ways, the registers clear
-    // and FRAME_COUNT is kept
+    // APB reset: apb_pready falls with the pin and rises at the first pclk
+    // edge after it, the registers clear and FRAME_COUNT is kept
     read_status(status);
     assert_resets(1);
     #0.005;
@@ -585,9 +585,10 @@ module gdc_tb;
       fail("test mode: apb_pready high while presetn is asserted");
     #(APB_RESET_NS);
     release_resets(1);
+    @(posedge pclk);
     #0.005;
     if (!apb_pready)
-      fail("test mode: apb_pready low after presetn is released");
+      fail("test mode: apb_pready low after the first pclk edge once presetn is released");
     for (logic [11:0] address = 12'h008; address <= BORDER; address += 4) begin
       apb.read(address, data);
       if (data != 0)
