@@ -62,9 +62,12 @@ golden_x: free
 coarse_cells: true
 clock: [clk, pclk]
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 4
+unset_registers: chosen_after_reset
 hints: ['in/stages']
-threads: 8
+threads: 6
 budget_wall_s: 1800
 report_json: report.json
 log_file: eqcheck.log
