@@ -161,3 +161,48 @@ Not checked
 * The reset lengths are the defaults of the check and must follow the
   specification once it states them (``CORE_RESET_NS``, ``APB_RESET_NS``).
 * The latency check has no broken input of its own.
+
+On the routed database
+----------------------
+
+The same checks ran with ``make own-checks CHECKS_AFTER=`` on the final
+database of commit 41d3f0a (after ``make views``, ECO included). All five
+passed:
+
+::
+
+    PASS scan shift: 9 chains, 10630 flops, every bit as expected
+    PASS reset synthesized: every control output known for 200 core cycles after reset
+    PASS reset layout: every control output known for 200 core cycles after reset
+    utilization at the floorplan         53.98%    54% +- 0.5%  ok
+    SLVT share of placed cells            3.56%         <= 25%  ok
+    placed cells 55458, of them SLVT 1977
+    PASS utilization and threshold voltage mix
+    PASS latency: 9 unstalled cycles at most, limit 9
+    PASS stall report written to /work/main/build/gdc/checks/stall_report.txt
+
+The stall and broadcast report, with the routed parasitics and propagated
+clocks, one timer session per corner (times in ps):
+
+::
+
+    
+    driver group        regs  ends  mem  slow arr   setup   hold  fast arr   setup   hold
+    stall_skid_w           1    87    2       723     252    164       384     565     67
+    stall_skid_m           1    48    8       702     362    163       387     617     55
+    stall_skid_e           1    18    0       671     342    173       364     609     90
+    stall_fill_w                 removed by synthesis, no loads
+    stall_fill_m           1    35    8       701     365    168       387     617     57
+    stall_fill_e           1     9    0       629     384    213       343     629    110
+    stall_conflict_w             removed by synthesis, no loads
+    stall_conflict_m       1    10    0       435     595    204       243     740    105
+    stall_conflict_e       1     9    0       644     369    224       350     623    115
+    row_origin            68   138    0       923     222     53       504     542     21
+    row_gradient          68    74    0       889     258     47       485     562     18
+    beat_step             68   165    0      1044     110     48       569     483     19
+    box_                  70    97    0       992     154     37       539     511     13
+    all_registers       1068   313    0      1120      31     37       630     420     13
+
+The farthest endpoint of the skid cause is a cache memory read enable in the
+middle and a leaf queue clock gate in the west. Every group meets setup by at
+least 31 ps at the slow corner and hold by at least 13 ps at the fast one.

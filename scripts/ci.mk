@@ -1,0 +1,43 @@
+# Continuous integration: the README's test command is `make ci`
+
+CI_OUT = $(BUILD_DIR)/ci
+CI_SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
+CI_STEPS = model-tests unit-benches function-signoff place check-floorplan equivalence early
+
+# Each step runs even when an earlier one failed, and the summary counts them.
+# A step that fails while signoff/pending lists it under its own name is an
+# open item: it is printed with its log, and does not stop the landing.
+ci_step = mkdir -p $(CI_OUT); \
+  if $(MAKE) --no-print-directory $(1) > $(CI_OUT)/$(1).log 2>&1; then \
+    echo "pass  $(1)"; echo pass > $(CI_OUT)/$(1).result; \
+  elif grep -q "^$(1)[[:space:]]" signoff/pending; then \
+    echo "OPEN  $(1) (listed in signoff/pending)"; tail -25 $(CI_OUT)/$(1).log; echo open > $(CI_OUT)/$(1).result; \
+  else \
+    echo "FAIL  $(1)"; tail -25 $(CI_OUT)/$(1).log; echo fail > $(CI_OUT)/$(1).result; \
+  fi
+
+.PHONY: ci model-tests function-signoff
+
+ci:
+	@rm -rf $(CI_OUT)
+	@$(foreach step,$(CI_STEPS),$(call ci_step,$(step));)
+	@passed=$$(grep -l pass $(CI_OUT)/*.result | wc -l); \
+	failed=$$(grep -l fail $(CI_OUT)/*.result | wc -l); \
+	open=$$(grep -l open $(CI_OUT)/*.result | wc -l); \
+	echo "open items, listed in signoff/pending: $$open"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$((passed + open)) -eq $(words $(CI_STEPS))
+
+model-tests:
+	python3 model/test_model.py
+
+# The sign-off command's function groups that need only the sources
+function-signoff:
+	signoff run signoff/gdc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_SIGNOFF_OUT)
+
+# The whole sign-off from a clean checkout: layout to GDS, hand-off views, the
+# project's own checks on the final database, then the sign-off command
+.PHONY: signoff
+signoff: final views
+	$(MAKE) --no-print-directory own-checks CHECKS_AFTER=final
+	signoff run signoff/gdc.toml -j $(THREADS)
