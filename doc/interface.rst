@@ -162,7 +162,8 @@ FRAME_COUNT     frames finished since the core reset, modulo 256
 BUSY, START_PENDING, OVERFLOW and FRAME_COUNT reach ``pclk`` through
 two-flop synchronizers, so they follow the core by two to three ``pclk``
 cycles. BUSY rises before START_PENDING falls, so a second START is always
-refused while a frame runs. CORE_RESET follows the pin at once when it falls.
+refused while a frame runs. CORE_RESET follows the pin at the first ``pclk``
+edge after it falls, one flop after its reset synchronizer.
 
 Starting a frame
 ----------------
@@ -191,7 +192,7 @@ rises. The lengths below assume that both clocks run.
 ===========  ========  ==============================================================
 pin          minimum   what it clears
 ===========  ========  ==============================================================
-``rst_n``    20 ns     the whole core: the frame, every request, beat count and cache
+``rst_n``    30 ns     the whole core: the frame, every request, beat count and cache
                        half. In ``pclk`` it clears the start request, BUSY,
                        START_PENDING, OVERFLOW and FRAME_COUNT, and sets CORE_RESET.
                        The configuration registers are kept.
@@ -200,14 +201,15 @@ pin          minimum   what it clears
                        configuration, and BUSY, OVERFLOW and FRAME_COUNT are kept.
 ===========  ========  ==============================================================
 
-The core reset must be low for two ``pclk`` periods. The start request in
-``pclk`` has to be cleared before the core leaves reset, two ``clk`` edges
-after the pin rises, or a START accepted just before the reset would start a
-frame after it (the core leaves reset three ``clk`` edges after the pin rises:
-two synchronizer edges and the units' reset flop). The reset reaches the
-request asynchronously to ``pclk``, so
-only the second ``pclk`` edge after the pin falls is sure to clear it. The same
-20 ns give the core more than 21 ``clk`` edges, where its pipelines need one.
+The core reset must be low for three ``pclk`` periods. The start request in
+``pclk`` has to be cleared before the core leaves reset, or a START accepted
+just before the reset would start a frame after it. The core leaves reset
+three ``clk`` edges after the pin rises (two synchronizer edges and the units'
+reset flop). In ``pclk`` the pin sets CORE_RESET at the first edge after it
+falls and CORE_RESET clears the request at the next, and the synchronizer may
+take one more edge to see the pin, so only the third ``pclk`` edge after the
+pin falls is sure to have cleared it. The same 30 ns give the core more than
+31 ``clk`` edges, where its pipelines need one.
 CORE_RESET stays high until two ``pclk`` edges after ``rst_n`` rises, which is
 after the core has left reset, so a START in the first transfer after
 CORE_RESET reads 0 is taken.
@@ -243,9 +245,10 @@ start request               START while BUSY, START_PENDING or          refused 
                             CORE_RESET
 start request               START and a core reset                      no frame runs after the reset: a START in the
                                                                         handshake is cancelled and a started frame is
-                                                                        aborted. A START whose setup phase passes before
-                                                                        the reset asserts and whose access phase comes
-                                                                        after it completes without an error and is dropped
+                                                                        aborted. A START whose setup phase is sampled
+                                                                        before CORE_RESET is set (the first ``pclk`` edge
+                                                                        after the reset asserts) completes without an
+                                                                        error and is dropped
 start request               START and an APB reset                      a START whose access phase completed starts its
                                                                         frame on the registers written before it. A START
                                                                         whose access phase meets the reset does not

@@ -1,7 +1,8 @@
 # Port buffers
 # Setup repair takes out input port buffers where they cost slack, and every
 # switching port needs a buffer between it and the logic. Once repair is over,
-# each input whose net still reaches logic directly gets a buffer again.
+# each port whose net still meets logic directly gets a buffer again (scan
+# outputs too, whose chains are stitched after the first repair).
 
 set block [ord::get_db_block]
 set clock_ports {}
@@ -14,7 +15,7 @@ foreach clock [all_clocks] {
 global_route -start_incremental
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$bterm getName] in $clock_ports} {
     continue
   }
   if {[$net getSigType] in {POWER GROUND}} {

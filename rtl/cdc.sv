@@ -26,13 +26,20 @@ module cdc
   output logic [7:0] status_frame_count
 );
 
-  // Core reset in pclk
+  // Core reset in pclk. Its users take it one flop after the synchronizer,
+  // so the reset pin reaches them only through flops.
+  logic core_reset_async;
+
   reset_sync u_core_reset_sync (
     .clk(pclk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst(status_core_reset)
+    .rst(core_reset_async)
   );
+
+  always_ff @(posedge pclk) begin
+    status_core_reset <= core_reset_async;
+  end
 
   // Start request
   logic request;

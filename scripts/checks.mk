@@ -20,7 +20,7 @@ LAYOUT_WIRES ?= $(if $(FINAL_DEF),$(if $(FINAL_SPEF),spef,extracted),placement)
 SYNTH_NETLIST ?= $(NETLIST)
 
 # Minimum reset lengths in ns
-CORE_RESET_NS ?= 20
+CORE_RESET_NS ?= 30
 APB_RESET_NS ?= 10
 
 .PHONY: own-checks scan-check reset-check utilization-check latency-check stall-report check-faults

@@ -655,10 +655,11 @@ module gdc_tb;
   int starts_refused = 0;
   int starts_dropped = 0;
 
-  // A core reset while the START write itself is on the bus. The START is
-  // refused when the reset asserts before its setup phase is sampled, and
-  // completes without error but is dropped when the reset meets its access
-  // phase. The core stays idle either way.
+  // A core reset while the START write itself is on the bus. CORE_RESET is
+  // set at the first pclk edge after the reset asserts, so the START is
+  // refused when that edge comes before the one that samples its setup phase,
+  // and otherwise completes without error but is dropped. The core stays idle
+  // either way.
   task automatic reset_in_start_write(input real delay_ns);
     logic [31:0] unused;
     bit error;
@@ -670,18 +671,27 @@ module gdc_tb;
     source.begin_frame("tiny");
     sink.begin_frame("tiny");
     transfers = apb.transfers;
+
+    // A negative delay asserts the reset before the transfer begins
+    if (delay_ns < 0.0) begin
+      assert_resets(0);
+      reset_time = $realtime;
+      #(-delay_ns);
+    end
     fork
       apb.access(1, CTRL, program_data[program_data.size() - 1], unused, error);
     join_none
     wait (apb_psel);
     setup_edge = $realtime + 10.0 - apb.DRIVE_NS;
-    #(delay_ns);
-    assert_resets(0);
-    reset_time = $realtime;
+    if (delay_ns >= 0.0) begin
+      #(delay_ns);
+      assert_resets(0);
+      reset_time = $realtime;
+    end
     #(CORE_RESET_NS);
     release_resets(0);
     wait (apb.transfers != transfers);
-    if (apb.last_error != (reset_time < setup_edge))
+    if (apb.last_error != (reset_time < setup_edge - 10.0))
       fail($sformatf("START with a core reset %0.3f ns after its setup edge: apb_pslverr %0d",
                      reset_time - setup_edge, apb.last_error));
     if (apb.last_error)
@@ -701,7 +711,7 @@ module gdc_tb;
     // A core reset before, during and after the setup phase of the START
     pulse_resets(0);
     for (int step = 0; step < 6; step++)
-      reset_in_start_write(random_ns(0.0, 18.0));
+      reset_in_start_write(random_ns(-25.0, 18.0));
 
     // Through the start handshake: a core reset in every clk cycle of its
     // first 60 ns, the APB reset alone and both resets in every pclk cycle

@@ -17,7 +17,7 @@ package gdc_tb_pkg;
   localparam logic [23:0] ID_CODE = 24'h474443;
 
   // Minimum reset lengths
-  localparam real CORE_RESET_NS = 20.0;
+  localparam real CORE_RESET_NS = 30.0;
   localparam real APB_RESET_NS = 10.0;
 
   // Source latency in cycles, from request accepted to first beat offered

@@ -4,7 +4,7 @@ module tb;
 
   localparam int LANES = 4;
   localparam realtime APB_RESET_MIN = 10.0;
-  localparam realtime CORE_RESET_MIN = 20.0;
+  localparam realtime CORE_RESET_MIN = 30.0;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -252,8 +252,9 @@ module tb;
     settled_at_access = settled();
     if (write && !apb_pslverr && address[11:2] >= 2 && address[11:2] <= 26 && address[1:0] == 0)
       mirror[address[6:2]] = data & field_mask[address[6:2]];
-    // A core reset that asserts after the setup phase drops the START
-    if (write && !apb_pslverr && address == 12'h000 && data[0] && status_core_reset)
+    // A core reset that asserts after the setup phase drops the START, also
+    // before CORE_RESET, which follows the pin one pclk edge later, shows it
+    if (write && !apb_pslverr && address == 12'h000 && data[0] && (status_core_reset || !rst_n))
       starts_dropped++;
     else if (write && !apb_pslverr && address == 12'h000 && data[0]) begin
       starts_owed = 1;
