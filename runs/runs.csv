@@ -12,3 +12,4 @@ signoff_first,6 final (whole sign-off),13.6,0.0,7.9,22,0,11730
 signoff_first,6 final (M7 straps at 10.8 um),5.6,0.0,3.0,38,0,
 signoff_first,eco (hold to 8 ps),5.6,0.0,10.4,38,0,
 signoff_first,eco (partial sign-off after ECO),9.3,0.0,10.0,38,0,
+signoff_final,6 final and ECO (whole sign-off),19.0,,9.8,,0,11607
