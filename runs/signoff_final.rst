@@ -74,3 +74,20 @@ The static drop on VDD misses by 0.05 points at a clock leaf buffer near the
 north edge. It is open.
 
 None of these fixes has been through layout and a whole sign-off run yet.
+
+After the fixes
+---------------
+
+The layout was rebuilt from commit f412053 (``make views``, about five
+minutes) and the two failing groups were run again with ``--only
+crossings,electrical``. Both passed on every item; the only failures were the
+two pending rows, which the command asks to remove because nothing fails under
+them any more::
+
+    fail pending/reset/rst_n: nothing fails under the pending row gdc:crossings:reset/rst_n: remove the row
+    fail pending/port_buffers: nothing fails under the pending row gdc:electrical:port_buffers: remove the row
+
+The port buffer step buffered ``scan_out[0]``, ``scan_out[4]``, ``scan_out[8]``,
+``src_beat_valid`` and ``test_mode``. The own checks passed again on this
+layout (scan shift over 10,631 flops, reset from all-X, utilization, latency 9,
+the stall report). The static drop and the other checks were not re-run on it.
