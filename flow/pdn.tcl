@@ -1,9 +1,11 @@
 # Power grid
 # M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are
-# the block's supply pins. M7 straps join M6 to M8, which run the same way.
-# They stand at half the mesh pitch, because no M7 pair of the full pitch
-# crossed the cache memories, and their supply then ran 10 um along the thin
-# M6 straps (3.7% of drop at the memories, against 3%).
+# the block's supply pins. M7 straps join M6 to M8 at 10.8 um, because at twice
+# that pitch no M7 pair crossed the cache memories, and their supply then ran
+# 10 um along the thin M6 straps (3.7% of drop at the memories, against 3%).
+# M8 and M9 carry only supply, so their straps are as wide as the rules allow
+# (2 um) at the M7 pitch. At 1.6 um and 21.6 um the north edge lay 12 um past
+# the last M8 strap, and the cells there dropped 3.05%.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -17,8 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

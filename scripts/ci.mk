@@ -5,6 +5,8 @@ CI_SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
 CI_STEPS = model-tests unit-benches function-signoff place check-floorplan equivalence early
 
 # Each step runs even when an earlier one failed, and the summary counts them.
+# The recipes run under -e and pipefail, so a count of zero must not end the
+# summary: grep -c exits 1 when it finds nothing.
 # A step that fails while signoff/pending lists it under its own name is an
 # open item: it is printed with its log, and does not stop the landing.
 ci_step = mkdir -p $(CI_OUT); \
@@ -21,9 +23,9 @@ ci_step = mkdir -p $(CI_OUT); \
 ci:
 	@rm -rf $(CI_OUT)
 	@$(foreach step,$(CI_STEPS),$(call ci_step,$(step));)
-	@passed=$$(grep -l pass $(CI_OUT)/*.result | wc -l); \
-	failed=$$(grep -l fail $(CI_OUT)/*.result | wc -l); \
-	open=$$(grep -l open $(CI_OUT)/*.result | wc -l); \
+	@passed=$$(cat $(CI_OUT)/*.result | grep -cx pass || true); \
+	failed=$$(cat $(CI_OUT)/*.result | grep -cx fail || true); \
+	open=$$(cat $(CI_OUT)/*.result | grep -cx open || true); \
 	echo "open items, listed in signoff/pending: $$open"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$((passed + open)) -eq $(words $(CI_STEPS))

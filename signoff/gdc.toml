@@ -69,9 +69,9 @@ modes = ["shift"]
 reason = "test_mode replaces each synchronized reset by its pin, so scan controls the resets directly"
 
 # Supply feed points: an area array at 43.2 um in both directions, on every
-# second M9 strap where it crosses an M8 strap of its own net. The straps of
-# each rail stand 21.6 um apart from 3.0 um inside the core (flow/pdn.tcl),
-# ground first and supply 3.2 um after it, so these points follow the core's
+# fourth M9 strap where it crosses an M8 strap of its own net. The straps of
+# each rail stand 10.8 um apart from 3.0 um inside the core (flow/pdn.tcl),
+# ground first and supply 3.0 um after it, so these points follow the core's
 # origin and not its size. A point off such a crossing reaches the mesh only
 # through a long run of the thin M9 strap, which is not how the upper grid
 # lands on the block.
