@@ -16,6 +16,10 @@ export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 
+# The layout tools give the same result again only at the same thread count,
+# so the flow's count is fixed and not taken from THREADS.
+FLOW_THREADS := 4
+
 RTL_FILES ?= rtl/gdc_pkg.sv $(filter-out rtl/gdc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
@@ -47,7 +51,7 @@ PLACED_DEF := $(BUILD_DIR)/place/gdc_placed.def
 
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* *DFFLQx4*
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   GDC_ROOT=$(ROOT) GDC_NETLIST=$(NETLIST) GDC_OUTLINE=$(OUTLINE) \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS)
 

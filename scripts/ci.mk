@@ -2,16 +2,17 @@
 
 CI_OUT = $(BUILD_DIR)/ci
 CI_SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
-CI_STEPS = model-tests unit-benches function-signoff place check-floorplan equivalence early
+CI_FUNCTION_THREADS ?= $(THREADS)
+CI_LAYOUT_THREADS ?= 4
+CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence early
+CI_STEP_COUNT = $(words function-signoff $(CI_LAYOUT_STEPS))
 
 # Each step runs even when an earlier one failed, and the summary counts them.
-# The recipes run under -e and pipefail, so a count of zero must not end the
-# summary: grep -c exits 1 when it finds nothing.
 # A step that fails while signoff/pending lists it under its own name is an
 # open item: it is printed with its log, and does not stop the landing.
-ci_step = mkdir -p $(CI_OUT); \
-  if $(MAKE) --no-print-directory $(1) > $(CI_OUT)/$(1).log 2>&1; then \
-    echo "pass  $(1)"; echo pass > $(CI_OUT)/$(1).result; \
+ci_step = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(1) THREADS=$(2) > $(CI_OUT)/$(1).log 2>&1; then \
+    echo "pass  $(1) ($$(( $$(date +%s) - start )) s)"; echo pass > $(CI_OUT)/$(1).result; \
   elif grep -q "^$(1)[[:space:]]" signoff/pending; then \
     echo "OPEN  $(1) (listed in signoff/pending)"; tail -25 $(CI_OUT)/$(1).log; echo open > $(CI_OUT)/$(1).result; \
   else \
@@ -20,15 +21,22 @@ ci_step = mkdir -p $(CI_OUT); \
 
 .PHONY: ci model-tests function-signoff
 
+# The function checks take the longest, so they run beside the layout steps.
+# The recipes run under -e and pipefail, so a count of zero must not end the
+# summary: grep -c exits 1 when it finds nothing.
 ci:
 	@rm -rf $(CI_OUT)
-	@$(foreach step,$(CI_STEPS),$(call ci_step,$(step));)
+	@mkdir -p $(CI_OUT)
+	@{ $(call ci_step,function-signoff,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-signoff.out 2>&1 & \
+	$(foreach step,$(CI_LAYOUT_STEPS),$(call ci_step,$(step),$(CI_LAYOUT_THREADS));) \
+	wait; \
+	cat $(CI_OUT)/function-signoff.out
 	@passed=$$(cat $(CI_OUT)/*.result | grep -cx pass || true); \
 	failed=$$(cat $(CI_OUT)/*.result | grep -cx fail || true); \
 	open=$$(cat $(CI_OUT)/*.result | grep -cx open || true); \
 	echo "open items, listed in signoff/pending: $$open"; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$((passed + open)) -eq $(words $(CI_STEPS))
+	test $$failed -eq 0 -a $$((passed + open)) -eq $(CI_STEP_COUNT)
 
 model-tests:
 	python3 model/test_model.py
