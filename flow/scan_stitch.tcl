@@ -1,9 +1,13 @@
-# Scan chain stitching by location
-# Eight chains on clk and one on pclk. Each clock's scan flops are ordered in a
-# serpentine over horizontal bands and cut into equal chains, so neighbours in
-# a chain are neighbours on the die. A chain never ends on the first stage of a
-# synchronizer, because its scan output would then be a second reader of that
-# stage. The stitched chain ends replace the ties on scan_out.
+# Scan chain stitching by clock gate and location
+# Eight chains on clk and one on pclk. Each clock's scan flops are grouped by
+# the clock gate that drives them, and each group is ordered in a serpentine
+# over horizontal bands. The groups follow each other in the serpentine order
+# of their centres, and the whole order is cut into equal chains. Neighbours
+# in a chain then share their clock down to the gate, so that the derate on
+# the clock paths after the split is small and few shift paths need hold
+# buffers. A chain never ends on the first stage of a synchronizer, because
+# its scan output would then be a second reader of that stage. The stitched
+# chain ends replace the ties on scan_out.
 
 set block [ord::get_db_block]
 set core_chains 8
@@ -51,6 +55,37 @@ proc serpentine {insts band_height} {
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Groups by the net on the clock pin, in the serpentine order of their centres
+proc gate_order {insts band_height} {
+  set groups [dict create]
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [$net getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+      set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+    }
+    set count [llength $members]
+    set band [expr {int($sum_y / $count / $band_height)}]
+    set along [expr {$sum_x / $count}]
+    if {$band % 2} {
+      set along [expr {-$along}]
+    }
+    lappend keyed [list $band $along [serpentine $members $band_height]]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered {*}[lindex $item 2]
   }
   return $ordered
 }
@@ -128,14 +163,14 @@ foreach inst [$block getInsts] {
 
 # Cut each clock's order into chains
 set chains {}
-set ordered [serpentine [dict get $domains clk] $band_height]
+set ordered [gate_order [dict get $domains clk] $band_height]
 set total [llength $ordered]
 for {set index 0} {$index < $core_chains} {incr index} {
   set first [expr {$index * $total / $core_chains}]
   set last [expr {($index + 1) * $total / $core_chains - 1}]
   lappend chains [list $index clk [lrange $ordered $first $last]]
 }
-lappend chains [list $core_chains pclk [serpentine [dict get $domains pclk] $band_height]]
+lappend chains [list $core_chains pclk [gate_order [dict get $domains pclk] $band_height]]
 
 foreach chain $chains {
   lassign $chain index clock flops
