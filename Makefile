@@ -29,7 +29,7 @@ hash_files = $(shell { echo $(1); cat $(2); } | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/unit_counts.py
 SYNTH_KEY := $(call hash_files,$(RTL_FILES),$(SYNTH_INPUTS))
-FLOORPLAN_INPUTS := flow/config.mk flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
   flow/scan_swap.tcl flow/rc.tcl tools/tools.mk
 FLOORPLAN_KEY := $(call hash_files,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_INPUTS := flow/pin_room.tcl flow/scan_stitch.tcl flow/pin_room_release.tcl flow/report_place.tcl
@@ -86,7 +86,7 @@ $(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
 	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
 	rm -rf $(ORFS_WORK) $(BUILD_DIR)/floorplan
 	mkdir -p $(BUILD_DIR)/floorplan
-	python3 flow/size_core.py $(NETLIST) $(LEFS) -o $(OUTLINE) | tee $(BUILD_DIR)/floorplan/outline.txt
+	python3 flow/size_core.py $(NETLIST) $(LEFS) --frozen flow/outline.mk -o $(OUTLINE) | tee $(BUILD_DIR)/floorplan/outline.txt
 	$(ORFS_MAKE) floorplan
 	touch $@
 

@@ -181,7 +181,7 @@ def main():
           f"core {core_width:.2f} x {core_height:.2f} um is {ASPECT}:1, long axis west to east")
     die = [v / unit for v in design.die]
     check(abs(die[2] - float(outline["DIE_AREA"].split()[2])) < 0.01,
-          "die of the DEF is the derived outline")
+          "die of the DEF is the frozen outline")
     header = open(args.outline).readline()
     match = re.search(r"cells ([\d.]+) um2, macros ([\d.]+) um2", header)
     check(match is not None, "outline records the synthesized area")
