@@ -42,8 +42,8 @@ module apb_master (
     if (armed && !presetn && pready)
       fail("apb_pready is high while presetn is asserted");
 
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output bit error);
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error);
     int waited;
     @(posedge pclk);
     #(DRIVE_NS);
@@ -80,22 +80,65 @@ module apb_master (
     pwrite = 0;
   endtask
 
-  task automatic write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
-    logic [31:0] unused;
-    bit error;
-    access(1, address, data, unused, error);
-    if (error != expect_error)
-      fail($sformatf("write of 0x%08h to 0x%03h: apb_pslverr %0d, expected %0d", data, address, error, expect_error));
-  endtask
+  // Transfer requests. Every access is handed to the process below, so that
+  // the simulator, which inlines every task call, builds the transfer and its
+  // checks once. Accesses must not overlap, because the request variables
+  // are shared.
+  bit requested = 0;
+  bit request_write = 0;
+  logic [11:0] request_address = 0;
+  logic [31:0] request_data = 0;
+  bit request_checked = 0;
+  bit request_expect_error = 0;
+  logic [31:0] response_data = 0;
+  bit response_error = 0;
+
+  initial
+    forever begin
+      wait (requested);
+      transfer(request_write, request_address, request_data, response_data, response_error);
+      if (request_checked)
+        check_response();
+      requested = 0;
+    end
 
   // A read that fails returns 0
+  function automatic void check_response();
+    if (request_write && response_error != request_expect_error)
+      fail($sformatf("write of 0x%08h to 0x%03h: apb_pslverr %0d, expected %0d",
+                     request_data, request_address, response_error, request_expect_error));
+    if (!request_write && response_error != request_expect_error)
+      fail($sformatf("read of 0x%03h: apb_pslverr %0d, expected %0d", request_address, response_error,
+                     request_expect_error));
+    if (!request_write && response_error && response_data != 0)
+      fail($sformatf("failed read of 0x%03h returns 0x%08h", request_address, response_data));
+  endfunction
+
+  task automatic request(input bit write, input logic [11:0] address, input logic [31:0] data,
+                         input bit checked, input bit expect_error);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_checked = checked;
+    request_expect_error = expect_error;
+    requested = 1;
+    wait (!requested);
+  endtask
+
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output bit error);
+    request(write, address, data, 0, 0);
+    read_data = response_data;
+    error = response_error;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
+    request(1, address, data, 1, expect_error);
+  endtask
+
   task automatic read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
-    bit error;
-    access(0, address, 32'h0, data, error);
-    if (error != expect_error)
-      fail($sformatf("read of 0x%03h: apb_pslverr %0d, expected %0d", address, error, expect_error));
-    if (error && data != 0)
-      fail($sformatf("failed read of 0x%03h returns 0x%08h", address, data));
+    request(0, address, 32'h0, 1, expect_error);
+    data = response_data;
   endtask
 
   // Holds a write on the bus while presetn is asserted. It must not

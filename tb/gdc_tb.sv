@@ -231,14 +231,14 @@ module gdc_tb;
   endfunction
 
   // Writes the configuration of a case, without its START write
-  task automatic configure(input string name);
+  task automatic configure_sequence(input string name);
     load_program(name);
     for (int i = 0; i < program_address.size() - 1; i++)
       apb.write(program_address[i], program_data[i]);
   endtask
 
   // Arms the models and writes START; returns the cycle count at its acceptance
-  task automatic start_frame(input string name, output longint start_cycle);
+  task automatic start_sequence(input string name, output longint start_cycle);
     load_program(name);
     source.begin_frame(name);
     sink.begin_frame(name);
@@ -268,7 +268,7 @@ module gdc_tb;
   endtask
 
   // Polls STATUS until the core is out of reset and idle
-  task automatic wait_idle(output logic [31:0] status);
+  task automatic idle_sequence(output logic [31:0] status);
     int polls;
     polls = 0;
     forever begin
@@ -282,7 +282,7 @@ module gdc_tb;
   endtask
 
   // One whole frame: START, every group and request checked, STATUS after
-  task automatic run_frame(input string name, output longint cycles);
+  task automatic frame_sequence(input string name, output longint cycles);
     logic [31:0] previous;
     int expect_overflow;
     logic [31:0] status;
@@ -309,6 +309,83 @@ module gdc_tb;
       fail($sformatf("%s: STATUS.OVERFLOW is %0d, expected %0d", name, status[OVERFLOW], expect_overflow));
     $display("frame %s: %0d groups in %0d cycles, %0d beats, %0d cycles with pix_valid held", name,
              sink.expected.size(), cycles, source.beats, sink.stalled_cycles);
+  endtask
+
+  // Sequence requests. The tasks wait_idle, configure, start_frame and
+  // run_frame hand their arguments to a process of their own, so that the
+  // simulator, which inlines every task call, builds each sequence once.
+  // Only one call of each may be in progress at a time.
+
+  // Idle poll
+  bit idle_requested = 0;
+  logic [31:0] idle_response_status = 0;
+
+  initial
+    forever begin
+      wait (idle_requested);
+      idle_sequence(idle_response_status);
+      idle_requested = 0;
+    end
+
+  task automatic wait_idle(output logic [31:0] status);
+    idle_requested = 1;
+    wait (!idle_requested);
+    status = idle_response_status;
+  endtask
+
+  // Configuration
+  bit configure_requested = 0;
+  string configure_request_name = "";
+
+  initial
+    forever begin
+      wait (configure_requested);
+      configure_sequence(configure_request_name);
+      configure_requested = 0;
+    end
+
+  task automatic configure(input string name);
+    configure_request_name = name;
+    configure_requested = 1;
+    wait (!configure_requested);
+  endtask
+
+  // START write
+  bit start_requested = 0;
+  string start_request_name = "";
+  longint start_response_cycle = 0;
+
+  initial
+    forever begin
+      wait (start_requested);
+      start_sequence(start_request_name, start_response_cycle);
+      start_requested = 0;
+    end
+
+  task automatic start_frame(input string name, output longint start_cycle);
+    start_request_name = name;
+    start_requested = 1;
+    wait (!start_requested);
+    start_cycle = start_response_cycle;
+  endtask
+
+  // Whole frame
+  bit frame_requested = 0;
+  string frame_request_name = "";
+  longint frame_response_cycles = 0;
+
+  initial
+    forever begin
+      wait (frame_requested);
+      frame_sequence(frame_request_name, frame_response_cycles);
+      frame_requested = 0;
+    end
+
+  task automatic run_frame(input string name, output longint cycles);
+    frame_request_name = name;
+    frame_requested = 1;
+    wait (!frame_requested);
+    cycles = frame_response_cycles;
   endtask
 
   function automatic real lane_rate(longint cycles);
