@@ -95,13 +95,15 @@ east edge, and APB, clocks, resets and scan on the south edge. Its size is
 derived in *Mousehole-GDC specification*, Floorplan, and the LEF will carry the
 final figure.
 
-``VDD`` and ``VSS`` are M9 straps, 1.6 um wide at a 21.6 um pitch, the first
-3.0 um inside the core, over the whole block. The SoC grid connects to them
-from above. Sign-off checks the block's static drop with supply on every second
-pair of straps, 43.2 um apart, so the SoC must feed at least those. The block
-keeps its drop within 3% per rail measured from its M9 pins, assuming 1.5 mW
-for each cache macro and 0.8 mW for each node macro. The SoC's drop down to
-those pins adds to it and must be budgeted at the SoC level.
+``VDD`` and ``VSS`` are M9 straps, 2 um wide at a 10.8 um pitch, ground
+first at 3.0 um inside the core and supply 3.0 um after it, over the whole
+block. The SoC grid connects to them from above. Sign-off checks the block's
+static drop with supply at points 43.2 um apart on every fourth pair of
+straps, so the SoC must feed at least those. The block keeps its drop within
+3% per rail measured from its M9 pins, assuming 1.5 mW for each cache macro
+and 0.8 mW for each node macro, and it uses 1.80% on VDD and 1.78% on VSS
+(``runs/supply_mesh.rst``). The SoC's drop down to those pins adds to it and
+must be budgeted at the SoC level, within the remaining 1.2%.
 
 Signals inside the block use M1 to M7, and M8 and M9 carry only the supply
 mesh, so no SoC signal can be routed over the block.

@@ -1451,8 +1451,9 @@ Power
 ~~~~~
 
 The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch,
-M7 straps at 21.6 um that join M6 to M8, and an M8 and M9 mesh at 21.6 um whose
-M9 straps are the block's supply pins. The macros' M4 supply bars are joined by
+M7 straps at 10.8 um that join M6 to M8, and an M8 and M9 mesh of 2 um straps
+at 10.8 um whose M9 straps are the block's supply pins. M8 and M9 carry only
+supply, so their straps are as wide as the rules allow. The macros' M4 supply bars are joined by
 M5 straps at 2.16 um. M8 and M9 carry no signal, and signals are routed on M2
 to M7, with M1 left to cell pins and rails. The static drop limit is 3% per
 rail, with 1.5 mW on each cache macro and 0.8 mW on each node macro.
