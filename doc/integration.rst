@@ -11,29 +11,35 @@ Hand-off views
 --------------
 
 The views are built by ``make`` from a clean checkout into ``build/gdc``.
-Timing views cover the slow corner (SS, 0.63 V, 100 C) for setup and hold and
-the fast corner for hold.
+The Liberty views cover the slow (SS, 0.63 V, 100 C), typical and fast
+corners, and each is written in a session of its own, so that no corner takes
+another's delays.
 
 ======================  ============================================  ==================================
 view                    contents                                      built by
 ======================  ============================================  ==================================
-netlist                 synthesized netlist, ``synth/gdc.v``          ``make synth``
+netlist, synthesized    ``synth/gdc.v``                               ``make synth``
 placed netlist and DEF  scan-stitched, ``place/gdc_placed.v`` and     ``make place``
                         ``place/gdc_placed.def``
 SDC by mode             ``func`` and ``shift``, ideal clocks          ``constraints/`` (source files)
-GDS                     merged layout                                 still to come
-LEF                     abstract with pins and obstructions           still to come
-Liberty                 timing model, one per corner                  still to come
-SPEF                    extracted parasitics, one per corner          still to come
-SDC, routed             the two modes with propagated clocks          still to come
+GDS                     merged layout, ``final/views/gdc.gds``        ``make views``
+LEF                     abstract with pins and obstructions,          ``make views``
+                        ``final/views/gdc.lef``
+Liberty                 ``final/views/gdc_SS.lib``, ``gdc_TT.lib``,   ``make views``
+                        ``gdc_FF.lib``
+netlist, routed         ``final/views/gdc.v``, after the ECO          ``make views``
+SPEF                    ``final/views/gdc.spef``, one extraction,     ``make views``
+                        because one set of RC rules serves every
+                        corner
+SDC, routed             ``final/views/gdc.sdc``, propagated clocks    ``make views``
 ======================  ============================================  ==================================
 
 The other targets are ``make floorplan``, ``make check-floorplan`` (the
 placed design against the floorplan and scan targets), ``make equivalence``
 (the placed netlist against the RTL), ``make early`` (the early sign-off
-checks on the placed design) and ``make clean``. The clock tree, routing and
-the final views above come next. Until then every figure in the run records
-stops at detailed placement.
+checks on the placed design), ``make final`` (clock trees, routing, fill and
+GDS), ``make eco`` (the timing ECO on the routed database), ``make signoff``
+and ``make clean``.
 
 The memories have a typical-only Liberty view, so timing through them is an
 estimate in every view.
