@@ -6,5 +6,6 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fa
 }
 read_def $::env(GDC_DEF)
 
-# Supply mesh hidden, so cells, memories and signal wires show
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(GDC_IMAGE)
+# Supply mesh and the wires on M4 to M7 hidden, so that the memories and the
+# placement show through the lower wires
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/M4 false} -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/M7 false} $::env(GDC_IMAGE)
