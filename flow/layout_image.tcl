@@ -8,4 +8,8 @@ read_def $::env(GDC_DEF)
 
 # Supply mesh and the wires on M4 to M7 hidden, so that the memories and the
 # placement show through the lower wires
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/M4 false} -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/M7 false} $::env(GDC_IMAGE)
+save_image -width 640 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M4 false} -display_option {Layers/M5 false} \
+  -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
+  $::env(GDC_IMAGE)
