@@ -1583,5 +1583,6 @@ RTL freeze
 The RTL was frozen at commit 41d3f0a, after the first run from synthesis to GDS
 and a whole sign-off run. The outline is the one that 54% utilization gave at
 the first two-lane synthesis: a core of 170.10 x 106.38 um in a die of
-172.26 x 108.54 um. Every later RTL change names, in its commit message, the
-report, review finding or failing test that calls for it.
+172.26 x 108.54 um. The flow takes it from ``flow/outline.mk``, and the
+netlist of the release fills 53.9% of it. Every later RTL change names, in its
+commit message, the report, review finding or failing test that calls for it.
