@@ -1,0 +1,50 @@
+CI time and the CI summary
+==========================
+
+``make ci`` is the README's test command, and ``.ci/run`` calls it with
+eight threads. At commit bbfdf35 it ran for 51 minutes and failed although no
+step had failed. Three things were wrong.
+
+The summary counted the result files with ``grep -l ... | wc -l``. The
+recipes run under ``-e`` and ``pipefail``, so when no step had failed, the
+``grep`` for failures found nothing, exited 1 and ended the recipe before the
+counts were printed. The counts now use ``grep -c ... || true``. With two
+passing results and none failing the new summary exits 0, and with one
+failing result added it exits 1 (both tried by hand under the same shell
+flags).
+
+The equivalence proof used its whole 1,800 s budget and ended undecided
+(``runs/equivalence.rst``). It is now proved in about a minute.
+
+The sign-off command's function groups took 25 minutes, because the
+testbench's generated C++ took 11 minutes to compile, once for the bench and
+again for coverage and mutants. The testbench now runs its long sequences in
+processes of their own, so each is built once, and the compile takes about
+half a minute. The function groups also run beside the layout steps now,
+which use four threads.
+
+A clean clone of commit 189298a, run as ``make ci THREADS=7`` while another
+layout run used four threads of the same machine:
+
+================  ==========  ==========
+step              result      seconds
+================  ==========  ==========
+model-tests       pass        2
+unit-benches      pass        18
+place             pass        134
+check-floorplan   pass        4
+equivalence       pass        79
+early             pass        220
+function-signoff  pass        259
+================  ==========  ==========
+
+::
+
+    open items, listed in signoff/pending: 0
+    7 passed, 0 failed
+
+    real	7m36.965s
+
+The function groups ran beside the first four layout steps, so the whole run
+took 7.6 minutes, against 51 before. The time of ``.ci/run`` itself, with its
+package installs, was not measured here.
