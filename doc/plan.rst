@@ -1145,9 +1145,10 @@ while the units leave reset.
 Test
 ----
 
-Scan is full. Chains are stitched by location after global placement: eight
-chains on ``clk`` (``scan_in[0]`` to ``scan_in[7]``) and one on ``pclk``
-(``scan_in[8]``). A chain never mixes clocks and never ends on the first stage
+Scan is full, with eight chains on ``clk`` (``scan_in[0]`` to ``scan_in[7]``)
+and one on ``pclk`` (``scan_in[8]``). Chains are stitched after global
+placement, by clock gate and then by location, so that neighbours in a chain
+share their clock down to the gate and few shift paths need hold buffers. A chain never mixes clocks and never ends on the first stage
 of a synchronizer, whose scan output would otherwise be a second reader of
 that stage. ASAP7 scan flops have only QN, so the chains invert. In the shift
 mode ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns, and in
