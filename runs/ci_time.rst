@@ -46,5 +46,21 @@ function-signoff  pass        259
     real	7m36.965s
 
 The function groups ran beside the first four layout steps, so the whole run
-took 7.6 minutes, against 51 before. The time of ``.ci/run`` itself, with its
-package installs, was not measured here.
+took 7.6 minutes, against 51 before.
+
+At commit d80b3c7, again in a clean clone with an empty home folder, and now
+as ``.ci/run`` calls it (``make ci THREADS=8``) with the machine otherwise
+idle, every step passed and the run took 7.1 minutes::
+
+    pass  model-tests (2 s)
+    pass  unit-benches (23 s)
+    pass  place (131 s)
+    pass  check-floorplan (3 s)
+    pass  equivalence (67 s)
+    pass  early (202 s)
+    pass  function-signoff (236 s)
+    open items, listed in signoff/pending: 0
+    7 passed, 0 failed
+
+The time of ``.ci/run`` itself, with its package installs, was not measured
+here.
