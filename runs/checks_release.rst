@@ -48,6 +48,19 @@ The skid cause reaches all ten memory enables. ``stall_fill_w`` and
 ``stall_conflict_w`` have no loads and are removed by synthesis, because no
 west unit obeys those causes.
 
-The SLVT share is 6.5%, against 3.6% on the layout of commit 41d3f0a. The
-broken inputs of ``make check-faults`` were not run again on this
-layout.
+The SLVT share is 6.5%, against 3.6% on the layout of commit 41d3f0a.
+
+``make check-faults CHECKS_AFTER=`` then ran each check on its broken copy of
+this database, and each failed as it should (26 seconds)::
+
+    fault: chain 2 is broken after 494 flops from scan_out: the chain starts at 1'b0
+    FAIL scan shift: 3 faults
+    FAIL reset broken: 4 control outputs unknown after reset
+    fault: 26048 of 48909 placed cells (53.26%) are SLVT
+    FAIL utilization: 1 faults
+    fault: the skid cause reaches 9 memory enables, not 10
+    FAIL stall report: 1 faults
+    every check failed on its broken input
+
+The latency check has no broken input of its own. A stage added to the RTL
+would also trip the latency assertion in ``out_pack``.
