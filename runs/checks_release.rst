@@ -62,5 +62,13 @@ this database, and each failed as it should (26 seconds)::
     FAIL stall report: 1 faults
     every check failed on its broken input
 
-The latency check has no broken input of its own. A stage added to the RTL
-would also trip the latency assertion in ``out_pack``.
+The latency check had no broken input until then. It now runs once with
+``tests/faults/latency_over.py`` in place of the simulator, which prints the
+transcript of a workload run whose longest beat takes 10 cycles, and it
+fails::
+
+    FAIL unstalled latency 10 cycles is over the limit of 9
+
+That stand-in tests how the check reads and judges the monitor's lines, not
+the monitor itself. A stage added to the RTL would also trip the latency
+assertion in ``out_pack``.

@@ -80,4 +80,7 @@ check-faults: $(CELL_MODELS) | $(CHECKS_AFTER)
 	  --script scripts/stall_report.tcl --platform $(PLATFORM_DIR) \
 	  --layout $(FAULTS_DIR)/memory_enable_cut.def --wires $(LAYOUT_WIRES) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
 	  --work $(FAULTS_DIR)/stall --report $(FAULTS_DIR)/stall_report.txt
+	! python3 scripts/latency_check.py --design design.json \
+	  --models sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v)) \
+	  --simulator 'python3 $(ROOT)/tests/faults/latency_over.py {files} {top}' --work $(FAULTS_DIR)/latency
 	@echo "every check failed on its broken input"
