@@ -45,8 +45,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/pin_room.tcl
-export POST_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/scan_first.tcl
 export PRE_DETAIL_PLACE_TCL = $(GDC_ROOT)/flow/pin_room_release.tcl
 
 # Clock trees
