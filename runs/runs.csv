@@ -16,3 +16,4 @@ signoff_final,6 final and ECO (whole sign-off),19.0,,9.8,,0,11607
 supply_mesh,eco (M8/M9 straps 2 um at 10.8 um),24.4,0.0,10.3,17,0,11631
 scan_order,eco (chains grouped by clock gate),14.9,0.0,9.0,159,0,11288
 release,eco (outline frozen at 170.10 um; chains by clock gate),17.2,0.0,8.7,146,0,11215
+scan_first,eco (chains stitched before the main placement),27.3,0.0,8.4,25,0,11219

@@ -44,3 +44,35 @@ its own serpentine, so global routing demand rose from 29.2% to 31.9% and the
 overflow count with it. Detailed routing was still clean. The scan shift
 simulation passed on all nine chains (10,631 flops) and the floorplan check
 passed.
+
+Stitched before the main placement
+----------------------------------
+
+The chains were stitched after global placement, so the placement never saw
+the scan wires. Grouped by clock gate they crowded two places: the west logic
+beside the node macros (``u_curve_check.u_queue``, ``u_fill``,
+``u_tile_setup``, about x = 28 to 45 um, y = 57 to 65 um) and the channel
+between the south cache macros near x = 93 um. Global routing ended with 146
+tracks of overflow there, at most 2 in one cell of its grid, which detailed
+routing cleared.
+
+Now a quick placement by wire length alone puts the flops in place before
+the main placement (``flow/scan_first.tcl``), the chains are stitched on it,
+and the timing- and routability-driven placement then runs with the scan
+wires in. The run was judged in a separate build folder from the floorplan,
+and the rebuild in the project's folder gave the same final DEF.
+
+=============================================  ==============  ==============
+figure                                         after           before
+                                               placement       placement
+=============================================  ==============  ==============
+worst setup slack after placement              -12.6 ps        +21.2 ps
+worst setup slack after global route           +4.8 ps         +11.8 ps
+global route overflow (total tracks)           146             25
+global routing usage                           31.5%           30.1%
+hold buffers in the final netlist              1,044           1,189
+cells in the final netlist                     48,919          49,146
+setup slack after routing, slow corner         +17.2 ps        +27.3 ps
+hold slack after routing, fast corner          +8.7 ps         +8.4 ps
+router violations                              0               0
+=============================================  ==============  ==============

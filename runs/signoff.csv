@@ -3,16 +3,16 @@ gdc,bench_curve_pixels_per_lane_cycle,0.767
 gdc,bench_cycles,33903
 gdc,bench_minify_pixels_per_lane_cycle,0.889
 gdc,bench_pixels_per_lane_cycle,0.9665
-gdc,cell_area_um2,8147.23
+gdc,cell_area_um2,8150.95
 gdc,core_area_um2,18095.2
 gdc,die_area_um2,18697.1
 gdc,excepted_endpoints,2393
 gdc,exceptions,17
-gdc,hold_slack_ns,0.008472
+gdc,hold_slack_ns,0.008969
 gdc,max_delays_ns,10.941
 gdc,period_ns,0.941
-gdc,power_mw,56.8436
-gdc,setup_slack_ns,0.023768
+gdc,power_mw,56.9273
+gdc,setup_slack_ns,0.036164
 gdc,synth_cells,43996
 gdc,timed_endpoints,44675
-gdc,wire_length_um,421849
+gdc,wire_length_um,404736
