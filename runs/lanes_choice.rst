@@ -7,12 +7,12 @@ both counts with the same floorplan rules (outline at 54% utilization from the
 synthesized area), and counted the placed cells in each placed DEF, taps left
 out and the ten macros counted.
 
-==========  ===============  ============  ===========  =============  ======================
-lanes       synthesis cells  placed cells  core (um)    placed WNS     workload, bench figure
-==========  ===============  ============  ===========  =============  ======================
-4           54,917           58,240        181.7 x 113.7  -35.0 ps     0.8696 pixels/lane/cycle
-2           45,125           48,485        170.1 x 106.4  -59.1 ps     0.9666 pixels/lane/cycle
-==========  ===============  ============  ===========  =============  ======================
+==========  ===============  ============  =============  =============  ======================
+lanes       synthesis cells  placed cells  core (um)      placed WNS     workload, bench figure
+==========  ===============  ============  =============  =============  ======================
+4           54,917           58,240        181.7 x 113.7  -35.0 ps       0.8696 pixels/lane/cycle
+2           45,125           48,485        170.1 x 106.4  -59.1 ps       0.9666 pixels/lane/cycle
+==========  ===============  ============  =============  =============  ======================
 
 Two lanes come nearest, 1,515 cells under 50,000 against 8,240 over at four,
 so ``LANES`` is 2. The difference is the two lanes themselves (about 2,100

@@ -23,18 +23,18 @@ The layout was rebuilt from the floorplan (commit b40c2e7) and the sign-off
 command ran its ``grid`` and ``ir`` groups on it. Worst drop per region, in
 mV, for a 5 x 4 split of the core (north row first):
 
-==========  =====  =====  =====  =====  =====
-run         west                        east
-==========  =====  =====  =====  =====  =====
-before       6.7   15.9   21.3   14.3    5.0
-             7.3    8.2   15.2    8.8    5.7
-             6.9    9.1   16.9   11.3    9.0
-             6.9   14.1   15.7   14.0    9.8
-after        2.9   10.1   12.6   10.2    5.0
-             3.9    4.9    8.1    6.2    6.1
-             3.3    5.5   12.1    6.5    7.0
-             4.3   10.1   11.0   10.0    7.1
-==========  =====  =====  =====  =====  =====
+==============  =====  =====  =====  =====  =====
+run, band       west                        east
+==============  =====  =====  =====  =====  =====
+before, north     6.7   15.9   21.3   14.3    5.0
+before, second    7.3    8.2   15.2    8.8    5.7
+before, third     6.9    9.1   16.9   11.3    9.0
+before, south     6.9   14.1   15.7   14.0    9.8
+after, north      2.9   10.1   12.6   10.2    5.0
+after, second     3.9    4.9    8.1    6.2    6.1
+after, third      3.3    5.5   12.1    6.5    7.0
+after, south      4.3   10.1   11.0   10.0    7.1
+==============  =====  =====  =====  =====  =====
 
 ======  ========================  ========================
 rail    before (41d3f0a)          after (b40c2e7)
