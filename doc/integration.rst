@@ -107,9 +107,9 @@ block. The SoC grid connects to them from above. Sign-off checks the block's
 static drop with supply at points 43.2 um apart on every fourth pair of
 straps, so the SoC must feed at least those. The block keeps its drop within
 3% per rail measured from its M9 pins, assuming 1.5 mW for each cache macro
-and 0.8 mW for each node macro, and it uses 1.80% on VDD and 1.78% on VSS
-(``runs/supply_mesh.rst``). The SoC's drop down to those pins adds to it and
-must be budgeted at the SoC level, within the remaining 1.2%.
+and 0.8 mW for each node macro, and it uses 1.77% on VDD and 1.67% on VSS
+(``runs/signoff_release.rst``). The SoC's drop down to those pins adds to it
+and must be budgeted at the SoC level, within the remaining 1.2%.
 
 Signals inside the block use M1 to M7, and M8 and M9 carry only the supply
 mesh, so no SoC signal can be routed over the block.

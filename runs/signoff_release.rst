@@ -64,3 +64,19 @@ proofs still holds: ``equiv`` proves the final netlist equal to the
 synthesized one, and the synthesized netlist, unchanged since, was proved
 equal to the RTL by hand in 68 s with the job of ``make equivalence``
 (``runs/equivalence.rst``). Both hold ``scan_en`` at 0.
+
+Clean rebuild
+-------------
+
+``make signoff THREADS=8`` then ran in a clean clone of commit 19d841b, with
+an empty home folder: synthesis, the layout at its fixed four threads, the
+ECO, the views, the project's own checks (all passed) and the sign-off
+command without ``--record``. It took 23 minutes and ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The final DEF of the clone has the same checksum as that of the recorded
+run, so the layout repeats exactly. The two GDS files have the same size and
+differ in 1,242 bytes, the creation dates of their structures. The lock check
+was not applicable in the clone, and it passed in the recorded run.
