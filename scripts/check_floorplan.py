@@ -144,6 +144,19 @@ def make_variables(path):
     return variables
 
 
+def hook_sources(setting, config, script):
+    """The hook is the script itself, or a script of the flow folder that sources it."""
+    if not setting:
+        return False
+    if os.path.basename(setting) == script:
+        return True
+    path = os.path.join(os.path.dirname(os.path.abspath(config)), os.path.basename(setting))
+    if not os.path.isfile(path):
+        return False
+    with open(path) as hook:
+        return re.search(r"^\s*source\s+\S*" + re.escape(script) + r"\s*$", hook.read(), re.M) is not None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -266,7 +279,7 @@ def main():
                 intruders += 1
                 break
     check(intruders == 0, f"no cell inside a macro halo ({intruders} found)")
-    check("pin_room.tcl" in settings.get("PRE_GLOBAL_PLACE_TCL", ""),
+    check(hook_sources(settings.get("PRE_GLOBAL_PLACE_TCL", ""), args.config, "pin_room.tcl"),
           "global placement keeps room at the macro pins")
     for name, box in sorted(boxes.items()):
         orient = macros[name][1][2]
