@@ -62,5 +62,20 @@ idle, every step passed and the run took 7.1 minutes::
     open items, listed in signoff/pending: 0
     7 passed, 0 failed
 
-The time of ``.ci/run`` itself, with its package installs, was not measured
-here.
+The stitch then moved before the main placement (``runs/scan_order.rst``).
+``.ci/run`` itself, package installs included, in a clean clone of commit
+3b4679e failed one step: the floorplan check looked for ``pin_room.tcl`` in
+the placement hook's setting, which now names ``flow/scan_first.tcl``, the
+script that sources it. The check now reads the hook script too (commit
+aac960c), and ``.ci/run`` in a clean clone of that commit passed every step
+in 5.8 minutes::
+
+    pass  model-tests (1 s)
+    pass  unit-benches (15 s)
+    pass  place (97 s)
+    pass  check-floorplan (4 s)
+    pass  equivalence (55 s)
+    pass  early (174 s)
+    pass  function-signoff (190 s)
+    open items, listed in signoff/pending: 0
+    7 passed, 0 failed
