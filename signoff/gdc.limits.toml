@@ -71,3 +71,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixels_per_lane_cycle"
 min = 0.82
+
+# outline fixed at RTL freeze: 54% utilization at the 1.6:1 core gave a die
+# of 172.26 x 108.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 18697.2
