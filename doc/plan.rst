@@ -466,7 +466,8 @@ written when the tile is pushed. A pushed record is visible to both readers.
 Each reader has its own pointer and count. ``lq_*_valid`` is high while the
 reader has a record it has not passed, and ``lq_*_pos`` is a combinational read
 of point ``lq_*_point`` (``5 r + c``, 0 to 24) of that record. Points 25 to 31
-give an undefined value. A ``lq_*_next`` pulse moves that reader to the next
+read zero. The slot pointers count 0 to 2, and the unused slot code 3 would
+also read zero, so every read of the queue has a defined value. A ``lq_*_next`` pulse moves that reader to the next
 record. It is taken at any edge, stall or not, and must be given only while
 the reader's valid is high. A slot is freed when both readers have passed its
 record. Normally tile setup is the later reader, so its next frees the record.

@@ -123,8 +123,17 @@ module curve_check
 
   assign check_valid = ((phase == PARENT) & (issue_count < 5'd5)) | ((phase == CHILD) & (issue_count < 5'd16));
 
-  // Even points of the grid, row by row
-  pos_t coarse [3][3];
+  // Even points of the grid, row by row. The array spans the whole range of
+  // its two-bit indices, so every read is in range; row 3 and column 3 are
+  // not stored and read zero.
+  pos_t coarse [4][4];
+
+  for (genvar i = 0; i < 4; i++) begin : gen_coarse_unused
+    assign coarse[3][i] = '0;
+    if (i < 3) begin : gen_column
+      assign coarse[i][3] = '0;
+    end
+  end
 
   for (genvar r = 0; r < 3; r++) begin : gen_coarse_row
     for (genvar c = 0; c < 3; c++) begin : gen_coarse_col

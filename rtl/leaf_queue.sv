@@ -84,13 +84,33 @@ module leaf_queue
     end
   end
 
-  // Record storage
-  pos_t       points [SLOTS][25];
-  logic [6:0] tx [SLOTS];
-  logic [6:0] ty [SLOTS];
-  logic       split32 [SLOTS];
-  logic [3:0] split16 [SLOTS];
-  logic       last [SLOTS];
+  // Record storage. The arrays span the whole range of their indices (four
+  // slots for the two-bit pointers, 32 points for the five-bit point numbers),
+  // so every read is in range. Slot 3 and points 25 to 31 are not stored and
+  // read zero.
+  localparam int SLOT_CODES = 4;
+  localparam int POINT_CODES = 32;
+
+  pos_t       points [SLOT_CODES][POINT_CODES];
+  logic [6:0] tx [SLOT_CODES];
+  logic [6:0] ty [SLOT_CODES];
+  logic       split32 [SLOT_CODES];
+  logic [3:0] split16 [SLOT_CODES];
+  logic       last [SLOT_CODES];
+
+  for (genvar s = 0; s < SLOT_CODES; s++) begin : gen_unused_point
+    for (genvar p = (s < SLOTS) ? 25 : 0; p < POINT_CODES; p++) begin : gen_zero
+      assign points[s][p] = '0;
+    end
+  end
+
+  for (genvar s = SLOTS; s < SLOT_CODES; s++) begin : gen_unused_slot
+    assign tx[s] = '0;
+    assign ty[s] = '0;
+    assign split32[s] = 1'b0;
+    assign split16[s] = '0;
+    assign last[s] = 1'b0;
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
     logic       gclk_record;
@@ -167,6 +187,10 @@ module leaf_queue
   assign lq_setup_last = last[setup_slot];
   assign lq_setup_pos = points[setup_slot][lq_setup_point];
 
+  // The pointers count 0 to 2 and never reach the unused slot code.
+  assert property (@(posedge clk) disable iff (rst) write_slot != 2'd3);
+  assert property (@(posedge clk) disable iff (rst) fill_slot != 2'd3);
+  assert property (@(posedge clk) disable iff (rst) setup_slot != 2'd3);
   assert property (@(posedge clk) disable iff (rst) !pushed | free);
   assert property (@(posedge clk) disable iff (rst) !lq_fill_next | lq_fill_valid);
   assert property (@(posedge clk) disable iff (rst) !lq_setup_next | lq_setup_valid);
