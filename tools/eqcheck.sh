@@ -3,11 +3,13 @@
 # tools/eqcheck.sh OUT_DIR NETLIST STAGES_DIR RTL_FILES..
 # The scan outputs are taken off both designs and scan_en is held at 0, so the
 # proof covers the functional mode. Only exit 0 is a pass.
-# The reference's findings name x: reads that can pass the end of the
-# three-entry arrays in leaf_queue and curve_check, which simulation gives as
-# x. Under golden_x: free the proof stayed undecided after 1,800 s, because
-# the netlist had to match every value of them. The job therefore lets such an
-# x stand for any value (golden_x: dont_care), as the RTL itself does.
+# Every array read of the RTL is in range, so the reference has no x to
+# pass on, and the job asks the netlist to match the RTL for every value of
+# anything undefined (golden_x: free), the stricter setting. The findings
+# must name no read past the end of an array. They still name x of two
+# kinds, a constant (the default of a choice that a later choice overrides)
+# and an index; a proof under golden_x: free shows that none of them decides
+# a register or an output.
 set -euo pipefail
 
 out_dir=$1
@@ -59,6 +61,12 @@ if grep -q '^stop' "$work/in/ref.found"; then
   echo "eqcheck.sh: gatesyn ref wrote no reference" >&2
   exit 1
 fi
+# A read past the end of an array would give x again.
+if grep -q '^warning.*can pass the end' "$work/in/ref.found"; then
+  echo "eqcheck.sh: the reference's findings name a read past the end of an array:" >&2
+  grep '^warning.*can pass the end' "$work/in/ref.found" >&2
+  exit 1
+fi
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
@@ -69,7 +77,7 @@ verilog_design1_top: gdc
 verilog_design2_top: gdc
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: [clk, pclk]
 control_rule: off
