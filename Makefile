@@ -32,7 +32,7 @@ SYNTH_KEY := $(call hash_files,$(RTL_FILES),$(SYNTH_INPUTS))
 FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
   flow/scan_swap.tcl flow/rc.tcl tools/tools.mk
 FLOORPLAN_KEY := $(call hash_files,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
-PLACE_INPUTS := flow/scan_first.tcl flow/pin_room.tcl flow/scan_stitch.tcl flow/pin_room_release.tcl flow/report_place.tcl
+PLACE_INPUTS := flow/scan_first.tcl flow/pin_room.tcl flow/scan_stitch.tcl flow/pin_room_release.tcl flow/report_place.tcl flow/spares.tcl
 PLACE_KEY := $(call hash_files,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
 CTS_INPUTS := flow/cts.tcl constraints/layout.sdc
 CTS_KEY := $(call hash_files,$(PLACE_KEY),$(CTS_INPUTS))

@@ -1473,6 +1473,67 @@ from the tree's mean arrival, and timing is repaired after that.
 Synthesis uses LVT cells first and SLVT cells where timing needs them, at most
 25% of the cells.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a fix after tape-out can be made in the
+metal layers alone. They are the only cells that do not serve the function.
+A spare group holds eight cells and the tie cell that holds their inputs low:
+
+==========  =====================  =============================================
+cell        kind                   use in a fix
+==========  =====================  =============================================
+``inv``     ``INVx2``              inversion, a polarity fix
+``buf``     ``BUFx2``              a delay or a repeater on a rerouted net
+``nand2``   ``NAND2x1``            a missing qualifier (with ``inv`` an AND)
+``nor2``    ``NOR2x1``             a missing term (with ``inv`` an OR)
+``aoi21``   ``AOI21x1``            a mux made of a select and two terms
+``oai21``   ``OAI21x1``            its dual
+``xor2``    ``XOR2x1``             a parity or comparison bit, or a mux leg
+``flop``    ``SDFHx1``             a state bit, on the clock tree like the rest
+``tie``     ``TIELOx1``            holds the group's inputs low
+==========  =====================  =============================================
+
+The count follows from about 1% of the logic cells. Synthesis gives 44,012
+cells, so 440 spare cells or 55 groups are wanted. The core is cut into a grid
+of 8 x 5 windows of 21.26 x 21.28 um, and each window with room for standard
+cells (at least 5% of its area outside the macros and their halos) gets one
+group at its free point nearest the center. All 40 windows qualify, because
+even the windows over the node and cache macros keep a strip or a channel.
+A cell is then never more than about 15 um, half a window's diagonal, from a
+group, and a wire of that length adds little delay against the 941 ps cycle.
+
+Most fixes land in control logic, so the grid is twice as dense there. A
+window where the control units (``apb_regs``, ``cdc``, ``stall_ctrl``,
+``out_pack`` and ``fill``) own a larger share of the named cells than they do
+in the whole core gets a second group, the two at a quarter and three quarters
+of its diagonal. At the global placement of the release the control units own
+15.5% of the named cells, and 18 windows pass that share, which gives
+40 + 18 = 58 groups, 464 spare cells and 58 tie cells (0.98% of the placed
+logic cells). The evaluator's datapath and the lanes keep one group a window.
+
+The groups are inserted after global placement by ``flow/spares.tcl``, as two
+columns of cells around their point, and detailed placement legalizes them
+where they stand. Their names start with ``spare_g`` and the group number,
+and each group's tie net is ``spare_gNN_tie``. The gates, the tie cells and
+the tie nets are dont_touch from insertion, so no repair resizes, buffers or
+removes them.
+
+The spare flop is clocked by the clock root of its nearest functional flop,
+so that it becomes an ordinary sink of that domain's tree (``clk`` in most
+windows, ``pclk`` next to ``apb_regs``). A fix that uses it then needs no new
+clock wire and sees the same latency and skew as its neighbours, at the cost
+of 58 more sinks on 10,631. The tree builder must connect the flop to a leaf
+buffer, and it stops on a dont_touch sink, so the flop stays free until the
+tree is built and the step after the tree marks it dont_touch. Its D, SI and
+SE are tied low, so it holds a constant and belongs to no scan chain.
+
+The floorplan check holds the plan on the placed design: the spare share
+between 0.8% and 1.5% of the logic cells, every group complete with its
+inputs on its tie net and its outputs open, the flops on ``clk`` or
+``pclk``, a group in every window with cell area, and at least 1.5 times
+as many groups a window where the control units gather as elsewhere.
+
 Test source image
 -----------------
 

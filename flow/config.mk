@@ -46,6 +46,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/scan_first.tcl
+# Spare cells go in after global placement (flow/spares.tcl).
+export POST_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/spares.tcl
 export PRE_DETAIL_PLACE_TCL = $(GDC_ROOT)/flow/pin_room_release.tcl
 
 # Clock trees

@@ -17,6 +17,17 @@ FLUSH_UM = 0.1
 CORE_CHAINS = 8
 PIN_STRIP_UM = 6.0
 PIN_DENSITY = 0.65
+# Spare cells (specification, Floorplan, Spare cells)
+SPARE_GRID = (8, 5)
+SPARE_MIN_FREE = 0.05
+SPARE_SHARE = (0.008, 0.015)
+SPARE_DENSER = 1.5
+SPARE_KINDS = {
+    "inv": "INVx2_", "buf": "BUFx2_", "nand2": "NAND2x1_", "nor2": "NOR2x1_", "aoi21": "AOI21x1_",
+    "oai21": "OAI21x1_", "xor2": "XOR2x1_", "flop": "SDFHx1_", "tie": "TIELOx1_",
+}
+SPARE_OUTPUTS = {"Y", "QN", "L", "H"}
+CONTROL_UNITS = ("u_apb_regs.", "u_cdc.", "u_stall_ctrl.", "u_out_pack.", "u_fill.")
 SIDES = {
     "west": ["src_"],
     "east": ["pix_"],
@@ -155,6 +166,122 @@ def hook_sources(setting, config, script):
         return False
     with open(path) as hook:
         return re.search(r"^\s*source\s+\S*" + re.escape(script) + r"\s*$", hook.read(), re.M) is not None
+
+
+def check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root):
+    """Count, make-up, ties, clocks and spread of the spare groups."""
+    unit = design.units
+    groups = {}
+    for name, (master, place) in design.components.items():
+        match = re.fullmatch(r"spare_g(\d+)_(\w+)", name)
+        if match:
+            groups.setdefault(int(match.group(1)), {})[match.group(2)] = (name, master, place)
+    logic = [name for name, (master, _) in design.components.items()
+             if not master.startswith(("fake", "TAPCELL", "FILLER", "DECAP")) and not name.startswith("spare_")]
+    spare_cells = sum(len(kinds) - (1 if "tie" in kinds else 0) for kinds in groups.values())
+    share = spare_cells / len(logic) if logic else 0.0
+    check(bool(groups) and SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+          f"{len(groups)} spare groups, {spare_cells} spare cells = {share * 100:.2f}% of "
+          f"{len(logic)} logic cells (plan {SPARE_SHARE[0] * 100:.1f} to {SPARE_SHARE[1] * 100:.1f}%)")
+
+    # Make-up, ties and clocks
+    spare_pins = {}
+    for (inst, pin), net in pin_of.items():
+        if inst.startswith("spare_"):
+            spare_pins.setdefault(inst, []).append((pin, net))
+    incomplete = []
+    wiring = []
+    for index, kinds in sorted(groups.items()):
+        wrong = [kind for kind, prefix in SPARE_KINDS.items()
+                 if kind not in kinds or not kinds[kind][1].startswith(prefix)]
+        if wrong or len(kinds) != len(SPARE_KINDS):
+            incomplete.append(f"g{index:02d} ({', '.join(wrong) or 'extra cells'})")
+            continue
+        tie_net = f"spare_g{index:02d}_tie"
+        tied = set(design.nets.get(tie_net, []))
+        for kind, (name, master, _) in kinds.items():
+            pins = spare_pins.get(name, [])
+            for pin, net in pins:
+                if kind == "tie" and pin == "L":
+                    ok = net == tie_net
+                elif pin in SPARE_OUTPUTS:
+                    ok = False
+                elif kind == "flop" and pin == "CLK":
+                    ok = clock_root(name) in ("clk", "pclk")
+                else:
+                    ok = (name, pin) in tied
+                if not ok:
+                    wiring.append(f"{name}/{pin} on {net}")
+            if kind != "tie" and not any(pin not in SPARE_OUTPUTS for pin, _ in pins):
+                wiring.append(f"{name} has no tied input")
+    check(not incomplete, "every spare group has the whole mix and a tie cell"
+          + (f" (not: {'; '.join(incomplete[:4])})" if incomplete else ""))
+    check(not wiring, "spare inputs on their group's tie net, flop clocks on clk or pclk, outputs open"
+          + (f" (not: {'; '.join(wiring[:4])})" if wiring else ""))
+
+    # Spread over the grid of windows
+    columns, rows = SPARE_GRID
+    left, bottom, right, top = core
+    width, height = (right - left) / columns, (top - bottom) / rows
+    blocks = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+
+    def window_of(x, y):
+        return (min(columns - 1, max(0, int((x - left) / width))),
+                min(rows - 1, max(0, int((y - bottom) / height))))
+
+    count = {}
+    for index, kinds in groups.items():
+        points = []
+        for name, master, place in kinds.values():
+            if place is not None and master in sizes:
+                points.append((place[0] / unit + sizes[master][0] / 2, place[1] / unit + sizes[master][1] / 2))
+        if points:
+            window = window_of(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            count[window] = count.get(window, 0) + 1
+    named = {}
+    control = {}
+    for name, (master, place) in design.components.items():
+        if place is None or master.startswith("fake") or master not in sizes or not name.startswith(("u_", "g_")):
+            continue
+        window = window_of(place[0] / unit + sizes[master][0] / 2, place[1] / unit + sizes[master][1] / 2)
+        named[window] = named.get(window, 0) + 1
+        if name.startswith(CONTROL_UNITS):
+            control[window] = control.get(window, 0) + 1
+    mean_share = sum(control.values()) / max(1, sum(named.values()))
+    empty = []
+    control_groups, control_windows, other_groups, other_windows = 0, 0, 0, 0
+    step = 0.27
+    for j in range(rows):
+        for i in range(columns):
+            x0, y0 = left + i * width, bottom + j * height
+            total = free = 0
+            y = y0 + step / 2
+            while y < y0 + height:
+                x = x0 + step / 2
+                while x < x0 + width:
+                    total += 1
+                    if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in blocks):
+                        free += 1
+                    x += step
+                y += step
+            if free / total < SPARE_MIN_FREE:
+                continue
+            n = count.get((i, j), 0)
+            if n == 0:
+                empty.append(f"{i},{j}")
+            if named.get((i, j), 0) and control.get((i, j), 0) / named[(i, j)] > mean_share:
+                control_groups += n
+                control_windows += 1
+            else:
+                other_groups += n
+                other_windows += 1
+    check(not empty, f"every window of the {columns} x {rows} grid with cell area holds a spare group"
+          + (f" (empty: {' '.join(empty)})" if empty else ""))
+    control_density = control_groups / control_windows if control_windows else 0.0
+    other_density = other_groups / other_windows if other_windows else 0.0
+    check(control_windows > 0 and other_windows > 0 and control_density >= SPARE_DENSER * other_density,
+          f"spare groups denser near the control units: {control_groups} in {control_windows} windows "
+          f"against {other_groups} in {other_windows} (at least {SPARE_DENSER} times)")
 
 
 def main():
@@ -388,7 +515,8 @@ def main():
             return (inst, pin)
         return None
 
-    scan_flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
+    scan_flops = {name for name, (master, _) in design.components.items()
+                  if master.startswith("SDFH") and not name.startswith("spare_")}
     plain = [name for name, (master, _) in design.components.items()
              if master.startswith("DFF") and not master.startswith("DFFASRHQN")]
     check(not plain, f"no plain flop left ({len(plain)} found)")
@@ -418,6 +546,8 @@ def main():
             check(not re.search(r"(^|\.)meta(\$|\\?\[|$)", chain[-1]),
                   f"chain {index} ends on {chain[-1]}, no synchronizer first stage")
     check(seen == scan_flops, f"every scan flop in a chain ({len(seen)} of {len(scan_flops)})")
+
+    check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")

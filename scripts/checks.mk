@@ -83,4 +83,7 @@ check-faults: $(CELL_MODELS) | $(CHECKS_AFTER)
 	! python3 scripts/latency_check.py --design design.json \
 	  --models sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v)) \
 	  --simulator 'python3 $(ROOT)/tests/faults/latency_over.py {files} {top}' --work $(FAULTS_DIR)/latency
+	python3 tests/faults/spares_west_gone.py $(PLACED_DEF) $(FAULTS_DIR)/spares_west_gone.def
+	! python3 scripts/check_floorplan.py --def $(FAULTS_DIR)/spares_west_gone.def --config flow/config.mk \
+	  --outline $(OUTLINE)
 	@echo "every check failed on its broken input"

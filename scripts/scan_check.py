@@ -14,6 +14,7 @@ CHAIN_CLOCK = ["clk"] * 8 + ["pclk"]
 MARGIN = 64
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SPARE = re.compile(r"^spare_g\d+_")
 
 
 def is_scan_flop(directions, master):
@@ -114,7 +115,9 @@ def static_checks(module, directions):
                 faults.append(f"chain {index}: the scan enable of {flop} is not scan_en ({detail})")
         chains.append({"index": index, "length": length, "invert": length % 2})
 
-    scan_flops = [name for name, (master, _) in module.instances.items() if is_scan_flop(directions, master)]
+    # Spare flops have their scan pins tied and belong to no chain.
+    scan_flops = [name for name, (master, _) in module.instances.items()
+                  if is_scan_flop(directions, master) and not SPARE.match(name)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops are on no chain, the first {off_chain[0]}")
