@@ -1515,8 +1515,9 @@ logic cells). The evaluator's datapath and the lanes keep one group a window.
 The groups are inserted after global placement by ``flow/spares.tcl``, as two
 columns of cells around their point, and detailed placement legalizes them
 where they stand. Their names start with ``spare_g`` and the group number,
-and each group's tie net is ``spare_gNN_tie``. The gates, the tie cells and
-the tie nets are dont_touch from insertion, so no repair resizes, buffers or
+and each group's tie net is ``spare_gNN_low``, because a netlist cannot
+hold a net and an instance of one name. The gates, the tie cells and the tie
+nets are dont_touch from insertion, so no repair resizes, buffers or
 removes them.
 
 The spare flop is clocked by the clock root of its nearest functional flop,

@@ -15,8 +15,9 @@
 # and the stage after the tree marks it dont_touch (flow/cts.tcl). Its D, SI
 # and SE are tied low, so it holds no function and no scan chain.
 #
-# The instance names start with spare_g<group>_, and the tie nets are
-# spare_g<group>_tie. Detailed placement legalizes the groups where they stand.
+# The instance names start with spare_g<group>_. The tie nets are
+# spare_g<group>_low, since a netlist cannot hold a net and an instance of
+# one name. Detailed placement legalizes the groups where they stand.
 
 namespace eval spares {
   variable columns 8
@@ -248,7 +249,7 @@ proc spares::insert {} {
     }
     set clock [clock_root [[$nearest findITerm CLK] getNet]]
 
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     set tie_inst [odb::dbInst_create $block $tie ${prefix}_tie]
     [$tie_inst findITerm L] connect $tie_net
 

@@ -197,7 +197,7 @@ def check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root):
         if wrong or len(kinds) != len(SPARE_KINDS):
             incomplete.append(f"g{index:02d} ({', '.join(wrong) or 'extra cells'})")
             continue
-        tie_net = f"spare_g{index:02d}_tie"
+        tie_net = f"spare_g{index:02d}_low"
         tied = set(design.nets.get(tie_net, []))
         for kind, (name, master, _) in kinds.items():
             pins = spare_pins.get(name, [])
