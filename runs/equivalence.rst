@@ -53,3 +53,37 @@ after 506 s at four threads, inside the 900 s budget.
 Not checked here: the scan mode (``scan_en`` is held at 0), glitches and
 crossings (``control_rule: off`` with two clocks). The sign-off command
 judges crossings on the final netlist in its own ``crossings`` check.
+
+Array reads brought into range
+------------------------------
+
+The x came from the RTL itself, so commit 330853b removed it at the cause.
+The record arrays of ``leaf_queue`` and the coarse grid of ``curve_check``
+now span the whole range of their indices (four slots, 32 points, a 4 x 4
+grid), and the unused entries read zero, as the specification's Leaf queue
+section states. The reference's findings no longer name a read past the end
+of an array, and the job went back to ``golden_x: free`` at commit 51c6703.
+The script now stops if the findings name such a read.
+
+The findings still name x of two kinds, ``x Const`` (the default of a choice,
+for example in ``fill``, that a later choice overrides) and ``x Index``.
+Under ``golden_x: free`` the proof holds for every value of them, so they
+decide no register and no output.
+
+==========================================  ==========================  =======
+proof, golden_x free                        result                      time
+==========================================  ==========================  =======
+RTL against synthesis, before (bbfdf35)     undecided (exit 2)          1,596 s
+RTL against synthesis of 330853b            equivalent (exit 0)         33 s
+``make equivalence`` at 4649924 (placed     equivalent (exit 0)         49 s
+netlist with the spare cells)
+==========================================  ==========================  =======
+
+The placed netlist carries the spare cells. Their outputs are open, so they
+are no compare points, and the proof needs no entry for them.
+
+The same job under ``golden_x: free`` on a copy of the placed netlist of
+4649924 with one AND2 gate (``_7226_``) turned into an OR2 ended after 215 s::
+
+    Found difference for PO: apb_pready (index 0)
+    Verdict: NOT-EQUIVALENT (exit 1)

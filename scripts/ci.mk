@@ -46,8 +46,11 @@ function-signoff:
 	signoff run signoff/gdc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_SIGNOFF_OUT)
 
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views, the
-# project's own checks on the final database, then the sign-off command
+# project's own checks on the final database, then the sign-off command.
+# A release run gives SIGNOFF_ARGS='--release --record'.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: final views
 	$(MAKE) --no-print-directory own-checks CHECKS_AFTER=final
-	signoff run signoff/gdc.toml -j $(THREADS)
+	signoff run signoff/gdc.toml -j $(THREADS) $(SIGNOFF_ARGS)
