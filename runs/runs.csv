@@ -17,3 +17,5 @@ supply_mesh,eco (M8/M9 straps 2 um at 10.8 um),24.4,0.0,10.3,17,0,11631
 scan_order,eco (chains grouped by clock gate),14.9,0.0,9.0,159,0,11288
 release,eco (outline frozen at 170.10 um; chains by clock gate),17.2,0.0,8.7,146,0,11215
 scan_first,eco (chains stitched before the main placement),27.3,0.0,8.4,25,0,11219
+nospare,grt (array reads in range; spare stage left out for comparison),3.2,0.0,10.0,126,,
+release_1_0,eco (array reads in range; 58 spare groups),17.1,0.0,9.3,198,0,11215

@@ -3,16 +3,16 @@ gdc,bench_curve_pixels_per_lane_cycle,0.767
 gdc,bench_cycles,33903
 gdc,bench_minify_pixels_per_lane_cycle,0.889
 gdc,bench_pixels_per_lane_cycle,0.9665
-gdc,cell_area_um2,8150.95
+gdc,cell_area_um2,8245.88
 gdc,core_area_um2,18095.2
 gdc,die_area_um2,18697.1
 gdc,excepted_endpoints,2393
 gdc,exceptions,17
-gdc,hold_slack_ns,0.008969
+gdc,hold_slack_ns,0.008811
 gdc,max_delays_ns,10.941
 gdc,period_ns,0.941
-gdc,power_mw,56.9273
-gdc,setup_slack_ns,0.036164
-gdc,synth_cells,43996
+gdc,power_mw,57.0128
+gdc,setup_slack_ns,0.025149
+gdc,synth_cells,44002
 gdc,timed_endpoints,44675
-gdc,wire_length_um,404736
+gdc,wire_length_um,424726

@@ -47,7 +47,8 @@ function-signoff:
 
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views, the
 # project's own checks on the final database, then the sign-off command.
-# A release run gives SIGNOFF_ARGS='--release --record'.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures, and SIGNOFF_ARGS=--release then holds a release to that record.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
