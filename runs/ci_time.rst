@@ -79,3 +79,21 @@ in 5.8 minutes::
     pass  function-signoff (190 s)
     open items, listed in signoff/pending: 0
     7 passed, 0 failed
+
+Release 1.0
+-----------
+
+``.ci/run`` in a clean clone of commit 22c435f, with an empty ``HOME`` and no
+other run on the machine, passed every step in 7.1 minutes. Placement now
+includes the spare stage, and the equivalence job proves the placed netlist
+under ``golden_x: free``::
+
+    pass  model-tests (2 s)
+    pass  unit-benches (20 s)
+    pass  place (143 s)
+    pass  check-floorplan (5 s)
+    pass  equivalence (60 s)
+    pass  early (192 s)
+    pass  function-signoff (238 s)
+    open items, listed in signoff/pending: 0
+    7 passed, 0 failed
