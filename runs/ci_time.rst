@@ -86,7 +86,7 @@ Release 1.0
 ``.ci/run`` in a clean clone of commit 22c435f, with an empty ``HOME`` and no
 other run on the machine, passed every step in 7.1 minutes. Placement now
 includes the spare stage, and the equivalence job proves the placed netlist
-under ``golden_x: free``::
+in its strict setting (``runs/equivalence.rst``)::
 
     pass  model-tests (2 s)
     pass  unit-benches (20 s)

@@ -58,7 +58,7 @@ From the record run::
 
 The 403 compare points that the sign-off's RTL comparison leaves to random
 cycles are proved by the project's own equivalence job, which proves every
-compare point of the placed netlist against the RTL under ``golden_x: free``
+compare point of the placed netlist against the RTL in its strict setting
 (``runs/equivalence.rst``).
 
 Before and after
