@@ -115,3 +115,12 @@ floorplan check, which failed as it should on a copy of the placed DEF with
 the west column's groups taken out::
 
     FAIL  every window of the 8 x 5 grid with cell area holds a spare group (empty: 0,0 0,1 0,2 0,3 0,4)
+
+Each of the other spare targets was also seen to fail by hand on a broken
+copy of the placed DEF: an inverter of another drive, every odd group taken
+out (0.49% of the logic cells), and the second group of every control window
+taken out (18 groups in 18 control windows against 22 in 22). A spare NAND2
+with its B input cut from the tie net first passed, because the check only
+looked at connected pins. It now lists the inputs of every kind and fails on
+an open one (``spare_g01_nand2/B is open``), and the release layout still
+meets every target.

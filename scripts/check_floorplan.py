@@ -27,6 +27,10 @@ SPARE_KINDS = {
     "oai21": "OAI21x1_", "xor2": "XOR2x1_", "flop": "SDFHx1_", "tie": "TIELOx1_",
 }
 SPARE_OUTPUTS = {"Y", "QN", "L", "H"}
+SPARE_INPUTS = {
+    "inv": ["A"], "buf": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "aoi21": ["A1", "A2", "B"],
+    "oai21": ["A1", "A2", "B"], "xor2": ["A", "B"], "flop": ["CLK", "D", "SE", "SI"], "tie": [],
+}
 CONTROL_UNITS = ("u_apb_regs.", "u_cdc.", "u_stall_ctrl.", "u_out_pack.", "u_fill.")
 SIDES = {
     "west": ["src_"],
@@ -212,8 +216,10 @@ def check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root):
                     ok = (name, pin) in tied
                 if not ok:
                     wiring.append(f"{name}/{pin} on {net}")
-            if kind != "tie" and not any(pin not in SPARE_OUTPUTS for pin, _ in pins):
-                wiring.append(f"{name} has no tied input")
+            connected = {pin for pin, _ in pins}
+            for pin in SPARE_INPUTS[kind]:
+                if pin not in connected:
+                    wiring.append(f"{name}/{pin} is open")
     check(not incomplete, "every spare group has the whole mix and a tie cell"
           + (f" (not: {'; '.join(incomplete[:4])})" if incomplete else ""))
     check(not wiring, "spare inputs on their group's tie net, flop clocks on clk or pclk, outputs open"
