@@ -97,3 +97,7 @@ in its strict setting (``runs/equivalence.rst``)::
     pass  function-signoff (238 s)
     open items, listed in signoff/pending: 0
     7 passed, 0 failed
+
+After the floorplan check learned to fail on an open spare input, ``.ci/run``
+in a clean clone of commit 3036179 with an empty ``HOME`` passed all seven
+steps again, in 8.5 minutes (equivalence 71 s, function-signoff 254 s).
