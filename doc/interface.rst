@@ -88,9 +88,12 @@ unused bits read 0, and every RW register resets to 0.
 ======  ==========  ====  ===================================================
 offset  name        kind  fields
 ======  ==========  ====  ===================================================
-0x000   CTRL        W     [0] START: write 1 to start a frame; reads 0
+0x000   CTRL        W     [0] START: write 1 to start a frame,
+                          [1] CLEAR_SEEN: write 1 to clear OVERFLOW_SEEN
+                          (release 1.1); reads 0
 0x004   STATUS      R     [0] BUSY, [1] START_PENDING, [2] OVERFLOW,
-                          [3] CORE_RESET, [23:16] FRAME_COUNT
+                          [3] CORE_RESET, [4] OVERFLOW_SEEN (release 1.1),
+                          [23:16] FRAME_COUNT
 0x008   OUT_SIZE    RW    [11:0] width, [27:16] height, output pixels
 0x00C   SRC_SIZE    RW    [12:0] width, [28:16] height, source pixels
 0x010   R00         RW    [23:0] rotation row 0, Q2.22
@@ -129,19 +132,23 @@ Register access
 
 The slave answers every transfer without wait states: ``apb_pready`` is high
 in every cycle except while the APB reset is active, when it is low and no
-transfer completes. It falls at once with ``presetn`` and rises one ``pclk``
-edge after the registers have left reset (two edges after the pin rises, or
-one in test mode). Address decode and read data are taken in the setup phase
-and presented in the access phase, so ``apb_prdata`` and ``apb_pslverr`` come
+transfer completes. It falls at once with ``presetn`` and rises at the third
+``pclk`` edge after the pin rises, one edge after the reset synchronizer
+releases (at the first edge in test mode). Address decode and read data are
+taken in the setup phase and presented in the access phase, so ``apb_prdata`` and ``apb_pslverr`` come
 straight from flops. ``apb_pslverr`` is high in the access phase of these
 transfers, which then have no effect, and a read among them returns 0:
 
 * an address above 0x06C, or with ``apb_paddr[1:0]`` not zero,
 * a write to STATUS or ID,
 * a write of CTRL with START set while STATUS shows BUSY, START_PENDING or
-  CORE_RESET in the setup phase.
+  CORE_RESET in the setup phase,
+* a write of CTRL with START set while the size registers give no tile or no
+  source pixel: OUT_SIZE width or height below 32, SRC_SIZE width below 2, or
+  SRC_SIZE height 0.
 
-A write of CTRL with START clear does nothing and is not an error.
+A refused write of CTRL has no effect on either of its bits. A write of CTRL
+with START and CLEAR_SEEN clear does nothing and is not an error.
 
 Status
 ~~~~~~
@@ -156,6 +163,8 @@ START_PENDING   a START was accepted and the start handshake has not
 OVERFLOW        an 8 x 8 leaf of the running frame, or of the last one if
                 none runs, was truncated
 CORE_RESET      the core reset is active
+OVERFLOW_SEEN   a frame with a truncated 8 x 8 leaf has ended since the
+                flag was last cleared (release 1.1)
 FRAME_COUNT     frames finished since the core reset, modulo 256
 ==============  ==========================================================
 
@@ -164,6 +173,46 @@ two-flop synchronizers, so they follow the core by two to three ``pclk``
 cycles. BUSY rises before START_PENDING falls, so a second START is always
 refused while a frame runs. CORE_RESET follows the pin at the first ``pclk``
 edge after it falls, one flop after its reset synchronizer.
+
+Overflow report held for software
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OVERFLOW clears when the next START is accepted, so a driver that starts the
+next frame before it reads the status of the last one would lose it. From
+release 1.1, OVERFLOW_SEEN keeps that report until software clears it. It sets
+one ``pclk`` cycle after BUSY falls with OVERFLOW set, and holds through later
+frames, truncated or not. A CTRL write with CLEAR_SEEN set that completes
+without ``apb_pslverr`` clears it at the ``pclk`` edge that completes the
+write. A CTRL write with START and CLEAR_SEEN both set does both when it is
+accepted, and a refused one does neither.
+
+=====================================  ==================================================
+case                                   outcome
+=====================================  ==================================================
+STATUS read in the cycle the flag      the read shows the value before the edge, so one
+sets                                   read can show BUSY 0 and OVERFLOW 1 with
+                                       OVERFLOW_SEEN still 0; the next read shows 1
+frame end and an accepted clear at     the flag is set, so no truncated frame is lost
+the same ``pclk`` edge
+clear while the flag is 0              no effect
+core reset and a frame end             a frame that the core reset aborts does not set
+                                       the flag. A truncated frame that ended just
+                                       before ``rst_n`` fell can still set it, and the
+                                       first read that shows CORE_RESET 1 can show
+                                       OVERFLOW_SEEN 1. From one ``pclk`` cycle after
+                                       CORE_RESET reads 1 the flag reads 0 until a
+                                       later frame ends truncated
+APB reset and a frame end              the flag is cleared with the configuration
+                                       registers, at every ``pclk`` edge from the second
+                                       after ``presetn`` falls to the third after it
+                                       rises (R3). A truncated frame whose BUSY falls at
+                                       R2 or earlier does not set it, and OVERFLOW
+                                       still shows the truncation until the next START.
+                                       One whose BUSY falls at R3 or later sets it. The
+                                       reset synchronizer can take one edge more to see
+                                       the pin rise, which moves R2 and R3 one edge
+                                       later
+=====================================  ==================================================
 
 Starting a frame
 ----------------
@@ -194,11 +243,12 @@ pin          minimum   what it clears
 ===========  ========  ==============================================================
 ``rst_n``    30 ns     the whole core: the frame, every request, beat count and cache
                        half. In ``pclk`` it clears the start request, BUSY,
-                       START_PENDING, OVERFLOW and FRAME_COUNT, and sets CORE_RESET.
-                       The configuration registers are kept.
-``presetn``  10 ns     the configuration registers (to 0) and the start request. A
-                       frame that has started runs to its end on its captured
-                       configuration, and BUSY, OVERFLOW and FRAME_COUNT are kept.
+                       START_PENDING, OVERFLOW, OVERFLOW_SEEN and FRAME_COUNT, and sets
+                       CORE_RESET. The configuration registers are kept.
+``presetn``  10 ns     the configuration registers (to 0), OVERFLOW_SEEN and the start
+                       request. A frame that has started runs to its end on its
+                       captured configuration, and BUSY, OVERFLOW and FRAME_COUNT are
+                       kept.
 ===========  ========  ==============================================================
 
 The core reset must be low for three ``pclk`` periods. The start request in
@@ -223,8 +273,8 @@ completes normally.
 A transfer in progress when ``presetn`` falls does not complete while the reset
 lasts. The APB master is expected to share ``presetn`` and abandon it. A master
 that holds the transfer through the reset completes it afterwards like a new
-one, so a held START would then start a frame on the cleared registers, which
-are not a valid configuration.
+one. A held START is then refused with ``apb_pslverr``, because the cleared
+size registers give no tile.
 
 While the core is in reset, ``src_req_valid``, ``src_beat_ready`` and
 ``pix_valid`` are low, from the fall of ``rst_n`` until a new frame drives
@@ -242,7 +292,8 @@ configuration register      APB write during a frame                    written 
 configuration registers     writes before and after a START             the frame uses the writes that completed before
                                                                         the START, later writes the next frame
 start request               START while BUSY, START_PENDING or          refused with ``apb_pslverr``, no effect
-                            CORE_RESET
+                            CORE_RESET, or with sizes that give no
+                            tile or no source pixel
 start request               START and a core reset                      no frame runs after the reset: a START in the
                                                                         handshake is cancelled and a started frame is
                                                                         aborted. A START whose setup phase is sampled

@@ -1151,7 +1151,9 @@ and one on ``pclk`` (``scan_in[8]``). Chains are stitched after global
 placement, by clock gate and then by location, so that neighbours in a chain
 share their clock down to the gate and few shift paths need hold buffers. A chain never mixes clocks and never ends on the first stage
 of a synchronizer, whose scan output would otherwise be a second reader of
-that stage. ASAP7 scan flops have only QN, so the chains invert. In the shift
+that stage. ASAP7 scan flops have only QN, so the chains invert. The
+chains leave out the reset synchronizer flops and the spare flops, two of
+which carry state from release 1.1 (`Held overflow report (ECO 1)`_). In the shift
 mode ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns, and in
 ``test_mode`` each reset pin bypasses its synchronizer: it forces the ports at
 once, and the units' reset flops, which are on the chains, take it at the next
@@ -1534,6 +1536,165 @@ between 0.8% and 1.5% of the logic cells, every group complete with its
 inputs on its tie net and its outputs open, the flops on ``clk`` or
 ``pclk``, a group in every window with cell area, and at least 1.5 times
 as many groups a window where the control units gather as elsewhere.
+
+Held overflow report (ECO 1)
+----------------------------
+
+Release 1.1 adds OVERFLOW_SEEN (STATUS bit 4) and CLEAR_SEEN (CTRL bit 1),
+which are specified in *Mousehole-GDC interface*, Overflow report held for
+software. Release 1.0 was taped out, so 1.1 is a metal-only change on the 1.0
+database: every cell stays where it is, and the new logic is built from spare
+cells that are already placed. The RTL change is a patch on ``apb_regs``
+(``eco/``), and ``flow/eco1.tcl`` makes the same change in the routed
+database.
+
+Logic
+~~~~~
+
+Two flops in ``pclk`` hold the state. ``idle_last`` is the last cycle's BUSY,
+stored inverted, and ``overflow_seen`` is the flag::
+
+  truncated_end = ~idle_last & ~status_busy & status_overflow
+  clear_seen    = access & apb_pwrite & ~bad_access_q & (index_q == CTRL)
+                  & ~apb_pslverr & apb_pwdata[1]
+  idle_last     <= ~status_busy
+  overflow_seen <= ~status_core_reset & ~prst
+                   & (truncated_end | (overflow_seen & ~clear_seen))
+
+The set wins over a clear at the same edge, and each reset wins over both.
+``clear_seen`` uses the access phase of the write, like every other register
+write, and the ``apb_pslverr`` flop, so a refused CTRL write clears nothing.
+The read adds ``overflow_seen`` to bit 4 of the STATUS read data, which was
+constant 0.
+
+Reconvergence of BUSY and OVERFLOW
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``truncated_end`` combines two synchronizer outputs, so it is only right if
+OVERFLOW is already seen in ``pclk`` when BUSY is seen to fall. A level that
+changes at time t in ``clk`` appears at a synchronizer output at the second or
+the third ``pclk`` edge after t, depending on how the first stage resolves.
+Let the first ``pclk`` edge after the fill sets ``overflow`` be edge k. OVERFLOW
+then rises in ``pclk`` at edge k + 2 at the latest. If ``busy`` falls at least
+one ``pclk`` period after ``overflow`` rises, the first edge after its fall is
+k + 1 or later, so BUSY falls in ``pclk`` at edge k + 2 at the earliest. At
+the edge after that, ``truncated_end`` sees BUSY low and OVERFLOW high.
+
+The pipeline gives far more than one period. ``overflow`` rises at the edge
+after the fill pushes a truncated unit, and that unit's leaf still has to be
+filled, read and sent before the frame can end. Its 64 output pixels alone
+take at least 32 ``clk`` cycles at two pixels a cycle, so ``frame_done`` comes
+at least 32 cycles later, 30.1 ns at 941 ps. Against the 10 ns ``pclk`` of the
+specification that is three periods, so the two synchronizers can differ by a
+whole period and the flag still sets. OVERFLOW also stays high long
+enough: it clears only after a new START, which ``pclk`` can accept only once
+it shows BUSY low, and which then needs the request crossing, the launch and
+a further synchronizer before OVERFLOW falls in ``pclk``.
+
+The crossing check does not judge reconvergence, so this argument is its only
+proof. An assertion in ``cdc`` (in the patch) holds it in every testbench run:
+when BUSY falls in ``pclk``, the synchronized OVERFLOW equals the fill's
+``overflow``, which cannot change between the two events. A core reset clears
+``overflow`` in ``clk`` before ``pclk`` sees it, so the assertion rests from
+the moment the reset pin falls (the asynchronous output of the core reset's
+``pclk`` synchronizer) until CORE_RESET clears. The testbench checks the same
+at the ports: after every truncated frame, OVERFLOW_SEEN reads 1 once BUSY
+reads 0.
+
+Resets through the data
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops have no reset pin. ``overflow_seen`` is cleared through its D
+logic by CORE_RESET (``status_core_reset``) and by the registered APB reset
+``prst``, each of which is high for at least three ``pclk`` edges at the
+minimum reset lengths of *Mousehole-GDC interface*, Resets. For the APB reset,
+``prst`` rises at the first edge after ``presetn`` falls and falls at the
+third edge after it rises, and for the core reset CORE_RESET rises at the first
+edge after ``rst_n`` falls and falls at the second edge after it rises. One
+edge would be enough. ``idle_last`` needs no reset: BUSY is cleared by the
+core reset through its synchronizer, and one edge later ``idle_last`` is
+known. OVERFLOW is 0 by then, so ``truncated_end`` is 0 whatever
+``idle_last`` held before.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The logic maps onto 13 spare gates and the two ``pclk`` spare flops of the
+windows next to ``apb_regs`` (groups g02, g03, g13 and g14). Both flops sit on
+ungated leaves of the ``pclk`` tree, beside ``apb_regs`` flops of the same
+leaves. The spare flops have only QN, so ``overflow_seen`` appears inverted
+on its flop's output, and the flop of ``idle_last`` gives BUSY of the last
+cycle. The synchronizer flops also have only QN, which gives BUSY and OVERFLOW
+inverted. Existing nets are tapped where they already carry a needed signal,
+at their smallest copy (the flop outputs of CORE_RESET and ``prst`` ahead of
+their buffers, for example). The write access net of the register file is
+``apb_psel & apb_penable & apb_pwrite & ~prst & ~bad_access_q``, so it holds
+the ``bad_access_q`` term of ``clear_seen``.
+
+===================  ============================================================  ===========================
+spare                pins                                                          function
+===================  ============================================================  ===========================
+``spare_g02_flop``   D: ``seen_next``, QN: ``seen_n``                              ``overflow_seen``
+``spare_g13_flop``   D: BUSY synchronizer QN, QN: ``busy_last``                    ``idle_last``
+``spare_g03_nand2``  A: write access, B: ``apb_pwdata[1]``                         ``clear_write_n``
+``spare_g13_nand2``  A: ``index_q[1:0]`` zero, B: ``index_q[3:2]`` zero            ``index_low_n``
+``spare_g03_nor2``   A: ``clear_write_n``, B: ``index_low_n``                      ``clear_low``
+``spare_g02_nor2``   A: ``index_q[4]``, B: ``apb_pslverr``                         ``clear_high``
+``spare_g03_aoi21``  A1: ``clear_low``, A2: ``clear_high``, B: ``seen_n``          ``hold``, flag and no clear
+``spare_g03_inv``    A: ``hold``                                                   ``hold_n``
+``spare_g14_nand2``  A: ``busy_last``, B: BUSY synchronizer QN                     ``falling_n``
+``spare_g14_nor2``   A: ``falling_n``, B: OVERFLOW synchronizer QN                 ``truncated_end``
+``spare_g14_inv``    A: ``truncated_end``                                          ``truncated_end_n``
+``spare_g02_nand2``  A: CORE_RESET flop QN, B: ``prst`` flop QN                    ``either_reset``
+``spare_g02_aoi21``  A1: ``truncated_end_n``, A2: ``hold_n``, B: ``either_reset``  ``seen_next``
+``spare_g02_oai21``  A1: STATUS select inverted, A2: ``seen_n``, B: read AND tree  ``read_bit4_n``
+``spare_g02_inv``    A: ``read_bit4_n``, Y: B pin of the ``apb_prdata[4]`` D NOR   ``read_bit4``
+===================  ============================================================  ===========================
+
+``read_bit4`` is the AND tree's output with the STATUS term added:
+``tree & ~(status_select & overflow_seen)``. The NOR before the ``apb_prdata[4]``
+flop takes it on the pin that had the tree, so the flop loads
+``mapped & (~tree | (status_select & overflow_seen))``. The netlist is proved
+against the patched RTL after the change (``make eco1-equivalence``).
+
+The new paths are in ``pclk`` at 10 ns, so setup has nearly the whole period.
+The only path without a gate is the BUSY synchronizer's QN into
+``spare_g13_flop``, 6 um away on another leaf of the ``pclk`` tree. It meets
+hold at the fast corner with 26.8 ps after routing, so no hold buffer is
+needed. A miss would have been fixed with a spare buffer of group g13, whose
+tie net is already touched, at the cost of one more net.
+
+The two flops stay out of the scan chains, and their SI and SE stay tied low.
+Joining them would move the scan input pins of chain 8 and bring ``scan_en``
+to both flops, in a patch that should only add the function. The cost is
+coverage: no scan pattern loads or unloads the two flops, and
+``apb_prdata[4]``'s flop captures a value that depends on them, so test
+pattern generation has to treat it as unknown, and a defect in the 13 gates or
+the two flops escapes the scan test. They do not hold their value during shift
+either, because they keep running from ``pclk`` on their functional inputs, so
+the flag is arbitrary after a scan test until the next reset. The chains
+leave out the six reset synchronizer flops, the 56 unused spare flops and
+these two.
+
+Routing
+~~~~~~~
+
+Only the nets that the patch touches are routed again, 31 of them: the 15
+outputs of the used spares, the 12 tapped nets and the tie nets of the four
+groups, which lose pins (and the nets of any hold buffer). Every other net keeps
+its wires, and the routing of the touched nets is confined to M1 to M4. A
+touched net is routed anew as a whole, so its old wires go, and eight of them
+(the write access, the two index decodes, both synchronizer outputs and three
+of the tie nets) ran partly on M4. M1 to M4 and the vias V1 to V3 change in any
+case, and routing the patch on the same layers adds no mask, while M5 to M7,
+V4 to V6 and the base layers stay as in 1.0. These seven masks are the fewest
+that reconnect these nets without editing single wire segments.
+
+The router also moves neighbouring wires when it is given the whole database,
+so the touched nets are routed in a scratch copy in which every other net is
+held as fixed special wiring, and their new wires are copied back into the 1.0
+DEF. ``signoff/gdc_eco1.toml`` then freezes everything else against the 1.0
+database and bounds the rerouted nets by the count above.
 
 Test source image
 -----------------
