@@ -232,6 +232,94 @@ $(STAMPS)/views.$(ECO_KEY): $(STAMPS)/eco.$(ECO_KEY) flow/views.tcl
 	  $(BUILD_DIR)/final/views/
 	touch $@
 
+# Release 1.1: ECO 1 on the routed 1.0 database
+# The patches in eco/ are applied to a copy of the RTL and the testbench, and
+# the copy is synthesized for the sign-off's equivalence check. The layout
+# change is flow/eco1.tcl, wired by hand onto the spare cells of the 1.0
+# database, which stays as it is in the final folder.
+ECO1_DIR := $(BUILD_DIR)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := eco/eco1_rtl.patch $(wildcard eco/eco1_tb.patch)
+ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_SRC_KEY := $(call hash_files,eco1,$(RTL_FILES) $(shell find tb -type f | sort) $(ECO1_PATCHES))
+ECO1_SYNTH_KEY := $(call hash_files,$(ECO1_SRC_KEY),constraints/func.sdc tools/synth.tcl)
+ECO1_LAYOUT_INPUTS := flow/eco1.tcl flow/eco1_splice.py flow/eco1_finish.tcl
+ECO1_KEY := $(call hash_files,$(ECO_KEY),$(ECO1_LAYOUT_INPUTS))
+ECO1_RESULTS := $(ORFS_WORK)/results/asap7/gdc/eco1
+ECO1_FINAL := $(ECO1_DIR)/final
+
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-equivalence
+eco1-src: $(STAMPS)/eco1-src.$(ECO1_SRC_KEY)
+eco1-synth: $(STAMPS)/eco1-synth.$(ECO1_SYNTH_KEY)
+eco1: $(STAMPS)/eco1.$(ECO1_KEY)
+eco1-views: $(STAMPS)/eco1-views.$(ECO1_KEY)
+
+$(STAMPS)/eco1-src.$(ECO1_SRC_KEY):
+	rm -rf $(ECO1_SRC) $(STAMPS)/eco1-src.*
+	mkdir -p $(ECO1_SRC) $(STAMPS)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(STAMPS)/eco1-synth.$(ECO1_SYNTH_KEY): $(STAMPS)/eco1-src.$(ECO1_SRC_KEY)
+	rm -rf $(ECO1_DIR)/synth $(STAMPS)/eco1-synth.*
+	mkdir -p $(ECO1_DIR)/synth
+	$(SYNTH_CMD) $(ECO1_DIR)/synth constraints/func.sdc 0 $(ECO1_RTL_FILES) > $(ECO1_DIR)/synth/synth.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/synth/synth.log; exit 1; }
+	touch $@
+
+# Patch, route the touched nets in a scratch copy, splice, extract and stream
+$(STAMPS)/eco1.$(ECO1_KEY): $(STAMPS)/eco.$(ECO_KEY)
+	rm -rf $(ECO1_DIR)/layout $(ECO1_FINAL) $(ECO1_RESULTS) $(STAMPS)/eco1.* $(STAMPS)/eco1-views.*
+	mkdir -p $(ECO1_DIR)/layout $(ECO1_FINAL) $(ECO1_RESULTS) $(ORFS_WORK)/logs/asap7/gdc/eco1 $(ORFS_WORK)/reports/asap7/gdc/eco1
+	cd $(ECO1_DIR)/layout && PLATFORM_DIR=$(PLATFORM_DIR) GDC_ECO1=$(ECO1_DIR)/layout GDC_START=$(BUILD_DIR)/final/gdc.odb \
+	  $(PNR_CMD) -threads $(FLOW_THREADS) $(ROOT)/flow/eco1.tcl > eco1.log 2>&1 || { grep -v DRT-9828 eco1.log | tail -30; exit 1; }
+	grep '^eco1:' $(ECO1_DIR)/layout/eco1.log
+	python3 flow/eco1_splice.py --patched $(ECO1_DIR)/layout/patched.def --routed $(ECO1_DIR)/layout/scratch_routed.def \
+	  --start $(BUILD_DIR)/final/gdc.def --touched $(ECO1_DIR)/layout/touched_nets.txt -o $(ECO1_DIR)/layout/gdc.def \
+	  | tee $(ECO1_DIR)/layout/splice.txt
+	cd $(ECO1_DIR)/layout && PLATFORM_DIR=$(PLATFORM_DIR) GDC_ECO1=$(ECO1_DIR)/layout GDC_ROOT=$(ROOT) \
+	  GDC_SDC=$(BUILD_DIR)/final/gdc.sdc $(PNR_CMD) -threads $(FLOW_THREADS) $(ROOT)/flow/eco1_finish.tcl > finish.log 2>&1 \
+	  || { tail -30 finish.log; exit 1; }
+	grep '^eco1:' $(ECO1_DIR)/layout/finish.log
+	grep -q '^eco1: wiring faults 0$$' $(ECO1_DIR)/layout/finish.log
+	cp $(ECO1_DIR)/layout/gdc.def $(ECO1_RESULTS)/6_final.def
+	$(ORFS_MAKE) FLOW_VARIANT=eco1 do-gds
+	cp $(ECO1_DIR)/layout/gdc.def $(ECO1_DIR)/layout/gdc.odb $(ECO1_DIR)/layout/gdc.v $(ECO1_DIR)/layout/gdc.spef $(ECO1_FINAL)/
+	cp $(BUILD_DIR)/final/gdc.sdc $(ECO1_FINAL)/gdc.sdc
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL)/gdc.gds
+	touch $@
+
+# Hand-off views of release 1.1; the abstract must equal release 1.0's
+$(STAMPS)/eco1-views.$(ECO1_KEY): $(STAMPS)/eco1.$(ECO1_KEY) $(STAMPS)/views.$(ECO_KEY) flow/views.tcl
+	rm -rf $(ECO1_FINAL)/views
+	mkdir -p $(ECO1_FINAL)/views
+	for corner in abstract SS TT FF; do \
+	  GDC_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) GDC_FINAL=$(ECO1_FINAL) GDC_CORNER=$$corner \
+	    $(PNR_CMD) flow/views.tcl > $(ECO1_FINAL)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(ECO1_FINAL)/views/$$corner.log; exit 1; }; \
+	done
+	cmp $(BUILD_DIR)/final/views/gdc.lef $(ECO1_FINAL)/views/gdc.lef
+	cp $(ECO1_FINAL)/gdc.gds $(ECO1_FINAL)/gdc.v $(ECO1_FINAL)/gdc.spef $(ECO1_FINAL)/gdc.sdc $(ECO1_FINAL)/views/
+	touch $@
+
+# The routed 1.1 netlist against the patched RTL
+# The two spare flops keep their names in the database. In a copy of the
+# netlist they take the names of the RTL registers that they carry, so that
+# the proof pairs them as it pairs every other register.
+ECO1_REGISTERS = spare_g02_flop:u_apb_regs.overflow_seen spare_g13_flop:u_apb_regs.idle_last
+ECO1_PROOF_NETLIST ?= $(ECO1_FINAL)/gdc.v
+
+eco1-equivalence: eco1 eco1-src
+	rm -rf $(ECO1_DIR)/equivalence
+	mkdir -p $(ECO1_DIR)/equivalence/synth
+	$(SYNTH_CMD) $(ECO1_DIR)/equivalence/synth constraints/func.sdc 1 $(ECO1_RTL_FILES) \
+	  > $(ECO1_DIR)/equivalence/synth/synth.log 2>&1
+	sed $(foreach pair,$(ECO1_REGISTERS),-e 's/\b$(word 1,$(subst :, ,$(pair)))\b/\\$(word 2,$(subst :, ,$(pair)))$$_DFF_P_ /') \
+	  $(ECO1_PROOF_NETLIST) > $(ECO1_DIR)/equivalence/gdc_named.v
+	$(EQUIV_CMD) $(ECO1_DIR)/equivalence/proof $(ECO1_DIR)/equivalence/gdc_named.v \
+	  $(ECO1_DIR)/equivalence/synth/stages $(ECO1_RTL_FILES)
+
 # Unit benches, the project's own checks and continuous integration
 include scripts/checks.mk
 include scripts/ci.mk

@@ -19,6 +19,9 @@ LAYOUT_DEF ?= $(or $(FINAL_DEF),$(PLACED_DEF))
 LAYOUT_WIRES ?= $(if $(FINAL_DEF),$(if $(FINAL_SPEF),spef,extracted),placement)
 SYNTH_NETLIST ?= $(NETLIST)
 
+# The design whose RTL the latency check simulates
+LATENCY_DESIGN ?= design.json
+
 # Minimum reset lengths in ns
 CORE_RESET_NS ?= 30
 APB_RESET_NS ?= 10
@@ -50,7 +53,7 @@ utilization-check: | $(CHECKS_AFTER)
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
 
 latency-check:
-	python3 scripts/latency_check.py --design design.json \
+	python3 scripts/latency_check.py --design $(LATENCY_DESIGN) \
 	  --models sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v)) \
 	  --simulator '$(CHECK_SIM_RTL)' --work $(CHECKS_DIR)/latency
 

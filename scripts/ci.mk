@@ -5,7 +5,8 @@ CI_SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
 CI_FUNCTION_THREADS ?= $(THREADS)
 CI_LAYOUT_THREADS ?= 4
 CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence early
-CI_STEP_COUNT = $(words function-signoff $(CI_LAYOUT_STEPS))
+CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1
+CI_STEP_COUNT = $(words $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS))
 
 # Each step runs even when an earlier one failed, and the summary counts them.
 # A step that fails while signoff/pending lists it under its own name is an
@@ -28,9 +29,11 @@ ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
 	@{ $(call ci_step,function-signoff,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-signoff.out 2>&1 & \
+	{ $(call ci_step,function-signoff-eco1,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,patch-mutants-eco1,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-eco1.out 2>&1 & \
 	$(foreach step,$(CI_LAYOUT_STEPS),$(call ci_step,$(step),$(CI_LAYOUT_THREADS));) \
 	wait; \
-	cat $(CI_OUT)/function-signoff.out
+	cat $(CI_OUT)/function-signoff.out $(CI_OUT)/function-eco1.out
 	@passed=$$(cat $(CI_OUT)/*.result | grep -cx pass || true); \
 	failed=$$(cat $(CI_OUT)/*.result | grep -cx fail || true); \
 	open=$$(cat $(CI_OUT)/*.result | grep -cx open || true); \
@@ -45,13 +48,27 @@ model-tests:
 function-signoff:
 	signoff run signoff/gdc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_SIGNOFF_OUT)
 
+# The same function checks of release 1.1, on the patched RTL and testbench
+function-signoff-eco1: eco1-src
+	signoff run signoff/gdc_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_SIGNOFF_OUT)-eco1
+
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views, the
-# project's own checks on the final database, then the sign-off command.
+# project's own checks on the final database, then the sign-off command, for
+# release 1.0 and then for ECO 1 (release 1.1) on its database.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures, and SIGNOFF_ARGS=--release then holds a release to that record.
 SIGNOFF_ARGS ?=
+ECO1_CHECK_VARS = CHECKS_AFTER=eco1 CHECKS_DIR=$(ECO1_DIR)/checks FINAL_DEF=$(ECO1_FINAL)/gdc.def \
+  FINAL_NETLIST=$(ECO1_FINAL)/gdc.v FINAL_SPEF=$(ECO1_FINAL)/gdc.spef SYNTH_NETLIST=$(ECO1_DIR)/synth/gdc.v \
+  LATENCY_DESIGN=eco/design.json
 
-.PHONY: signoff
+.PHONY: signoff signoff-eco1
 signoff: final views
 	$(MAKE) --no-print-directory own-checks CHECKS_AFTER=final
 	signoff run signoff/gdc.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory signoff-eco1
+
+signoff-eco1: eco1-views eco1-synth eco1-src
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
+	signoff run signoff/gdc_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS)
