@@ -811,6 +811,9 @@ module gdc_tb;
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] status;
+    logic [11:0] empty_address[4];
+    logic [31:0] empty_data[4];
+    logic [31:0] kept[4];
     longint start_cycle;
     longint cycles;
 
@@ -844,6 +847,35 @@ module gdc_tb;
         fail($sformatf("register 0x%03h reads 0x%08h after writing 0xA5C35A3C", address, data));
       apb.write(address, 32'h0);
     end
+
+    // START with no tile or no source pixel
+    // Every size is 0 at first. Then each field of the tiny case's sizes in
+    // turn is set just below its limit, the others kept.
+    read_status(status);
+    apb.write(CTRL, 32'h1, 1);
+    configure("tiny");
+    empty_address = '{OUT_SIZE, OUT_SIZE, SRC_SIZE, SRC_SIZE};
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < program_address.size(); j++)
+        if (program_address[j] == empty_address[i])
+          kept[i] = program_data[j];
+    empty_data[0] = {kept[0][31:12], 12'd31};
+    empty_data[1] = {4'd0, 12'd31, kept[1][15:0]};
+    empty_data[2] = {kept[2][31:13], 13'd1};
+    empty_data[3] = {3'd0, 13'd0, kept[3][15:0]};
+    for (int i = 0; i < 4; i++) begin
+      apb.write(empty_address[i], empty_data[i]);
+      apb.write(CTRL, 32'h1, 1);
+      read_status(data);
+      if (data != status)
+        fail($sformatf("STATUS reads 0x%08h after a START refused with 0x%08h in 0x%03h, 0x%08h before",
+                       data, empty_data[i], empty_address[i], status));
+      apb.write(empty_address[i], kept[i]);
+    end
+    expect_quiet(200);
+    read_status(data);
+    if (data != status)
+      fail($sformatf("STATUS reads 0x%08h after the refused STARTs, 0x%08h before", data, status));
 
     // The next frame's configuration is written right after START
     sink.ready_percent = 80;

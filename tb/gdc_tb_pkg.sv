@@ -5,6 +5,7 @@ package gdc_tb_pkg;
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] OUT_SIZE = 12'h008;
+  localparam logic [11:0] SRC_SIZE = 12'h00C;
   localparam logic [11:0] BORDER = 12'h068;
   localparam logic [11:0] ID = 12'h06C;
 
