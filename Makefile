@@ -185,6 +185,13 @@ picture: final
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl > $(BUILD_DIR)/final/image.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/final/image.log; exit 1; }
 
+# The same picture of release 1.1, with the spares that ECO 1 uses
+.PHONY: picture-eco1
+picture-eco1: eco1
+	PLATFORM_DIR=$(PLATFORM_DIR) GDC_DEF=$(ECO1_FINAL)/gdc.def GDC_IMAGE=$(ROOT)/doc/layout_1_1.png \
+	  GDC_USED_SPARES="ECO 1 spares" QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl \
+	  > $(ECO1_FINAL)/image.log 2>&1 || { tail -20 $(ECO1_FINAL)/image.log; exit 1; }
+
 # Timing ECO on the routed database
 # Where extracted timing misses a margin, the ECO repairs it, routes the
 # touched nets and streams a new GDS into the final folder, which sign-off
@@ -322,4 +329,5 @@ eco1-equivalence: eco1 eco1-src
 
 # Unit benches, the project's own checks and continuous integration
 include scripts/checks.mk
+include scripts/patch_mutants.mk
 include scripts/ci.mk
