@@ -99,3 +99,52 @@ A6        low       At two lanes the unstalled latency is 9 cycles, the limit,  
                     so no stage can be added for wire pipelining between the    one cycle by placement, and the count is checked.   latency check (scripts/latency_check.py)
                     corridor and the east lanes.
 ========  ========  ==========================================================  ==================================================  ==========================================
+
+ECO 1 (release 1.1)
+-------------------
+
+The plan of ECO 1 (*Mousehole-GDC specification*, Held overflow report (ECO 1)) was
+reviewed by a reviewer who had no part in it and saw only the requirements,
+*Mousehole-GDC interface* and that plan. The reviewer worked each reset in
+mid-frame and against a frame end, clears against sets and refusals, the
+reconvergence of BUSY and OVERFLOW, reads in the cycle the flag sets, hold on
+the new short path and the reach of the spares through the plan, and found
+the faults below. The cases that worked are not listed. The plan's first
+margin of 41 cycles counted the latency limit as a floor, and is now 32 cycles
+from the leaf's output alone. Findings F1 and F2 were made on release 1.0 while the
+ECO was planned and tested.
+
+========  ========  ==========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                fix, or reason for none                             covering test or run
+========  ========  ==========================================================  ==================================================  ==========================================
+E1        medium    The two new flops are outside the scan chains, so a defect  No change. The flops stay out of the chains, and    own scan shift check on the 1.1 netlist
+                    in the 13 new gates or the flops passes the scan test. The  the patch adds only the function. The plan states   (chains as in 1.0); listed as a weakness
+                    plan also claimed that the flops hold their value in        the coverage lost and that the flag is arbitrary
+                    shift, which they do not.                                   after a scan test, and the integration note tells
+                                                                                the test program.
+E2        low       A truncated frame that ends just before ``rst_n`` falls     The interface's row now says that such a frame can  no testbench run; the reset_lengths run
+                    sets the flag, and the first read with CORE_RESET 1 shows   set the flag and that the first read with           holds a core reset with the last group
+                    OVERFLOW_SEEN 1, against the interface's "does not set".    CORE_RESET 1 can show it.                           waiting, not after it
+E3        low       The interface put the rise of ``apb_pready`` at the second  The interface gives the third edge, and the APB     testbench run reset_lengths: the APB reset
+                    edge after ``presetn`` rises, the design at the third, so   reset row gives the boundary in edges (a BUSY fall  swept across the frame end
+                    a frame whose BUSY falls at that edge had no clear          at R2 or earlier is not recorded).
+                    outcome.
+E4        low       A hold buffer on the path into ``spare_g13_flop`` adds a    Hold on that path is 26.8 ps at the fast corner     sign-off slack and goals
+                    32nd net against a bound of 31 rerouted nets.               after routing, so no buffer is used, and the        (``nets_rerouted``) of the 1.1
+                                                                                bound stays 31.                                     configuration
+E5        low       The plan's table named the read path's gates by function    The table gives every pin, and the equation of the  ``make eco1-equivalence``; sign-off equiv
+                    only, and one label contradicted the QN polarity.           read data bit.
+E6        low       ``clear_seen`` has a ``~bad_access_q`` term that the gate   The write access net that is tapped holds it, and   ``make eco1-equivalence``; the patch
+                    mapping seemed to leave out.                                the plan says so. The term is redundant with        mutant that holds it at 1 survives
+                                                                                ``~apb_pslverr`` under the APB protocol.
+E7        low       The reconvergence assertion fails when a core reset clears  The assertion rests from the fall of the reset pin  testbench runs core_reset and
+                    ``overflow`` in ``clk`` just after a frame end, before      (the asynchronous output of the ``pclk`` reset      reset_lengths, with the assertion on
+                    CORE_RESET is set.                                          synchronizer).
+F1        low       ``apb_regs`` refuses a START whose sizes give no tile or    The interface lists the refusal and says that a     testbench run apb: STARTs with each empty
+                    no source pixel, but the interface did not list it and      held START after an APB reset is refused.           size are refused with ``apb_pslverr``
+                    said that a START held through an APB reset starts a frame
+                    on the cleared registers.
+F2        low       A read that waits for ``apb_pready`` after an APB reset     The interface says that decode and read data are    no testbench run tells the two readings
+                    returns the state before its last edge, not before its      taken again at every edge of the wait.              apart
+                    setup phase as the interface said.
+========  ========  ==========================================================  ==================================================  ==========================================

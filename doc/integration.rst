@@ -44,6 +44,37 @@ and ``make clean``.
 The memories have a typical-only Liberty view, so timing through them is an
 estimate in every view.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, a change of the metal layers M1 to M4
+and the vias V1 to V3 that adds OVERFLOW_SEEN and CLEAR_SEEN (*Mousehole-GDC
+interface*, Overflow report held for software). Every cell, pin and the
+outline are as in 1.0, and so is the LEF: ``make eco1-views`` compares the two
+abstracts and stops if they differ. Its views are built into
+``build/gdc/eco1/final/views`` with the same names and corners as 1.0's.
+
+================================  ================================================  ======================
+view                              contents                                          built by
+================================  ================================================  ======================
+netlist, synthesized              ``eco1/synth/gdc.v``, the patched RTL             ``make eco1-synth``
+GDS, DEF, netlist, SPEF, SDC      ``eco1/final/views/``, after the ECO              ``make eco1-views``
+LEF, Liberty                      ``eco1/final/views/gdc.lef``, ``gdc_SS.lib``,     ``make eco1-views``
+                                  ``gdc_TT.lib``, ``gdc_FF.lib``
+================================  ================================================  ======================
+
+``make eco1`` runs the layout change on the 1.0 database, ``make
+eco1-equivalence`` proves the routed 1.1 netlist against the patched RTL, and
+``make signoff`` signs off 1.0 and then 1.1.
+
+The block has no revision field, and the ID register reads the same in both
+releases. The SoC's own record of the die revision is the reliable way to
+tell them apart, because 1.1 changes only metal masks. Where software must
+find out by itself, it can run one frame whose leaves truncate (for example
+the testbench's ``overflow8`` case) and read STATUS once BUSY is clear: both
+releases show OVERFLOW, and only 1.1 also shows OVERFLOW_SEEN (bit 4). A write
+of CTRL with CLEAR_SEEN set does nothing in 1.0 and is not an error there.
+
 Clocks and resets
 -----------------
 
@@ -142,9 +173,12 @@ count the inversions of each chain.
 
 For shift, ``scan_en`` and ``test_mode`` are high and both clocks run at
 10 ns. With ``test_mode`` high, each reset pin drives its reset directly, so
-the reset synchronizers, the only six flops outside the chains, are bypassed
-and the tester controls the resets. In functional operation both pins must be
-low.
+the reset synchronizers, which are outside the chains, are bypassed and the
+tester controls the resets. In functional operation both pins must be low.
+The spare flops are outside the chains too. In release 1.1 two of them hold
+OVERFLOW_SEEN and the last cycle's BUSY, so the test program must treat the
+capture of ``apb_prdata[4]``'s flop as unknown, and the flag is undefined
+after a scan test until the next reset.
 
 Latency to the view blender
 ---------------------------

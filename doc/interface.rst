@@ -268,7 +268,9 @@ The APB reset must be low for one ``pclk`` period. The registers and the start
 request need one ``pclk`` edge of reset, and the synchronizer holds the reset
 for two more edges after the pin rises. A transfer may start in the cycle after
 ``presetn`` rises. Its access phase waits until ``apb_pready`` rises and then
-completes normally.
+completes normally. Decode and read data are taken again at every edge of the
+wait, so such a transfer returns the state before its last edge, not before
+its setup phase.
 
 A transfer in progress when ``presetn`` falls does not complete while the reset
 lasts. The APB master is expected to share ``presetn`` and abandon it. A master

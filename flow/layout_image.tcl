@@ -54,9 +54,35 @@ gui::show {
 
   # Spare cells
   # They are selected rather than highlighted, because the selection colour
-  # is the only one that stands out on the grey cell area.
-  set spares [gui::select Inst spare_g*]
-  puts "Highlighted $spares spare cells"
+  # is the only one that stands out on the grey cell area. After an ECO only
+  # the spares whose outputs drive a net are selected, with a label beside
+  # them.
+  if {[info exists ::env(GDC_USED_SPARES)]} {
+    set used 0
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {![string match spare_g* [$inst getName]]} continue
+      if {[string match TIE* [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          gui::select Inst [$inst getName] "" "" 1
+          set box [$inst getBBox]
+          lappend xs [expr {[$box xMin] / $units}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / (2 * $units)}]
+          incr used
+          break
+        }
+      }
+    }
+    set label_x [expr {[tcl::mathfunc::min {*}$xs] - 3}]
+    set label_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    gui::add_label $label_x $label_y $::env(GDC_USED_SPARES) "right center" red 16
+    puts "Highlighted $used used spare cells"
+  } else {
+    set spares [gui::select Inst spare_g*]
+    puts "Highlighted $spares spare cells"
+  }
 
   set margin 6
   save_image -width 1000 \
