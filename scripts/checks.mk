@@ -53,7 +53,7 @@ utilization-check: | $(CHECKS_AFTER)
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
 
 latency-check:
-	python3 scripts/latency_check.py --design $(LATENCY_DESIGN) \
+	python3 scripts/latency_check.py --design $(LATENCY_DESIGN) --root . \
 	  --models sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v)) \
 	  --simulator '$(CHECK_SIM_RTL)' --work $(CHECKS_DIR)/latency
 

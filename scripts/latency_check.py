@@ -15,6 +15,7 @@ LIMIT = 9
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design.json of the project")
+    parser.add_argument("--root", help="folder that the design's paths start from; default its own")
     parser.add_argument("--models", nargs="+", required=True, help="clock gate and macro models")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--work", required=True)
@@ -22,7 +23,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
-    root = os.path.dirname(os.path.abspath(args.design))
+    root = os.path.abspath(args.root) if args.root else os.path.dirname(os.path.abspath(args.design))
     monitor = os.path.join(os.path.dirname(os.path.abspath(__file__)), "latency_monitor.sv")
     try:
         with open(args.design) as text:
