@@ -298,6 +298,8 @@ $(STAMPS)/eco1.$(ECO1_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	touch $@
 
 # Hand-off views of release 1.1; the abstract must equal release 1.0's
+views: eco1-views
+
 $(STAMPS)/eco1-views.$(ECO1_KEY): $(STAMPS)/eco1.$(ECO1_KEY) $(STAMPS)/views.$(ECO_KEY) flow/views.tcl
 	rm -rf $(ECO1_FINAL)/views
 	mkdir -p $(ECO1_FINAL)/views
