@@ -308,9 +308,17 @@ $(STAMPS)/eco1-views.$(ECO1_KEY): $(STAMPS)/eco1.$(ECO1_KEY) $(STAMPS)/views.$(E
 	    $(PNR_CMD) flow/views.tcl > $(ECO1_FINAL)/views/$$corner.log 2>&1 \
 	    || { tail -20 $(ECO1_FINAL)/views/$$corner.log; exit 1; }; \
 	done
-	cmp $(BUILD_DIR)/final/views/gdc.lef $(ECO1_FINAL)/views/gdc.lef
+	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(ECO1_FINAL)/views/gdc.lef
 	cp $(ECO1_FINAL)/gdc.gds $(ECO1_FINAL)/gdc.v $(ECO1_FINAL)/gdc.spef $(ECO1_FINAL)/gdc.sdc $(ECO1_FINAL)/views/
 	touch $@
+
+# The abstract comparison, once on an abstract with one pin shape moved
+.PHONY: eco1-check-faults
+eco1-check-faults: eco1-views
+	mkdir -p $(ECO1_DIR)/faults
+	python3 tests/faults/lef_pin_moved.py $(ECO1_FINAL)/views/gdc.lef $(ECO1_DIR)/faults/pin_moved.lef
+	! python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(ECO1_DIR)/faults/pin_moved.lef
+	@echo "the abstract comparison failed on its broken input"
 
 # The routed 1.1 netlist against the patched RTL
 # The two spare flops keep their names in the database. In a copy of the
