@@ -101,3 +101,22 @@ in its strict setting (``runs/equivalence.rst``)::
 After the floorplan check learned to fail on an open spare input, ``.ci/run``
 in a clean clone of commit 3036179 with an empty ``HOME`` passed all seven
 steps again, in 8.5 minutes (equivalence 71 s, function-signoff 254 s).
+
+With release 1.1, CI also runs the sign-off command's function checks on the
+patched RTL and testbench and the mutants of the ECO 1 patch, beside the
+rest. ``.ci/run`` in a clean clone of commit ef8063c with an empty ``HOME``
+took 11.1 minutes (664 s)::
+
+    pass  model-tests (2 s)
+    pass  unit-benches (44 s)
+    pass  place (283 s)
+    pass  check-floorplan (7 s)
+    pass  equivalence (79 s)
+    pass  early (242 s)
+    pass  function-signoff (397 s)
+    pass  function-signoff-eco1 (413 s)
+    OPEN  patch-mutants-eco1 (listed in signoff/pending)
+    open items, listed in signoff/pending: 1
+    8 passed, 0 failed
+
+The open step is the listed miss: 78 of the patch's 79 mutants are killed.

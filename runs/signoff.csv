@@ -16,3 +16,20 @@ gdc,setup_slack_ns,0.025149
 gdc,synth_cells,44002
 gdc,timed_endpoints,44675
 gdc,wire_length_um,424726
+gdc_eco1,bench_curve_pixels_per_lane_cycle,0.767
+gdc_eco1,bench_cycles,33903
+gdc_eco1,bench_minify_pixels_per_lane_cycle,0.889
+gdc_eco1,bench_pixels_per_lane_cycle,0.9665
+gdc_eco1,cell_area_um2,8245.88
+gdc_eco1,core_area_um2,18095.2
+gdc_eco1,die_area_um2,18697.1
+gdc_eco1,excepted_endpoints,2393
+gdc_eco1,exceptions,17
+gdc_eco1,hold_slack_ns,0.008811
+gdc_eco1,max_delays_ns,10.941
+gdc_eco1,period_ns,0.941
+gdc_eco1,power_mw,57.013
+gdc_eco1,setup_slack_ns,0.025149
+gdc_eco1,synth_cells,44218
+gdc_eco1,timed_endpoints,44679
+gdc_eco1,wire_length_um,425031
