@@ -19,3 +19,6 @@ release,eco (outline frozen at 170.10 um; chains by clock gate),17.2,0.0,8.7,146
 scan_first,eco (chains stitched before the main placement),27.3,0.0,8.4,25,0,11219
 nospare,grt (array reads in range; spare stage left out for comparison),3.2,0.0,10.0,126,,
 release_1_0,eco (array reads in range; 58 spare groups),17.1,0.0,9.3,198,0,11215
+eco1_dont_touch,eco1 (first trial; stopped at the rewiring of a dont_touch spare),,,,,,
+eco1_trial,eco1 (scratch folder; 31 nets routed on M2-M4 with the rest held),17.1,0.0,9.3,0,0,11215
+eco1,eco1 (make eco1; clean rebuild of ef8063c gave the same DEF),17.1,0.0,9.3,0,0,11215
