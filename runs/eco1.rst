@@ -151,7 +151,13 @@ Sign-off runs
        PASS  record       19 of 19 items passed, 0 s
        SIGNOFF PASS gdc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Lines worth keeping, from the release run::
+3. Release 1.0 again. ``signoff run signoff/gdc.toml --release -j 8`` at
+   commit 267bf8c, on the 1.0 database of the same build::
+
+       PASS  lock         2 of 2 items passed, 0 s
+       SIGNOFF PASS gdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Lines worth keeping, from the release run of 1.1::
 
     PASS  rtl          7 of 7 items passed, 1192 s
             note: not a full proof: 402 of 33394 compare points rest on 20000 random cycles (g_lane[0].u_lane.chroma_bottom[10], ...)
