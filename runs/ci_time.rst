@@ -120,3 +120,7 @@ took 11.1 minutes (664 s)::
     8 passed, 0 failed
 
 The open step is the listed miss: 78 of the patch's 79 mutants are killed.
+
+At commit 6147974, with the release 1.1 records and README, ``.ci/run`` in a
+clean clone with an empty ``HOME`` passed again in 9.3 minutes (559 s), with
+the same eight steps passing and the patch's mutants open as listed.
