@@ -22,24 +22,39 @@ FLOW_THREADS := 4
 
 RTL_FILES ?= rtl/gdc_pkg.sv $(filter-out rtl/gdc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# A grade of the block names its own constraints, layout settings and the
+# layout scripts of its own that each stage adds; the defaults are those of
+# release 1.0.
+FUNC_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= constraints/layout.sdc
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= flow/config.mk
+FLOORPLAN_EXTRA ?=
+PLACE_EXTRA ?=
+CTS_EXTRA ?=
+GRT_EXTRA ?=
+ECO_EXTRA ?=
+SIGNOFF_CONFIG ?= signoff/gdc.toml
+PICTURE ?= doc/layout.png
+
 include tools/tools.mk
 include tb/unit/units.mk
 
 hash_files = $(shell { echo $(1); cat $(2); } | sha256sum | cut -c1-16)
 
-SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/unit_counts.py
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/unit_counts.py
 SYNTH_KEY := $(call hash_files,$(RTL_FILES),$(SYNTH_INPUTS))
-FLOORPLAN_INPUTS := flow/config.mk flow/outline.mk flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl flow/rc.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(FLOW_CONFIG_FILES) flow/outline.mk flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+  flow/scan_swap.tcl flow/rc.tcl tools/tools.mk $(FLOORPLAN_EXTRA)
 FLOORPLAN_KEY := $(call hash_files,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
-PLACE_INPUTS := flow/scan_first.tcl flow/pin_room.tcl flow/scan_stitch.tcl flow/pin_room_release.tcl flow/report_place.tcl flow/spares.tcl
+PLACE_INPUTS := flow/scan_first.tcl flow/pin_room.tcl flow/scan_stitch.tcl flow/pin_room_release.tcl flow/report_place.tcl flow/spares.tcl $(PLACE_EXTRA)
 PLACE_KEY := $(call hash_files,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
-CTS_INPUTS := flow/cts.tcl constraints/layout.sdc
+CTS_INPUTS := flow/cts.tcl $(LAYOUT_SDC) $(CTS_EXTRA)
 CTS_KEY := $(call hash_files,$(PLACE_KEY),$(CTS_INPUTS))
-GRT_KEY := $(call hash_files,$(CTS_KEY),flow/pin_access.tcl flow/port_buffers.tcl)
-ROUTE_KEY := $(call hash_files,$(GRT_KEY),flow/config.mk)
+GRT_KEY := $(call hash_files,$(CTS_KEY),flow/pin_access.tcl flow/port_buffers.tcl $(GRT_EXTRA))
+ROUTE_KEY := $(call hash_files,$(GRT_KEY),$(FLOW_CONFIG_FILES))
 FINAL_KEY := $(call hash_files,$(ROUTE_KEY),flow/rc.tcl)
-ECO_KEY := $(call hash_files,$(FINAL_KEY),flow/eco.tcl)
+ECO_KEY := $(call hash_files,$(FINAL_KEY),flow/eco.tcl $(ECO_EXTRA))
 
 STAMPS := $(BUILD_DIR)/stamps
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -51,7 +66,7 @@ PLACED_DEF := $(BUILD_DIR)/place/gdc_placed.def
 
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* *DFFLQx4*
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
   GDC_ROOT=$(ROOT) GDC_NETLIST=$(NETLIST) GDC_OUTLINE=$(OUTLINE) \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS)
 
@@ -68,7 +83,7 @@ place: $(STAMPS)/place.$(PLACE_KEY)
 $(STAMPS)/synth.$(SYNTH_KEY):
 	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.*
 	mkdir -p $(SYNTH_DIR) $(STAMPS)
-	$(SYNTH_CMD) $(SYNTH_DIR) constraints/func.sdc 0 $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_CMD) $(SYNTH_DIR) $(FUNC_SDC) 0 $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 tools/unit_counts.py $(NETLIST) $(SYNTH_DIR)/cell_usage.rpt -o $(SYNTH_DIR)/unit_counts.txt
 	cat $(SYNTH_DIR)/unit_counts.txt
@@ -78,7 +93,7 @@ $(STAMPS)/synth.$(SYNTH_KEY):
 synth-stages:
 	rm -rf $(BUILD_DIR)/equivalence/synth
 	mkdir -p $(BUILD_DIR)/equivalence/synth
-	$(SYNTH_CMD) $(BUILD_DIR)/equivalence/synth constraints/func.sdc 1 $(RTL_FILES) \
+	$(SYNTH_CMD) $(BUILD_DIR)/equivalence/synth $(FUNC_SDC) 1 $(RTL_FILES) \
 	  > $(BUILD_DIR)/equivalence/synth/synth.log 2>&1
 
 # Outline, memories, pins, taps, supply grid and scan flops
@@ -97,20 +112,20 @@ $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	rm -f $(RESULTS)/3_*
 	mkdir -p $(BUILD_DIR)/place
 	$(ORFS_MAKE) place
-	cd $(BUILD_DIR)/place && GDC_ROOT=$(ROOT) GDC_RESULTS=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	cd $(BUILD_DIR)/place && GDC_ROOT=$(ROOT) GDC_FUNC_SDC=$(ROOT)/$(FUNC_SDC) GDC_RESULTS=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_CMD) $(ROOT)/flow/report_place.tcl > report_place.log 2>&1 || { tail -30 report_place.log; exit 1; }
 	cat $(BUILD_DIR)/place/timing.rpt | head -20
 	touch $@
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --outline $(OUTLINE)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) --outline $(OUTLINE)
 
 equivalence: place synth-stages
 	$(EQUIV_CMD) $(BUILD_DIR)/equivalence/proof $(BUILD_DIR)/place/gdc_placed.v \
 	  $(BUILD_DIR)/equivalence/synth/stages $(RTL_FILES)
 
 early: place
-	signoff run signoff/gdc.toml --early $(BUILD)/place/gdc_placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/gdc_placed.def --out $(BUILD)/signoff-early
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -181,7 +196,7 @@ $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 # Small layout picture for the documents
 .PHONY: picture
 picture: final
-	PLATFORM_DIR=$(PLATFORM_DIR) GDC_DEF=$(BUILD_DIR)/final/gdc.def GDC_IMAGE=$(ROOT)/doc/layout.png \
+	PLATFORM_DIR=$(PLATFORM_DIR) GDC_DEF=$(BUILD_DIR)/final/gdc.def GDC_IMAGE=$(ROOT)/$(PICTURE) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl > $(BUILD_DIR)/final/image.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/final/image.log; exit 1; }
 
@@ -336,6 +351,52 @@ eco1-equivalence: eco1 eco1-src
 	  $(ECO1_PROOF_NETLIST) > $(ECO1_DIR)/equivalence/gdc_named.v
 	$(EQUIV_CMD) $(ECO1_DIR)/equivalence/proof $(ECO1_DIR)/equivalence/gdc_named.v \
 	  $(ECO1_DIR)/equivalence/synth/stages $(ECO1_RTL_FILES)
+
+# Release 2.0: gdc_1200, the 1.2 GHz grade
+# The release 1.1 function (the patches in eco/ on a copy of rtl/ and tb/),
+# laid out anew at 833 ps in the outline, pins, memories and supply grid of
+# release 1.0. The grade's stages are the targets above, run in their own
+# build folder with the grade's constraints and layout settings: make
+# g1200-place, g1200-final, g1200-eco and so on.
+ifndef GRADE
+G1200_BUILD ?= build/gdc_1200
+G1200_SRC := $(abspath $(G1200_BUILD))/src
+G1200_PATCHES := eco/eco1_rtl.patch $(wildcard eco/gdc_1200_rtl.patch) eco/eco1_tb.patch
+G1200_RTL_FILES := $(addprefix $(G1200_BUILD)/src/,$(RTL_FILES))
+G1200_SRC_KEY := $(call hash_files,gdc_1200,$(RTL_FILES) $(shell find tb -type f | sort) $(G1200_PATCHES))
+G1200_STAMPS := $(abspath $(G1200_BUILD))/stamps
+G1200_FLOORPLAN_EXTRA := $(filter-out flow/gdc_1200/config.mk,$(wildcard flow/gdc_1200/floorplan_*))
+G1200_PLACE_EXTRA := $(wildcard flow/gdc_1200/place_*)
+G1200_CTS_EXTRA := $(wildcard flow/gdc_1200/cts_*)
+G1200_GRT_EXTRA := $(wildcard flow/gdc_1200/grt_*)
+G1200_ECO_EXTRA := $(wildcard flow/gdc_1200/eco_*)
+G1200_VARS = GRADE=gdc_1200 BUILD=$(G1200_BUILD) RTL_FILES='$(G1200_RTL_FILES)' \
+  FUNC_SDC=constraints/gdc_1200/func.sdc LAYOUT_SDC=constraints/gdc_1200/layout.sdc \
+  FLOW_CONFIG=flow/gdc_1200/config.mk FLOW_CONFIG_FILES='flow/config.mk flow/gdc_1200/config.mk' \
+  FLOORPLAN_EXTRA='$(G1200_FLOORPLAN_EXTRA)' PLACE_EXTRA='$(G1200_PLACE_EXTRA)' CTS_EXTRA='$(G1200_CTS_EXTRA)' \
+  GRT_EXTRA='$(G1200_GRT_EXTRA)' ECO_EXTRA='$(G1200_ECO_EXTRA)' SIGNOFF_CONFIG=signoff/gdc_1200.toml \
+  LATENCY_DESIGN=eco/gdc_1200.json PICTURE=doc/layout_2_0.png
+
+G1200_TARGETS := synth synth-stages floorplan place check-floorplan equivalence early cts grt route final eco \
+  views picture own-checks check-faults
+.PHONY: g1200-src $(addprefix g1200-,$(G1200_TARGETS)) g1200-lef-same
+
+g1200-src: $(G1200_STAMPS)/src.$(G1200_SRC_KEY)
+
+$(G1200_STAMPS)/src.$(G1200_SRC_KEY):
+	rm -rf $(G1200_SRC) $(G1200_STAMPS)/src.*
+	mkdir -p $(G1200_SRC) $(G1200_STAMPS)
+	cp -r rtl tb $(G1200_SRC)/
+	for patch in $(G1200_PATCHES); do patch -p1 -s -d $(G1200_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(addprefix g1200-,$(G1200_TARGETS)): g1200-%: g1200-src
+	$(MAKE) --no-print-directory $* $(G1200_VARS)
+
+# The grade drops into the place of 1.0: its abstract equals 1.0's pin by pin.
+g1200-lef-same: views g1200-views
+	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(G1200_BUILD))/final/views/gdc.lef
+endif
 
 # Unit benches, the project's own checks and continuous integration
 include scripts/checks.mk

@@ -33,7 +33,12 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     return $found
   }]
 }
-read_sdc $root/constraints/func.sdc
+# A grade of the block gives its own functional constraints.
+if {[info exists ::env(GDC_FUNC_SDC)]} {
+  read_sdc $::env(GDC_FUNC_SDC)
+} else {
+  read_sdc $root/constraints/func.sdc
+}
 foreach query $::unmatched {
   puts "FAULT: the constraint query '$query' matches nothing"
   incr faults

@@ -151,8 +151,14 @@ def lef_sizes(paths):
 
 
 def make_variables(path):
+    """Exported settings; a grade's file includes the base settings by $(GDC_ROOT)."""
     variables = {}
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     for line in open(path):
+        include = re.match(r"\s*include\s+\$\(GDC_ROOT\)/(\S+)\s*$", line)
+        if include:
+            variables.update(make_variables(os.path.join(root, include.group(1))))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             variables[match.group(1)] = match.group(2)
@@ -165,7 +171,11 @@ def hook_sources(setting, config, script):
         return False
     if os.path.basename(setting) == script:
         return True
-    path = os.path.join(os.path.dirname(os.path.abspath(config)), os.path.basename(setting))
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    if setting.startswith("$(GDC_ROOT)/"):
+        path = os.path.join(root, setting[len("$(GDC_ROOT)/"):])
+    else:
+        path = os.path.join(os.path.dirname(os.path.abspath(config)), os.path.basename(setting))
     if not os.path.isfile(path):
         return False
     with open(path) as hook:

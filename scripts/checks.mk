@@ -58,7 +58,7 @@ latency-check:
 	  --simulator '$(CHECK_SIM_RTL)' --work $(CHECKS_DIR)/latency
 
 stall-report: | $(CHECKS_AFTER)
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/stall_report.py --timer '$(CHECK_TIMER)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) GDC_FUNC_SDC=$(ROOT)/$(FUNC_SDC) python3 scripts/stall_report.py --timer '$(CHECK_TIMER)' \
 	  --script scripts/stall_report.tcl --platform $(PLATFORM_DIR) \
 	  --layout $(LAYOUT_DEF) --wires $(LAYOUT_WIRES) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
 	  --work $(CHECKS_DIR)/stall --report $(CHECKS_DIR)/stall_report.txt
@@ -87,6 +87,6 @@ check-faults: $(CELL_MODELS) | $(CHECKS_AFTER)
 	  --models sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v)) \
 	  --simulator 'python3 $(ROOT)/tests/faults/latency_over.py {files} {top}' --work $(FAULTS_DIR)/latency
 	python3 tests/faults/spares_west_gone.py $(PLACED_DEF) $(FAULTS_DIR)/spares_west_gone.def
-	! python3 scripts/check_floorplan.py --def $(FAULTS_DIR)/spares_west_gone.def --config flow/config.mk \
+	! python3 scripts/check_floorplan.py --def $(FAULTS_DIR)/spares_west_gone.def --config $(FLOW_CONFIG) \
 	  --outline $(OUTLINE)
 	@echo "every check failed on its broken input"

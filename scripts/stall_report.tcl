@@ -42,7 +42,12 @@ if {[file extension $layout] eq ".odb"} {
 if {$wires ne "placement"} {
   set ::clock_tree_built 1
 }
-read_sdc $root/constraints/func.sdc
+# A grade of the block gives its own functional constraints.
+if {[info exists ::env(GDC_FUNC_SDC)]} {
+  read_sdc $::env(GDC_FUNC_SDC)
+} else {
+  read_sdc $root/constraints/func.sdc
+}
 if {[file exists $root/flow/rc.tcl]} {
   source $root/flow/rc.tcl
 } else {
