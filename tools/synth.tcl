@@ -46,10 +46,15 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# A grade may set synth_effort before sourcing this script.
+set effort {}
+if {[info exists synth_effort]} {
+  set effort [list -effort $synth_effort]
+}
 if {$stages} {
-  synthesize -stages $out_dir/stages
+  synthesize {*}$effort -stages $out_dir/stages
 } else {
-  synthesize
+  synthesize {*}$effort
 }
 
 report_results > $out_dir/results.rpt
