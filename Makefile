@@ -22,11 +22,12 @@ FLOW_THREADS := 4
 
 RTL_FILES ?= rtl/gdc_pkg.sv $(filter-out rtl/gdc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# A grade of the block names its own constraints, layout settings and the
-# layout scripts of its own that each stage adds; the defaults are those of
-# release 1.0.
+# A grade of the block names its own constraints, synthesis script, layout
+# settings and the layout scripts of its own that each stage adds; the
+# defaults are those of release 1.0.
 FUNC_SDC ?= constraints/func.sdc
 LAYOUT_SDC ?= constraints/layout.sdc
+GDC_SYNTH_SCRIPT ?= tools/synth.tcl
 FLOW_CONFIG ?= flow/config.mk
 FLOW_CONFIG_FILES ?= flow/config.mk
 FLOORPLAN_EXTRA ?=
@@ -42,7 +43,7 @@ include tb/unit/units.mk
 
 hash_files = $(shell { echo $(1); cat $(2); } | sha256sum | cut -c1-16)
 
-SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/unit_counts.py
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(GDC_SYNTH_SCRIPT) tools/unit_counts.py
 SYNTH_KEY := $(call hash_files,$(RTL_FILES),$(SYNTH_INPUTS))
 FLOORPLAN_INPUTS := $(FLOW_CONFIG_FILES) flow/outline.mk flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
   flow/scan_swap.tcl flow/rc.tcl tools/tools.mk $(FLOORPLAN_EXTRA)
@@ -313,7 +314,9 @@ $(STAMPS)/eco1.$(ECO1_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	touch $@
 
 # Hand-off views of release 1.1; the abstract must equal release 1.0's
+ifndef GRADE
 views: eco1-views
+endif
 
 $(STAMPS)/eco1-views.$(ECO1_KEY): $(STAMPS)/eco1.$(ECO1_KEY) $(STAMPS)/views.$(ECO_KEY) flow/views.tcl
 	rm -rf $(ECO1_FINAL)/views
@@ -356,7 +359,7 @@ eco1-equivalence: eco1 eco1-src
 # The release 1.1 function (the patches in eco/ on a copy of rtl/ and tb/),
 # laid out anew at 833 ps in the outline, pins, memories and supply grid of
 # release 1.0. The grade's stages are the targets above, run in their own
-# build folder with the grade's constraints and layout settings: make
+# build folder with the grade's constraints, synthesis and layout settings: make
 # g1200-place, g1200-final, g1200-eco and so on.
 ifndef GRADE
 G1200_BUILD ?= build/gdc_1200
@@ -372,6 +375,7 @@ G1200_GRT_EXTRA := $(wildcard flow/gdc_1200/grt_*)
 G1200_ECO_EXTRA := $(wildcard flow/gdc_1200/eco_*)
 G1200_VARS = GRADE=gdc_1200 BUILD=$(G1200_BUILD) RTL_FILES='$(G1200_RTL_FILES)' \
   FUNC_SDC=constraints/gdc_1200/func.sdc LAYOUT_SDC=constraints/gdc_1200/layout.sdc \
+  GDC_SYNTH_SCRIPT='tools/synth.tcl tools/synth_1200.tcl' SYNTH_CMD='$(SYNTH_EXE) tools/synth_1200.tcl' \
   FLOW_CONFIG=flow/gdc_1200/config.mk FLOW_CONFIG_FILES='flow/config.mk flow/gdc_1200/config.mk' \
   FLOORPLAN_EXTRA='$(G1200_FLOORPLAN_EXTRA)' PLACE_EXTRA='$(G1200_PLACE_EXTRA)' CTS_EXTRA='$(G1200_CTS_EXTRA)' \
   GRT_EXTRA='$(G1200_GRT_EXTRA)' ECO_EXTRA='$(G1200_ECO_EXTRA)' SIGNOFF_CONFIG=signoff/gdc_1200.toml \
@@ -393,7 +397,10 @@ $(G1200_STAMPS)/src.$(G1200_SRC_KEY):
 $(addprefix g1200-,$(G1200_TARGETS)): g1200-%: g1200-src
 	$(MAKE) --no-print-directory $* $(G1200_VARS)
 
-# The grade drops into the place of 1.0: its abstract equals 1.0's pin by pin.
+# Hand-off views of release 2.0; the grade drops into the place of 1.0, so
+# its abstract must equal 1.0's pin by pin.
+views: g1200-lef-same
+
 g1200-lef-same: views g1200-views
 	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(G1200_BUILD))/final/views/gdc.lef
 endif

@@ -4,8 +4,9 @@ CI_OUT = $(BUILD_DIR)/ci
 CI_SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
 CI_FUNCTION_THREADS ?= $(THREADS)
 CI_LAYOUT_THREADS ?= 4
-CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence early
-CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1
+CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence early \
+  g1200-place g1200-check-floorplan g1200-equivalence g1200-early
+CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1 function-signoff-g1200
 CI_STEP_COUNT = $(words $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS))
 
 # Each step runs even when an earlier one failed, and the summary counts them.
@@ -20,7 +21,7 @@ ci_step = start=$$(date +%s); \
     echo "FAIL  $(1)"; tail -25 $(CI_OUT)/$(1).log; echo fail > $(CI_OUT)/$(1).result; \
   fi
 
-.PHONY: ci model-tests function-signoff
+.PHONY: ci model-tests function-signoff function-signoff-eco1 function-signoff-g1200
 
 # The function checks take the longest, so they run beside the layout steps.
 # The recipes run under -e and pipefail, so a count of zero must not end the
@@ -31,9 +32,10 @@ ci:
 	@{ $(call ci_step,function-signoff,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-signoff.out 2>&1 & \
 	{ $(call ci_step,function-signoff-eco1,$(CI_FUNCTION_THREADS)); \
 	  $(call ci_step,patch-mutants-eco1,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-eco1.out 2>&1 & \
+	{ $(call ci_step,function-signoff-g1200,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-g1200.out 2>&1 & \
 	$(foreach step,$(CI_LAYOUT_STEPS),$(call ci_step,$(step),$(CI_LAYOUT_THREADS));) \
 	wait; \
-	cat $(CI_OUT)/function-signoff.out $(CI_OUT)/function-eco1.out
+	cat $(CI_OUT)/function-signoff.out $(CI_OUT)/function-eco1.out $(CI_OUT)/function-g1200.out
 	@passed=$$(cat $(CI_OUT)/*.result | grep -cx pass || true); \
 	failed=$$(cat $(CI_OUT)/*.result | grep -cx fail || true); \
 	open=$$(cat $(CI_OUT)/*.result | grep -cx open || true); \
@@ -53,9 +55,15 @@ function-signoff-eco1: eco1-src
 	signoff run signoff/gdc_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_SIGNOFF_OUT)-eco1
 
+# The same function checks of release 2.0, with the bench at 833 ps
+function-signoff-g1200: g1200-src
+	signoff run signoff/gdc_1200.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_SIGNOFF_OUT)-g1200
+
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views, the
 # project's own checks on the final database, then the sign-off command, for
-# release 1.0 and then for ECO 1 (release 1.1) on its database.
+# release 1.0, for ECO 1 (release 1.1) on its database, and for the 1.2 GHz
+# grade (release 2.0).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures, and SIGNOFF_ARGS=--release then holds a release to that record.
 SIGNOFF_ARGS ?=
@@ -63,12 +71,17 @@ ECO1_CHECK_VARS = CHECKS_AFTER=eco1 CHECKS_DIR=$(ECO1_DIR)/checks FINAL_DEF=$(EC
   FINAL_NETLIST=$(ECO1_FINAL)/gdc.v FINAL_SPEF=$(ECO1_FINAL)/gdc.spef SYNTH_NETLIST=$(ECO1_DIR)/synth/gdc.v \
   LATENCY_DESIGN=eco/design.json
 
-.PHONY: signoff signoff-eco1
+.PHONY: signoff signoff-eco1 signoff-g1200
 signoff: final views
 	$(MAKE) --no-print-directory own-checks CHECKS_AFTER=final
 	signoff run signoff/gdc.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory signoff-g1200
 
 signoff-eco1: eco1-views eco1-synth eco1-src
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
 	signoff run signoff/gdc_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-g1200: g1200-eco g1200-views g1200-lef-same
+	$(MAKE) --no-print-directory g1200-own-checks CHECKS_AFTER=eco
+	signoff run signoff/gdc_1200.toml -j $(THREADS) $(SIGNOFF_ARGS)
