@@ -1696,6 +1696,239 @@ held as fixed special wiring, and their new wires are copied back into the 1.0
 DEF. ``signoff/gdc_eco1.toml`` then freezes everything else against the 1.0
 database and bounds the rerouted nets by the count above.
 
+1.2 GHz grade (release 2.0)
+---------------------------
+
+Release 2.0 is a second speed grade of the block, ``gdc_1200``: the function
+of release 1.1 (`Held overflow report (ECO 1)`_) at a core clock of 833 ps,
+1.2 GHz, in the outline, pins, pin order, memories and supply grid of release
+1.0, so that it drops into the place of 1.0 on the die. Every limit of the
+specification holds for the grade except the core clock. The port budgets
+stay in picoseconds, because the neighbours' launch and wire times do not
+follow the core clock, and the static drop assumes the macro powers of 1.0
+scaled by 1.2 / 1.0625 (1.7 mW a cache macro, 0.9 mW a node macro).
+
+This is a full-layer implementation: the grade's RTL is ``rtl/`` with the
+ECO 1 patch, synthesized and laid out anew, so the two ECO 1 flops are
+ordinary registers of ``apb_regs`` that join the ``pclk`` scan chain, and the
+grade places its own spare groups as in `Spare cells`_. Releases 1.0 and 1.1
+keep every input of their databases.
+
+Timing of release 1.0 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed 1.0 database, with its own parasitics, timed at SS against the
+grade's constraints (``scripts/timing_classes.tcl``, run *1.0 at 833 ps* in
+the run record *The 1.2 GHz grade*), misses setup at 961 endpoints, worst
+-90.9 ps, total -48.3 ns. ``scripts/timing_classes.py`` sorts them by unit
+and cause:
+
+================================  ====  ======  ======  =====  ======  ======  =======
+class                             < 0   < -30   < -60   worst  median  levels  fan-out
+================================  ====  ======  ======  =====  ======  ======  =======
+evaluator CORDIC steps            202   175     124     -90.9  -64.5   32      44
+tile setup from the leaf queue    48    48      43      -90.1  -70.1   25      29
+footprint checks                  78    78      67      -89.1  -66.2   23      13
+lane stages                       108   88      62      -89.1  -61.5   23      19
+evaluator multipliers             197   155     92      -88.7  -56.8   29      52
+tile setup, own registers         99    39      29      -88.2  -22.8   27      45
+curvature check sums              34    28      14      -87.6  -50.2   21      22
+lane filter from the line cache   26    21      7       -86.3  -49.7   22      34
+front end from the crossing       3     2       2       -80.8  -78.5   23      9
+lane broadcast from tile setup    25    10      4       -77.1  -27.0   27      45
+west inputs into the fill         50    42      16      -73.3  -56.3   13      15
+fill, own registers               28    12      3       -66.7  -24.7   16      27
+evaluator, other registers        44    6       2       -63.0  -8.9    24      43
+curvature check, other registers  7     0       0       -27.4  -26.9   21      22
+line cache lookup from the lanes  5     0       0       -15.8  -1.2    16      18
+line cache, own registers         6     0       0       -7.2   -1.5    16      23
+================================  ====  ======  ======  =====  ======  ======  =======
+
+(levels: cells on the deepest path of the class, launch included; fan-out:
+the largest load count of a net on such a path.)
+
+Every class but the west inputs is logic between registers of one unit or of
+two neighbouring units, 16 to 32 cells deep, and none starts or ends at a
+memory pin. At 941 ps the flow had repaired them all to within a few
+picoseconds of each other, so they miss at 833 ps by nearly the same
+108 ps less period, minus what they had to spare: the gain needed is
+60 to 91 ps on about 470 endpoints and up to 60 ps on 490 more, about a tenth
+of the period on every deep path of the block. The cause is the netlist's
+depth and sizing for 941 ps, not wire length: the worst paths of each class
+run inside a unit's own cluster, with 10 to 45 ps of wire delay.
+
+The west input path (``src_beat_valid`` into ``u_fill``'s beat address, row
+and word) has the port's 424 ps budget, 28 ps of uncertainty and the
+register's setup time against the period, so 1.0's 13 levels, which had
++47 ps at 941 ps, miss by 73 ps at 833 ps. The path from ``src_req_ready``
+into the fill's request counters misses by 61 ps.
+
+Means
+~~~~~
+
+**Synthesis at the grade's clock.** Synthesis maps for the constraints it is
+given, so the grade synthesizes the patched RTL against its own 833 ps
+constraints. This reaches every class at once, since each is a matter of
+depth and cell choice. Five synthesis builds at 833 ps, which differ in the
+search effort and the leakage price that steers the choice of SLVT cells,
+were taken through placement, the tree and its repair, three of them on
+through detailed routing and one through global routing:
+
+========  ======  =====  ===========  ==========  ============  =====  ======  ======
+run       effort  leak   utilization  SLVT after  SLVT after    tree   global  routed
+                  price               the tree    global route         route
+========  ======  =====  ===========  ==========  ============  =====  ======  ======
+g1200-a   medium  0.2    54.68%       21.1%       21.6%         +14.5  +12.7   +16.0
+g1200-b   medium  0.04   54.50%       24.2%                     +12.6
+g1200-c   high    0.2    54.31%       19.1%       23.2%         -0.8   +9.1    +16.9
+g1200-d   high    0.04   54.01%       22.1%       24.5%         +5.5   +13.0   +18.6
+g1200-f   high    0.1    54.44%       20.6%                     -13.9  -24.1
+========  ======  =====  ===========  ==========  ============  =====  ======  ======
+
+(setup slack in ps at SS; utilization is that of the synthesized netlist in
+the fixed core, against 54% +- 0.5% in `Size`_; SLVT as a share of the
+placed cells.)
+
+At 1.0's medium effort the evaluator grew by 6% and the netlist filled the
+outline to 54.68%. High effort keeps the better of two builds and gave
+54.31%. The stock leakage price (0.04) brought the block to 24.2 to 24.5%
+SLVT, within a point of the cap, for about 2 ps of routed slack. The grade
+therefore takes 1.0's script and leakage price at high effort
+(``tools/synth_1200.tcl``). The spread between the builds (the leakage price
+of 0.1 fell 24 ps short on global routes) is the draw of the synthesis
+search, so the settings are judged on routed slack, utilization and SLVT
+together, and a build that misses at global route is not routed.
+
+**Threshold voltages.** LVT first, SLVT where synthesis and repair need it,
+and at most 25% of the cells, which the utilization check counts on the
+final layout. The repair after the clock tree, the repair on global routes
+and the ECO stage each swap cells to SLVT: the chosen build leaves the tree
+at 19.1% and global routing at 23.2%, so 1.8 points remain for the ECO
+stage, which swaps or adds cells only at missing ends.
+
+**Sizing and repair.** As in 1.0: repair against the re-read constraints
+after the tree (the port budgets count from its mean arrival), repair on
+global routes, and the scripted ECO stage on the routed database for what
+is left.
+
+**Macros, clusters and pins.** No class ends at or starts from a memory pin,
+and the worst paths of every class lie inside one unit's cluster, so the
+macro places of 1.0 stand: the cache rows flush with the north and south
+edges, the node macros in the west third, pins toward the logic that reads
+them, following the data flow from west to east (`Floorplan`_). The outline,
+pins and grid are fixed by the grade's brief. After the tree at 833 ps
+(run *g1200-a*) the worst classes are where 1.0 had them, in the evaluator,
+the lanes and the footprint checks, with no class tied to a macro or a
+channel, and global routing overflows on 2 of 2.3 million edges as 1.0 did.
+
+**West inputs.** The 424 ps budget leaves 833 - 424 - 28 = 381 ps for the
+port buffer, the logic and the register's setup, from the tree's mean
+arrival. Synthesis at 833 ps builds the path in 9 to 12 levels (+17.5 ps after
+the tree in run *g1200-a*). The fill's registers lie beside the
+west pins, as the data flow places them. Useful skew on these registers is
+bounded by the port-skew bar of the sign-off command (registers on port
+paths near the mean arrival), so it is not a means here. Should the layout
+not close this path, the change held in reserve is an RTL register on the
+beat handshake inside the fill, which moves no port timing; it was not
+needed.
+
+**RTL.** An RTL change for timing is made only for a class that the layout
+cannot close. After the tree and after routing every class has positive
+slack (runs *g1200-a*, *g1200-c*), so the grade has no RTL change of its
+own: its RTL is that of release 1.1.
+
+Clock tree at 833 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in 1.0 (`Clocking`_): ``clk`` from the center of the
+south edge, BUFx12 buffers, the memories as sinks of the register tree, and
+the clock wires estimated on M5 (``flow/rc.tcl``). The targets at 833 ps:
+
+* insertion at most 300 ps at SS (1.0: 246 to 278 ps), a third of the
+  period, so that the port budgets, which count from the mean arrival, and
+  the crossings, which ignore latency, are not moved by a long tree;
+* skew among the registers at most 60 ps (7% of the period). The tree
+  builder spends skew where it helps setup: the release build's tree spans
+  241.2 to 268.6 ps, 27.4 ps of skew (run *g1200-c*), and the medium-effort
+  netlist's spanned 209.8 to 269.6 ps, 59.8 ps (run *g1200-a*), against
+  26 ps at 941 ps;
+* registers on port paths within the sign-off command's port-skew bar of the
+  mean arrival, at every corner;
+* clock slew at the registers at most 60 ps at TT, the kit's bar; the built
+  tree gives at most 39.9 ps at SS.
+
+``pclk`` is unchanged at 10 ns (177.5 to 186.4 ps, 8.9 ps of skew).
+
+Hold at FF
+~~~~~~~~~~
+
+Hold has the 8 ps uncertainty at FF. The SLVT cells that the grade adds for
+setup also shorten short paths, so hold is repaired after every step that
+swaps cells: at the tree with a 10 ps margin (``HOLD_SLACK_MARGIN``), and in
+the ECO stage, which brings every end back to 8 ps after routing. The scan
+shift paths are timed in the layout constraints with ``scan_en`` free, so
+they get the same repair, and the two ECO 1 flops, now on the ``pclk``
+chain, with them.
+
+Stall and broadcast in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stall causes reach their clock gate and memory enables one cycle after
+they are set (`Global stall`_), from one replica a region. Timed at 833 ps
+on the routed 1.0 database, the farthest ends still have slack: the west skid
+replica reaches its 87 ends, two memory enables among them, with +90 ps at
+SS, and the middle replicas reach all eight cache read enables with +200 ps
+(skid) and +228 ps (fill). So the replicas and their regions stay as in 1.0.
+The tile-setup broadcast to the lanes misses there (``beat_step`` -59 ps,
+``row_origin`` +132 ps): the lane's position sum behind ``beat_step`` is
+logic depth, one of the classes that synthesis at 833 ps takes. The stall
+report of the project's own checks gives these figures for the grade's
+layout at both corners.
+
+Supply drop
+~~~~~~~~~~~
+
+Power follows the clock: 1.0 drew 57.0 mW at 941 ps on the workload, so
+about 64.5 mW at 833 ps before the grade's extra SLVT leakage, and the macro
+powers rise by the same 13%. 1.0's worst static drop was 1.83%; scaled by
+1.13 to 1.2 it is 2.1 to 2.2%, under the 3% limit, so the grid stays as it
+is (`Power`_).
+
+Figures derived from 941 ps, derived again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Start and configuration crossing (`Clocks, resets and crossings`_): the
+  shadow registers load within four ``clk`` edges of the request, which holds
+  for any ``clk`` period below 2.5 ns, so 833 ps changes nothing. The
+  crossings' bound of one core period becomes 833 ps in the grade's
+  constraints.
+* Core reset (*Mousehole-GDC interface*, Resets): the 30 ns minimum comes
+  from three ``pclk`` periods; at 833 ps it gives the core 36 ``clk`` edges
+  where its pipelines need one.
+* ECO 1 reconvergence (`Reconvergence of BUSY and OVERFLOW`_): the argument
+  needs one ``pclk`` period between the rise of ``overflow`` and the fall of
+  ``busy``. The truncated leaf's 64 pixels take at least 32 ``clk`` cycles,
+  26.7 ns at 833 ps, 2.7 ``pclk`` periods, so it still holds with 1.7 periods
+  to spare, and the assertion in ``cdc`` checks it in every bench run at the
+  grade's clock.
+* Latency: 9 unstalled cycles, 7.5 ns at 833 ps. Throughput in pixels a
+  cycle is the same as 1.0's (0.9665 a lane on the workload), which is
+  2.32 Gpixel/s for the two lanes at 1.2 GHz against 2.05 at 1.0625 GHz.
+* Spares: a cell is at most about 15 um from a group, which adds a few
+  picoseconds against the 833 ps cycle as against 941.
+* Scan shift runs at 10 ns in both grades; the scan ports' functional budgets
+  are half the core period, 416.5 ps.
+
+Scan
+~~~~
+
+The chains are stitched as in `Test`_. In the grade's netlist
+``u_apb_regs.overflow_seen`` and ``u_apb_regs.idle_last`` are ordinary
+``pclk`` flops, so the swap turns them into scan flops and the stitch puts
+them on the ``pclk`` chain (``scan_in[8]``) by location. The scan check of
+the project's own checks shifts through every chain of the grade's final
+netlist, these two flops included.
+
 Test source image
 -----------------
 
