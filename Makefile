@@ -379,7 +379,8 @@ G1200_VARS = GRADE=gdc_1200 BUILD=$(G1200_BUILD) RTL_FILES='$(G1200_RTL_FILES)' 
   FLOW_CONFIG=flow/gdc_1200/config.mk FLOW_CONFIG_FILES='flow/config.mk flow/gdc_1200/config.mk' \
   FLOORPLAN_EXTRA='$(G1200_FLOORPLAN_EXTRA)' PLACE_EXTRA='$(G1200_PLACE_EXTRA)' CTS_EXTRA='$(G1200_CTS_EXTRA)' \
   GRT_EXTRA='$(G1200_GRT_EXTRA)' ECO_EXTRA='$(G1200_ECO_EXTRA)' SIGNOFF_CONFIG=signoff/gdc_1200.toml \
-  LATENCY_DESIGN=eco/gdc_1200.json PICTURE=doc/layout_2_0.png
+  LATENCY_DESIGN=eco/gdc_1200.json PICTURE=doc/layout_2_0.png \
+  SCAN_ON_CHAIN='u_apb_regs.overflow_seen u_apb_regs.idle_last' SCAN_FAULT_NETLIST=$(ECO1_FINAL)/gdc.v
 
 G1200_TARGETS := synth synth-stages floorplan place check-floorplan equivalence early cts grt route final eco \
   views picture own-checks check-faults
@@ -396,6 +397,9 @@ $(G1200_STAMPS)/src.$(G1200_SRC_KEY):
 
 $(addprefix g1200-,$(G1200_TARGETS)): g1200-%: g1200-src
 	$(MAKE) --no-print-directory $* $(G1200_VARS)
+
+# The scan check's fault case is the 1.1 netlist, where the ECO 1 flops are spares off the chains.
+g1200-check-faults: eco1
 
 # Hand-off views of release 2.0; the grade drops into the place of 1.0, so
 # its abstract must equal 1.0's pin by pin.

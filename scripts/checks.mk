@@ -22,6 +22,11 @@ SYNTH_NETLIST ?= $(NETLIST)
 # The design whose RTL the latency check simulates
 LATENCY_DESIGN ?= design.json
 
+# Registers that must be on a scan chain, by RTL name (a grade names the ECO 1
+# flops), and a netlist in which they are not, for check-faults
+SCAN_ON_CHAIN ?=
+SCAN_FAULT_NETLIST ?=
+
 # Minimum reset lengths in ns
 CORE_RESET_NS ?= 30
 APB_RESET_NS ?= 10
@@ -38,7 +43,7 @@ own-checks:
 
 scan-check: $(CELL_MODELS) | $(CHECKS_AFTER)
 	python3 scripts/scan_check.py --netlist $(SCAN_NETLIST) --models $(GATE_MODELS) \
-	  --simulator '$(CHECK_SIM_GATES)' --work $(CHECKS_DIR)/scan
+	  --simulator '$(CHECK_SIM_GATES)' --work $(CHECKS_DIR)/scan $(if $(SCAN_ON_CHAIN),--on-chain $(SCAN_ON_CHAIN))
 
 reset-check: $(CELL_MODELS) | $(CHECKS_AFTER)
 	python3 scripts/reset_check.py --netlist $(SYNTH_NETLIST) --label synthesized --models $(GATE_MODELS) \
@@ -71,6 +76,8 @@ check-faults: $(CELL_MODELS) | $(CHECKS_AFTER)
 	python3 tests/faults/scan_chain_cut.py $(SCAN_NETLIST) $(FAULTS_DIR)/scan_chain_cut.v
 	! python3 scripts/scan_check.py --netlist $(FAULTS_DIR)/scan_chain_cut.v --models $(GATE_MODELS) \
 	  --simulator '$(CHECK_SIM_GATES)' --work $(FAULTS_DIR)/scan
+	$(if $(SCAN_ON_CHAIN),! python3 scripts/scan_check.py --netlist $(SCAN_FAULT_NETLIST) --models $(GATE_MODELS) \
+	  --simulator '$(CHECK_SIM_GATES)' --work $(FAULTS_DIR)/scan_off_chain --on-chain $(SCAN_ON_CHAIN))
 	python3 tests/faults/reset_pin_cut.py $(SCAN_NETLIST) $(FAULTS_DIR)/reset_pin_cut.v
 	! python3 scripts/reset_check.py --netlist $(FAULTS_DIR)/reset_pin_cut.v --label broken --models $(GATE_MODELS) \
 	  --simulator '$(CHECK_SIM_GATES)' --work $(FAULTS_DIR)/reset \

@@ -89,7 +89,7 @@ def trace_chain(wiring, directions, index):
             return flops[::-1], inverters, f"{instance} has an open input"
 
 
-def static_checks(module, directions):
+def static_checks(module, directions, required=()):
     wiring = Connectivity(module, directions)
     chains = []
     faults = []
@@ -121,6 +121,14 @@ def static_checks(module, directions):
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops are on no chain, the first {off_chain[0]}")
+
+    # Registers named on the command line must be on a chain.
+    for register in required:
+        found = [(flop, on_chain[flop]) for flop in on_chain if flop.startswith(register + "$")]
+        if len(found) != 1:
+            faults.append(f"{register} is on no chain" if not found else f"{register} matches {len(found)} chain flops")
+        else:
+            print(f"{register} is on chain {found[0][1]} ({found[0][0]})")
     return chains, faults, len(scan_flops)
 
 
@@ -222,6 +230,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--shift-ns", type=float, default=10.0)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--on-chain", nargs="*", default=[], help="registers that must be on a chain")
     args = parser.parse_args()
 
     for path in [args.netlist] + args.models:
@@ -236,7 +245,7 @@ def main():
         module = modules.get("gdc")
         if module is None:
             fail(f"no module gdc in {args.netlist}")
-        chains, faults, flop_count = static_checks(module, directions)
+        chains, faults, flop_count = static_checks(module, directions, args.on_chain)
     except NetlistError as error:
         fail(f"{args.netlist}: {error}")
 

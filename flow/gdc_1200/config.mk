@@ -8,3 +8,9 @@ include $(GDC_ROOT)/flow/config.mk
 # Constraints at 833 ps
 export SDC_FILE = $(GDC_ROOT)/constraints/gdc_1200/func.sdc
 export GDC_SDC = $(GDC_ROOT)/constraints/gdc_1200/layout.sdc
+
+# Floorplan: the pins of release 1.0, copied
+export FOOTPRINT_TCL = $(GDC_ROOT)/flow/gdc_1200/floorplan_pins.tcl
+
+# Floorplan: scan flops, and a region for the fill's west port paths
+export POST_FLOORPLAN_TCL = $(GDC_ROOT)/flow/gdc_1200/floorplan_port_region.tcl
