@@ -148,3 +148,53 @@ F2        low       A read that waits for ``apb_pready`` after an APB reset     
                     returns the state before its last edge, not before its      taken again at every edge of the wait.              apart
                     setup phase as the interface said.
 ========  ========  ==========================================================  ==================================================  ==========================================
+
+1.2 GHz grade (release 2.0)
+---------------------------
+
+The plan of the grade (*Mousehole-GDC specification*, 1.2 GHz grade (release
+2.0)) was reviewed by a reviewer who had no part in it and saw only the
+requirements, *Mousehole-GDC interface* and that plan, in the form it had
+before the pins were copied from 1.0. The reviewer worked the west input path
+under its 424 ps budget, the stall to the farthest memory enable, a CORDIC
+step, hold at FF after Vt swaps, the SLVT count through every stage, the drop
+at the higher macro powers, the BUSY and OVERFLOW reconvergence at the new
+clock ratio, the scan chains with the two new flops and the plan's arithmetic.
+These held: the stall (+90 ps at SS on 1.0's database), the CORDIC gain
+(91 ps over 32 levels), the SLVT reserve, the drop (2.1 to 2.2% by scaling),
+the reconvergence (26.7 ns against 10.8 ns needed), the scan chains, the core
+reset (36 edges) and the configuration capture (3.3 ns). Finding E1 of ECO 1
+is closed for the grade, whose two ECO 1 flops are on the ``pclk`` chain.
+
+========  ========  ==========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                fix, or reason for none                             covering test or run
+========  ========  ==========================================================  ==================================================  ==========================================
+G1        medium    The west budget 833 - 424 - 28 = 381 ps left out the        The plan gives the budget with the capture clock's  sign-off slack (setup, func, SS); the
+                    capture clock's 5% early derate (12 to 13 ps) and the       derate and offset. The +47 ps is the sign-off's     class table of the release build (west
+                    register's offset from the mean arrival, and +47 ps at 941  figure and the -73 ps the flow timer's; the plan    inputs +17.7 ps)
+                    ps against -73 ps at 833 ps did not add up.                 now compares the flow timer's +34.7 and -73.3 ps.
+G2        medium    The repair on global routes swaps about 2,000 cells to      The repair on global routes repairs setup and hold  stage reports of the release build (hold
+                    SLVT after the last hold repair that the plan named, so     together with the 10 ps margin; the plan says so    +10.0 ps at global route, +9.3 ps routed);
+                    their hold losses at FF were left to the ECO stage.         and gives the figures.                              sign-off slack (hold, func, FF)
+G3        medium    The stall slacks at memory enables (+90, +200, +228 ps)     The plan marks them as estimates on the memories'   own stall report at both corners
+                    were given as SS figures, but the memories have a typical   typical view.
+                    view only.
+G4        medium    The plan gave every scan port half the core period, but     The plan gives the ``pclk`` chain's ports half the  sign-off sdc and constrained checks
+                    ``scan_in[8]`` and ``scan_out[8]`` are on the ``pclk``      APB period, as the constraints already did.
+                    chain.
+G5        low       Claims about the chosen build were backed by figures of     The plan quotes the release build's own figures.    run record The 1.2 GHz grade
+                    another build (the west path and the classes after the
+                    tree).
+G6        low       The 300 ps insertion target was called a third of the       The target is 278 ps.                               release build's tree: 230.3 to 260.9 ps
+                    period, which it was at 941 ps, not at 833 ps.
+G7        low       The broadcast was quoted as ``beat_step`` -59 ps while the  The plan gives both.                                own stall report (all_registers group)
+                    class table gave -77.1 ps over the unit's registers.
+G8        low       The interface gave the core clock as 941 ps only.           The interface gives both grades.                    none needed (document)
+G9        low       The text counted 961 failing endpoints, the table 960.      The text says that one misses by less than 0.05 ps  none needed (document)
+                                                                                and counts as 0.
+========  ========  ==========================================================  ==================================================  ==========================================
+
+After the review the grade's pins were found to move under the pin placer,
+and the plan gained the copied pins and the placement region for the fill's
+west port paths. That change moves no budget the review worked, and was not
+reviewed again.

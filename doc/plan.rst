@@ -1720,7 +1720,8 @@ Timing of release 1.0 at 833 ps
 The routed 1.0 database, with its own parasitics, timed at SS against the
 grade's constraints (``scripts/timing_classes.tcl``, run *1.0 at 833 ps* in
 the run record *The 1.2 GHz grade*), misses setup at 961 endpoints, worst
--90.9 ps, total -48.3 ns. ``scripts/timing_classes.py`` sorts them by unit
+-90.9 ps, total -48.3 ns (one of them by less than 0.05 ps, which the table
+counts as 0). ``scripts/timing_classes.py`` sorts them by unit
 and cause:
 
 ================================  ====  ======  ======  =====  ======  ======  =======
@@ -1759,9 +1760,10 @@ run inside a unit's own cluster, with 10 to 45 ps of wire delay.
 
 The west input path (``src_beat_valid`` into ``u_fill``'s beat address, row
 and word) has the port's 424 ps budget, 28 ps of uncertainty and the
-register's setup time against the period, so 1.0's 13 levels, which had
-+47 ps at 941 ps, miss by 73 ps at 833 ps. The path from ``src_req_ready``
-into the fill's request counters misses by 61 ps.
+register's setup time against the period. 1.0's 13 levels had +34.7 ps at
+941 ps in this timer (+47 ps in the sign-off, which extracts its own
+parasitics), so they miss by 73.3 ps at 833 ps. The path from
+``src_req_ready`` into the fill's request counters misses by 61 ps.
 
 Means
 ~~~~~
@@ -1771,8 +1773,9 @@ given, so the grade synthesizes the patched RTL against its own 833 ps
 constraints. This reaches every class at once, since each is a matter of
 depth and cell choice. Five synthesis builds at 833 ps, which differ in the
 search effort and the leakage price that steers the choice of SLVT cells,
-were taken through placement, the tree and its repair, three of them on
-through detailed routing and one through global routing:
+were taken through placement, the tree and its repair, and four of them on
+through detailed routing. These runs let the pin placer place the pins for
+each netlist, so they judge the synthesis alone (see the pins below):
 
 ========  ======  =====  ===========  ==========  ============  =====  ======  ======
 run       effort  leak   utilization  SLVT after  SLVT after    tree   global  routed
@@ -1782,7 +1785,7 @@ g1200-a   medium  0.2    54.68%       21.1%       21.6%         +14.5  +12.7   +
 g1200-b   medium  0.04   54.50%       24.2%                     +12.6
 g1200-c   high    0.2    54.31%       19.1%       23.2%         -0.8   +9.1    +16.9
 g1200-d   high    0.04   54.01%       22.1%       24.5%         +5.5   +13.0   +18.6
-g1200-f   high    0.1    54.44%       20.6%                     -13.9  -24.1
+g1200-f   high    0.1    54.44%       20.6%       22.8%         -13.9  -24.1   -13.5
 ========  ======  =====  ===========  ==========  ============  =====  ======  ======
 
 (setup slack in ps at SS; utilization is that of the synthesized netlist in
@@ -1797,45 +1800,73 @@ therefore takes 1.0's script and leakage price at high effort
 (``tools/synth_1200.tcl``). The spread between the builds (the leakage price
 of 0.1 fell 24 ps short on global routes) is the draw of the synthesis
 search, so the settings are judged on routed slack, utilization and SLVT
-together, and a build that misses at global route is not routed.
+together.
 
 **Threshold voltages.** LVT first, SLVT where synthesis and repair need it,
 and at most 25% of the cells, which the utilization check counts on the
 final layout. The repair after the clock tree, the repair on global routes
-and the ECO stage each swap cells to SLVT: the chosen build leaves the tree
-at 19.1% and global routing at 23.2%, so 1.8 points remain for the ECO
-stage, which swaps or adds cells only at missing ends.
+and the ECO stage each swap cells to SLVT. The release build leaves the tree
+at 21.1% and global routing at 22.9%, so 2.1 points remain for the ECO stage,
+which swaps or adds cells only at missing ends.
 
 **Sizing and repair.** As in 1.0: repair against the re-read constraints
-after the tree (the port budgets count from its mean arrival), repair on
-global routes, and the scripted ECO stage on the routed database for what
-is left.
+after the tree (the port budgets count from its mean arrival), repair of
+setup and hold on global routes, and the scripted ECO stage on the routed
+database for what is left.
 
-**Macros, clusters and pins.** No class ends at or starts from a memory pin,
-and the worst paths of every class lie inside one unit's cluster, so the
-macro places of 1.0 stand: the cache rows flush with the north and south
-edges, the node macros in the west third, pins toward the logic that reads
-them, following the data flow from west to east (`Floorplan`_). The outline,
-pins and grid are fixed by the grade's brief. After the tree at 833 ps
-(run *g1200-a*) the worst classes are where 1.0 had them, in the evaluator,
-the lanes and the footprint checks, with no class tied to a macro or a
-channel, and global routing overflows on 2 of 2.3 million edges as 1.0 did.
+**Pins.** The grade keeps 1.0's pins, each on its layer, place and size. The
+pin placer places pins by the netlist's connections, so the synthesis runs
+above, which ran it, moved the APB, source and output pins (run *g1200-c*'s
+abstract differed from 1.0's). The grade therefore copies the pins from a
+table generated from the 1.0 DEF (``scripts/pin_table.py``,
+``flow/gdc_1200/floorplan_pins.tcl``), and the release flow compares the
+grade's abstract with 1.0's pin by pin.
 
-**West inputs.** The 424 ps budget leaves 833 - 424 - 28 = 381 ps for the
-port buffer, the logic and the register's setup, from the tree's mean
-arrival. Synthesis at 833 ps builds the path in 9 to 12 levels (+17.5 ps after
-the tree in run *g1200-a*). The fill's registers lie beside the
-west pins, as the data flow places them. Useful skew on these registers is
-bounded by the port-skew bar of the sign-off command (registers on port
-paths near the mean arrival), so it is not a means here. Should the layout
-not close this path, the change held in reserve is an RTL register on the
-beat handshake inside the fill, which moves no port timing; it was not
-needed.
+**Macros.** No class ends at or starts from a memory pin, and the worst paths
+of every class lie inside one unit's cluster, so the macro places of 1.0
+stand: the cache rows flush with the north and south edges, the node macros
+in the west third, pins toward the logic that reads them (`Macros`_).
+
+**West inputs.** The input delay counts from the tree's mean arrival, and the
+capture register's clock is derated 5% early, so the port buffer, the logic
+(derated 5% late) and the register's setup get
+
+  833 - 424 - 28 - 0.05 x (capture insertion) - (mean - capture arrival)
+
+which with the release build's tree (230 to 261 ps) is about 369 ps for a
+register near the mean, or 350 ps of underated delay. Synthesis at 833 ps
+builds the path in 12 to 14 levels. With 1.0's pins (run *g1200-p*) the
+placer put the fill's request and beat control beside the line cache, at
+x = 127 to 134 um, 130 um from the handshake pins at the west edge
+(y = 38.9 to 46 um), as it had in 1.0. The path then crossed the die and
+missed by 10 ps after routing and the ECO stage, and global routing
+overflowed on 1,221 edges. The grade holds the fill cells on these port
+paths, the 66 registers that ``src_beat_valid`` and ``src_req_ready`` reach
+through logic and the 167 gates between, in an inclusive placement region
+at the west edge, x = 1.08 to 19 um, y = 28 to 54 um
+(``flow/gdc_1200/floorplan_port_region.tcl``). The rest of the fill follows
+them west, and the registers' other inputs, which come from the fill's own
+entries and from the leaf queue, are register to register paths with the
+whole period. The release build (run *g1200-r*) has +17.7 ps on the west
+inputs after routing. Useful skew on these registers is bounded by the
+port-skew bar of the sign-off command (registers on port paths near the mean
+arrival), so it is not a means here. The change held in reserve was an RTL
+register on the beat handshake inside the fill, which moves no port timing;
+it was not needed.
+
+**Unit places.** Within the fixed macros and pins the placer arranges the
+units by their connections: in the release build the fill and the
+curvature check lie in the west, the tile setup and the lanes along the south,
+the line cache in the middle, and the evaluator, the APB registers and the
+crossing in the east. The evaluator reaches the node macros only through the
+curvature check and the tile scheduler, so it does not need the west third,
+and the APB paths have 5 ns. Global routing leaves 79 overflowing edges
+(1.0: 198), and detailed routing ends with no violation.
 
 **RTL.** An RTL change for timing is made only for a class that the layout
-cannot close. After the tree and after routing every class has positive
-slack (runs *g1200-a*, *g1200-c*), so the grade has no RTL change of its
-own: its RTL is that of release 1.1.
+cannot close. In the release build every class has positive slack after
+routing (run *g1200-r*: worst +15.1 ps in the flow's timer), so the grade
+has no RTL change of its own: its RTL is that of release 1.1.
 
 Clock tree at 833 ps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1844,28 +1875,31 @@ The tree is built as in 1.0 (`Clocking`_): ``clk`` from the center of the
 south edge, BUFx12 buffers, the memories as sinks of the register tree, and
 the clock wires estimated on M5 (``flow/rc.tcl``). The targets at 833 ps:
 
-* insertion at most 300 ps at SS (1.0: 246 to 278 ps), a third of the
-  period, so that the port budgets, which count from the mean arrival, and
-  the crossings, which ignore latency, are not moved by a long tree;
+* insertion at most 278 ps at SS, a third of the period (1.0: 246 to
+  278 ps at 941 ps), because every picosecond of insertion costs the port
+  paths 5% of it in derate, and the crossings ignore latency;
 * skew among the registers at most 60 ps (7% of the period). The tree
   builder spends skew where it helps setup: the release build's tree spans
-  241.2 to 268.6 ps, 27.4 ps of skew (run *g1200-c*), and the medium-effort
+  230.3 to 260.9 ps, 30.6 ps of skew (run *g1200-r*), and the medium-effort
   netlist's spanned 209.8 to 269.6 ps, 59.8 ps (run *g1200-a*), against
   26 ps at 941 ps;
 * registers on port paths within the sign-off command's port-skew bar of the
   mean arrival, at every corner;
 * clock slew at the registers at most 60 ps at TT, the kit's bar; the built
-  tree gives at most 39.9 ps at SS.
+  tree gives at most 39.2 ps at SS.
 
-``pclk`` is unchanged at 10 ns (177.5 to 186.4 ps, 8.9 ps of skew).
+``pclk`` is unchanged at 10 ns (187.3 to 194.7 ps, 7.4 ps of skew).
 
 Hold at FF
 ~~~~~~~~~~
 
 Hold has the 8 ps uncertainty at FF. The SLVT cells that the grade adds for
 setup also shorten short paths, so hold is repaired after every step that
-swaps cells: at the tree with a 10 ps margin (``HOLD_SLACK_MARGIN``), and in
-the ECO stage, which brings every end back to 8 ps after routing. The scan
+swaps cells, with a 10 ps margin (``HOLD_SLACK_MARGIN``): at the tree, in
+the repair on global routes, which swaps most of the SLVT cells and repairs
+setup and hold together, and in the ECO stage, which brings every end back
+to 8 ps after routing. The release build has +10.0 ps of hold at FF after
+the tree and after global routing, and +9.3 ps after routing (flow timer). The scan
 shift paths are timed in the layout constraints with ``scan_en`` free, so
 they get the same repair, and the two ECO 1 flops, now on the ``pclk``
 chain, with them.
@@ -1878,10 +1912,19 @@ they are set (`Global stall`_), from one replica a region. Timed at 833 ps
 on the routed 1.0 database, the farthest ends still have slack: the west skid
 replica reaches its 87 ends, two memory enables among them, with +90 ps at
 SS, and the middle replicas reach all eight cache read enables with +200 ps
-(skid) and +228 ps (fill). So the replicas and their regions stay as in 1.0.
-The tile-setup broadcast to the lanes misses there (``beat_step`` -59 ps,
-``row_origin`` +132 ps): the lane's position sum behind ``beat_step`` is
-logic depth, one of the classes that synthesis at 833 ps takes. The stall
+(skid) and +228 ps (fill). The memories have only a typical timing view, so
+the slack at their enables is an estimate. The replicas stay as in 1.0. The
+tile-setup broadcast to the lanes misses there by up to 77 ps over all the
+unit's registers (``beat_step`` -59 ps, ``row_origin`` +132 ps): the lane's
+position sum behind them is logic depth, one of the classes that synthesis at
+833 ps takes.
+
+In the release build (run *g1200-r*, own stall report) the skid replicas reach
+their farthest ends with +141 ps (west, two node memory enables among them),
++121 ps (middle, all eight cache read enables) and +185 ps (east) at SS, and
+the fill and conflict replicas with +155 ps or more. The broadcast from the
+tile setup reaches the lanes with +40 ps over all its registers
+(``beat_step`` +53 ps). Hold on these nets is at least 19 ps at FF. The stall
 report of the project's own checks gives these figures for the grade's
 layout at both corners.
 
@@ -1897,6 +1940,8 @@ is (`Power`_).
 Figures derived from 941 ps, derived again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* The core clock in *Mousehole-GDC interface*, Ports, is 833 ps for release
+  2.0 and 941 ps for releases 1.0 and 1.1.
 * Start and configuration crossing (`Clocks, resets and crossings`_): the
   shadow registers load within four ``clk`` edges of the request, which holds
   for any ``clk`` period below 2.5 ns, so 833 ps changes nothing. The
@@ -1916,8 +1961,10 @@ Figures derived from 941 ps, derived again
   2.32 Gpixel/s for the two lanes at 1.2 GHz against 2.05 at 1.0625 GHz.
 * Spares: a cell is at most about 15 um from a group, which adds a few
   picoseconds against the 833 ps cycle as against 941.
-* Scan shift runs at 10 ns in both grades; the scan ports' functional budgets
-  are half the core period, 416.5 ps.
+* Scan shift runs at 10 ns in both grades. In the functional mode the ports
+  of the eight ``clk`` chains have half the core period, 416.5 ps, and those
+  of the ``pclk`` chain (``scan_in[8]``, ``scan_out[8]``) half the APB
+  period, 5 ns.
 
 Scan
 ~~~~

@@ -104,6 +104,7 @@ def main():
         basis,
         "Stall endpoints are clock gate enables and memory enables; broadcast endpoints are lane registers.",
         "Times in ps: latest arrival at the farthest endpoint, worst setup and hold slack.",
+        "Where mem is above 0 the figures include memory enables, whose timing view is typical only: estimates.",
         "",
         f"{'driver group':<18} {'regs':>5} {'ends':>5} {'mem':>4} "
         f"{'slow arr':>9} {'setup':>7} {'hold':>6} {'fast arr':>9} {'setup':>7} {'hold':>6}",
