@@ -75,13 +75,62 @@ the testbench's ``overflow8`` case) and read STATUS once BUSY is clear: both
 releases show OVERFLOW, and only 1.1 also shows OVERFLOW_SEEN (bit 4). A write
 of CTRL with CLEAR_SEEN set does nothing in 1.0 and is not an error there.
 
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 (``gdc_1200``) is the function of release 1.1 laid out anew for a
+core clock of 833 ps (1.2 GHz). It drops into the place of 1.0 and 1.1: the
+outline, the pins with their layers, places and sizes, the memories and the
+supply straps are the same, and ``make views`` compares the 2.0 abstract with
+1.0's pin by pin and stops if they differ. The port budgets are the same in
+picoseconds as for 1.0, so the SoC's launch and wire times at the block's
+edges do not change, but its clock must reach the neighbouring flops at the
+block's mean arrival for the shorter period. The registers and their reset
+values are those of 1.1, so software sees no difference from 1.1 but speed.
+
+Its views are built into ``build/gdc_1200/final/views`` with the same names
+and corners as 1.0's, from ``make g1200-views`` (part of ``make views``).
+
+================================  ================================================  ======================
+view                              contents                                          built by
+================================  ================================================  ======================
+netlist, synthesized              ``gdc_1200/synth/gdc.v``, the patched RTL at      ``make g1200-synth``
+                                  833 ps
+GDS, netlist, SPEF, SDC           ``gdc_1200/final/views/``, after the ECO stage    ``make g1200-views``
+LEF, Liberty                      ``gdc_1200/final/views/gdc.lef``,                 ``make g1200-views``
+                                  ``gdc_SS.lib``, ``gdc_TT.lib``, ``gdc_FF.lib``
+SDC by mode                       ``constraints/gdc_1200/``                         (source files)
+================================  ================================================  ======================
+
+What changes for the SoC, from the sign-off run of the 2.0 build
+(``signoff run signoff/gdc_1200.toml``, run *g1200-r* in the run record
+*The 1.2 GHz grade*):
+
+=====================================  ==============================  ==============================
+figure                                 release 1.0 and 1.1             release 2.0
+=====================================  ==============================  ==============================
+``clk`` period                         941 ps                          833 ps
+power on the workload, TT              57.0 mW                         65.2 mW
+macro powers for the static drop       1.5 and 0.8 mW                  1.7 and 0.9 mW
+static drop, worst rail                1.83%                           2.07%
+output rate of one block               2.05 Gpixel/s                   2.32 Gpixel/s
+=====================================  ==============================  ==============================
+
+The output rate is the two lanes' 0.9665 pixels a lane and cycle on the
+workload, at each clock. The mean ``clk`` arrival at the 2.0 registers, from
+which the port budgets count, is 257 ps at SS. In scan, the two flops of OVERFLOW_SEEN join the
+``pclk`` chain (``scan_in[8]``), which grows from 647 to 649 flops, so the
+test program must shift two more cycles on that chain and the flag is no
+longer arbitrary after a scan test. The eight ``clk`` chains keep 1,248
+flops each.
+
 Clocks and resets
 -----------------
 
 =========  ======  ==============================================================
 clock      period  notes
 =========  ======  ==============================================================
-``clk``    941 ps  core, enters at the center of the south edge on M5
+``clk``    941 ps  core (833 ps in 2.0), enters at the center of the south edge on M5
 ``pclk``   10 ns   APB, asynchronous to ``clk``, south edge, west third
 =========  ======  ==============================================================
 

@@ -22,3 +22,11 @@ release_1_0,eco (array reads in range; 58 spare groups),17.1,0.0,9.3,198,0,11215
 eco1_dont_touch,eco1 (first trial; stopped at the rewiring of a dont_touch spare),,,,,,
 eco1_trial,eco1 (scratch folder; 31 nets routed on M2-M4 with the rest held),17.1,0.0,9.3,0,0,11215
 eco1,eco1 (make eco1; clean rebuild of ef8063c gave the same DEF),17.1,0.0,9.3,0,0,11215
+g1200_1_0_at_833,routed 1.0 database timed at 833 ps (flow timer; no new layout),-90.9,-48349.3,,,,
+g1200-a,route (833 ps; synthesis medium effort and leakage price 0.2; pins placed anew),16.0,0.0,8.6,15,0,11461
+g1200-b,cts (833 ps; synthesis medium effort and leakage price 0.04; pins placed anew; SLVT 24.2%),12.6,0.0,10.0,,,11443
+g1200-c,route (833 ps; synthesis high effort and leakage price 0.2; pins placed anew),16.9,0.0,9.5,27,0,11390
+g1200-d,route (833 ps; synthesis high effort and leakage price 0.04; pins placed anew; SLVT 24.5%),18.6,0.0,9.4,13,0,11429
+g1200-f,route (833 ps; synthesis high effort and leakage price 0.1; pins placed anew),-13.5,-197.3,9.5,168,0,11475
+g1200-p,route (833 ps; 1.0's pins copied; the ECO stage then left -0.2 ps in its own timer),-8.8,-8.8,9.0,1221,0,11499
+g1200-r,eco (833 ps; 1.0's pins copied; region for the fill's west port paths; release build),15.1,0.0,9.3,79,0,11391
