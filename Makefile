@@ -405,7 +405,7 @@ g1200-check-faults: eco1
 # its abstract must equal 1.0's pin by pin.
 views: g1200-lef-same
 
-g1200-lef-same: views g1200-views
+g1200-lef-same: $(STAMPS)/views.$(ECO_KEY) g1200-views
 	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(G1200_BUILD))/final/views/gdc.lef
 endif
 
