@@ -398,6 +398,17 @@ $(G1200_STAMPS)/src.$(G1200_SRC_KEY):
 $(addprefix g1200-,$(G1200_TARGETS)): g1200-%: g1200-src
 	$(MAKE) --no-print-directory $* $(G1200_VARS)
 
+# The routed 1.0 database timed against the grade's constraints, by class
+.PHONY: g1200-classes-1-0
+g1200-classes-1-0: eco
+	mkdir -p $(abspath $(G1200_BUILD))/classes_1_0
+	cd $(abspath $(G1200_BUILD))/classes_1_0 && GDC_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  GDC_LAYOUT=$(BUILD_DIR)/final/gdc.odb GDC_SPEF=$(BUILD_DIR)/final/gdc.spef \
+	  GDC_SDC_FILE=$(ROOT)/constraints/gdc_1200/func.sdc GDC_SLACK_MAX=0 GDC_PATHS_OUT=paths.tsv \
+	  $(PNR_CMD) -threads $(FLOW_THREADS) $(ROOT)/scripts/timing_classes.tcl > timing_classes.log 2>&1 \
+	  || { tail -20 timing_classes.log; exit 1; }
+	python3 scripts/timing_classes.py $(abspath $(G1200_BUILD))/classes_1_0/paths.tsv | tee $(abspath $(G1200_BUILD))/classes_1_0/classes.txt
+
 # The scan check's fault case is the 1.1 netlist, where the ECO 1 flops are spares off the chains.
 g1200-check-faults: eco1
 

@@ -10,11 +10,34 @@ a line says sign-off. All runs used four threads for layout.
 1.0 at 833 ps
 -------------
 
-``scripts/timing_classes.tcl`` read the routed 1.0 database (DEF md5
+``make g1200-classes-1-0`` (``scripts/timing_classes.tcl``) read the routed 1.0 database (DEF md5
 2ceec137, rebuilt at the start of this work) with its SPEF and the grade's
 constraints. It found 961 failing setup endpoints, worst -90.9 ps, total
 -48.3 ns, and ``scripts/timing_classes.py`` sorted them into the classes of
-the plan. The same session at 941 ps gives +17.1 ps for the block and
+the plan:
+
+================================  ====  ======  ======  =====  ======  ======  =======
+class                             < 0   < -30   < -60   worst  median  levels  fan-out
+================================  ====  ======  ======  =====  ======  ======  =======
+evaluator CORDIC steps            202   175     124     -90.9  -64.5   32      44
+tile setup from the leaf queue    48    48      43      -90.1  -70.1   25      29
+footprint checks                  78    78      67      -89.1  -66.2   23      13
+lane stages                       108   88      62      -89.1  -61.5   23      19
+evaluator multipliers             197   155     92      -88.7  -56.8   29      52
+tile setup, own registers         99    39      29      -88.2  -22.8   27      45
+curvature check sums              34    28      14      -87.6  -50.2   21      22
+lane filter from the line cache   26    21      7       -86.3  -49.7   22      34
+front end from the crossing       3     2       2       -80.8  -78.5   23      9
+lane broadcast from tile setup    25    10      4       -77.1  -27.0   27      45
+west inputs into the fill         50    42      16      -73.3  -56.3   13      15
+fill, own registers               28    12      3       -66.7  -24.7   16      27
+evaluator, other registers        44    6       2       -63.0  -8.9    24      43
+curvature check, other registers  7     0       0       -27.4  -26.9   21      22
+line cache lookup from the lanes  5     0       0       -15.8  -1.2    16      18
+line cache, own registers         6     0       0       -7.2   -1.5    16      23
+================================  ====  ======  ======  =====  ======  ======  =======
+
+The same session at 941 ps gives +17.1 ps for the block and
 +34.7 ps for the west input path, which misses by 73.3 ps at 833 ps, so the
 difference is the period alone. The stall report at 833 ps on the same
 database gave the skid replicas +90 ps or more, and the tile-setup broadcast
