@@ -16,6 +16,23 @@ gdc,setup_slack_ns,0.025149
 gdc,synth_cells,44002
 gdc,timed_endpoints,44675
 gdc,wire_length_um,424726
+gdc_1200,bench_curve_pixels_per_lane_cycle,0.765
+gdc_1200,bench_cycles,33903
+gdc_1200,bench_minify_pixels_per_lane_cycle,0.8891
+gdc_1200,bench_pixels_per_lane_cycle,0.9665
+gdc_1200,cell_area_um2,8323.18
+gdc_1200,core_area_um2,18095.2
+gdc_1200,die_area_um2,18697.1
+gdc_1200,excepted_endpoints,2393
+gdc_1200,exceptions,17
+gdc_1200,hold_slack_ns,0.009335
+gdc_1200,max_delays_ns,10.833
+gdc_1200,period_ns,0.833
+gdc_1200,power_mw,65.1948
+gdc_1200,setup_slack_ns,0.020819
+gdc_1200,synth_cells,44220
+gdc_1200,timed_endpoints,44683
+gdc_1200,wire_length_um,424118
 gdc_eco1,bench_curve_pixels_per_lane_cycle,0.767
 gdc_eco1,bench_cycles,33903
 gdc_eco1,bench_minify_pixels_per_lane_cycle,0.889
