@@ -161,6 +161,27 @@ clock skew 35.4 ps, the port skew 14.0 ps and the clock slew 33.4 ps; DRC
 found no fault beyond the stock markers, and the rtl check compared 407 of
 33,394 points by 20,000 random cycles only.
 
+A clean clone of commit 4f7b121, with ``build/`` empty, then ran ``make
+signoff SIGNOFF_ARGS=--record`` in 43.6 minutes. It rebuilt 1.0 (DEF md5
+2ceec137), 1.1 (5c578ebf) and 2.0 (ca096101, the database above) and passed
+the own checks on all three::
+
+    SIGNOFF PASS gdc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gdc_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gdc_1200: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The record added the ``gdc_1200`` rows to ``runs/signoff.csv`` and left the
+rows of 1.0 and 1.1 as they were. The release run at commit 997b2f0, on the
+same database in the working copy, held the grade to that record::
+
+    $ signoff run signoff/gdc_1200.toml --release
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  record       19 of 19 items passed
+    figures: ... power_mw=65.195 period_ns=0.833 setup_slack_ns=0.020819 hold_slack_ns=0.009335 ...
+    SIGNOFF PASS gdc_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's own checks on g1200-r (``make g1200-own-checks``) passed:
 
 ::
