@@ -124,3 +124,30 @@ The open step is the listed miss: 78 of the patch's 79 mutants are killed.
 At commit 6147974, with the release 1.1 records and README, ``.ci/run`` in a
 clean clone with an empty ``HOME`` passed again in 9.3 minutes (559 s), with
 the same eight steps passing and the patch's mutants open as listed.
+
+With release 2.0, CI also runs the grade's function checks (the bench at
+833 ps, coverage and mutants) and its flow through global placement with the
+floorplan check, the equivalence proof of its placed netlist and the early
+sign-off checks. 1.0's layout steps stay. ``.ci/run`` in a clean clone of
+commit 997b2f0 with an empty ``HOME`` took 8.4 minutes (503 s)::
+
+    pass  model-tests (1 s)
+    pass  unit-benches (13 s)
+    pass  place (103 s)
+    pass  check-floorplan (2 s)
+    pass  equivalence (33 s)
+    pass  early (95 s)
+    pass  g1200-place (95 s)
+    pass  g1200-check-floorplan (2 s)
+    pass  g1200-equivalence (58 s)
+    pass  g1200-early (99 s)
+    pass  function-signoff (171 s)
+    pass  function-signoff-eco1 (177 s)
+    OPEN  patch-mutants-eco1 (listed in signoff/pending)
+    pass  function-signoff-g1200 (181 s)
+    open items, listed in signoff/pending: 1
+    13 passed, 0 failed
+
+The layout steps run one after another on four threads beside the three
+function checks, so the grade's steps added about five minutes to the
+layout chain and the run stayed under ten minutes.
