@@ -158,8 +158,10 @@ g1200-r    FAIL: 28 passed, record not yet written    +20.8    +9.3    65.2    2
 (setup at SS and hold at FF in ps, power in mW on the workload at TT, the
 worst rail's static drop.) In g1200-r the clock latency is 257 ps, the
 clock skew 35.4 ps, the port skew 14.0 ps and the clock slew 33.4 ps; DRC
-found no fault beyond the stock markers, and the rtl check compared 407 of
-33,394 points by 20,000 random cycles only.
+found no fault beyond the stock markers, and the rtl check compared 414 of
+33,394 points by 20,000 random cycles only (the lane datapath registers, as
+in 1.0); ``make g1200-equivalence`` proved the placed netlist against the
+patched RTL in full (EQUIVALENT, exit 0).
 
 A clean clone of commit 4f7b121, with ``build/`` empty, then ran ``make
 signoff SIGNOFF_ARGS=--record`` in 43.6 minutes. It rebuilt 1.0 (DEF md5
