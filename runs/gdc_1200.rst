@@ -184,6 +184,14 @@ same database in the working copy, held the grade to that record::
     figures: ... power_mw=65.195 period_ns=0.833 setup_slack_ns=0.020819 hold_slack_ns=0.009335 ...
     SIGNOFF PASS gdc_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The release runs of 1.0 and 1.1 were repeated on the working copy's
+databases after these records: ``gdc`` passed at commit 4d7894e (29 passed).
+The first run of ``gdc_eco1`` failed gatesim, size, equiv and record,
+because the working copy had no synthesized 1.1 netlist (``make
+eco1-synth`` had not been run there; the clean clone's ``make signoff``
+builds it). With the netlist built, bit for bit the clean clone's, the run at
+commit 4d85b24 ended ``SIGNOFF PASS gdc_eco1: 30 passed``.
+
 The project's own checks on g1200-r (``make g1200-own-checks``) passed:
 
 ::
