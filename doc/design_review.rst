@@ -196,5 +196,30 @@ G9        low       The text counted 961 failing endpoints, the table 960.      
 
 After the review the grade's pins were found to move under the pin placer,
 and the plan gained the copied pins and the placement region for the fill's
-west port paths. That change moves no budget the review worked, and was not
-reviewed again.
+west port paths. A second reviewer with no part in the plan, given the same
+three documents, reviewed those parts: the west budget with the release
+build's tree (368.7 ps, as the plan's 369 ps), the region's area and place
+(466 um2 for 37 to 53 um2 of cells, inside the core and clear of the node
+macros), the other paths of the moved registers, the stall figures, the SLVT
+reserve and the hold chain. These held, and the faults below were found.
+
+========  ========  ==========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                fix, or reason for none                             covering test or run
+========  ========  ==========================================================  ==================================================  ==========================================
+V1        medium    The plan said that the evaluator reaches the node macros    The plan names the write path, gives its slack and  flow timer on the release build: +237 ps
+                    only through the curvature check and the tile scheduler,    marks it as an estimate.                            setup, +71 ps hold at the node macro
+                    but it writes them (Mousehole-GDC interface, Where                                                              inputs; sign-off slack
+                    requests meet), from the east across the die to memory
+                    pins with a typical view only.
+V2        low       The region's registers drive the cache write address of     The plan gives the outputs too, with their slack.   flow timer on the release build: write
+                    eight macros about 110 um away, and the plan described                                                          address +456 ps, write bank +413 ps
+                    only their inputs.
+V3        low       The synthesis runs placed their own pins, which moved the   The plan says that they judge utilization and SLVT  run record The 1.2 GHz grade
+                    west inputs by 27 ps, so they did not judge the synthesis   only, and that their slack does not carry over.
+                    alone.
+V4        low       The 10 ps margin and the ECO stage's 8 ps did not chain     The plan gives each stage's margin; the ECO stage   ECO stage log of the release build
+                    with the +9.3 ps after routing.                             repairs ends below 8 ps and had nothing to repair.  (nothing to repair)
+V5        low       The region's lower edge (y = 28 um) falls inside a row,     No change. The detailed placer puts every member    final DEF of the release build: 324 group
+                    and x = 19 um is off the site grid.                         on whole rows and sites inside the box; the plan    members, all inside the box
+                                                                                says so.
+========  ========  ==========================================================  ==================================================  ==========================================

@@ -1775,7 +1775,9 @@ depth and cell choice. Five synthesis builds at 833 ps, which differ in the
 search effort and the leakage price that steers the choice of SLVT cells,
 were taken through placement, the tree and its repair, and four of them on
 through detailed routing. These runs let the pin placer place the pins for
-each netlist, so they judge the synthesis alone (see the pins below):
+each netlist. The pins alone moved the west inputs by 27 ps (below), so
+these runs judge the synthesis settings by utilization and SLVT, which the
+pins do not change, and their slack does not carry over to the release:
 
 ========  ======  =====  ===========  ==========  ============  =====  ======  ======
 run       effort  leak   utilization  SLVT after  SLVT after    tree   global  routed
@@ -1822,10 +1824,16 @@ table generated from the 1.0 DEF (``scripts/pin_table.py``,
 ``flow/gdc_1200/floorplan_pins.tcl``), and the release flow compares the
 grade's abstract with 1.0's pin by pin.
 
-**Macros.** No class ends at or starts from a memory pin, and the worst paths
-of every class lie inside one unit's cluster, so the macro places of 1.0
-stand: the cache rows flush with the north and south edges, the node macros
-in the west third, pins toward the logic that reads them (`Macros`_).
+**Macros.** No failing class of 1.0 at 833 ps ends at or starts from a memory
+pin, and their worst paths lie inside one unit's cluster, so the macro places
+of 1.0 stand: the cache rows flush with the north and south edges, the node
+macros in the west third, pins toward the logic that reads them (`Macros`_).
+The paths into the memories have room to cross the die. In the release build
+the evaluator's writes reach the node macros from the east with +237 ps, the
+fill's write address and bank reach the cache macros with +456 and +413 ps,
+and the worst cache input (a read address from the line cache) has +157 ps,
+at SS. Hold at the memory inputs is +58 ps or more at FF. The memories have
+only a typical view, so these figures are estimates.
 
 **West inputs.** The input delay counts from the tree's mean arrival, and the
 capture register's clock is derated 5% early, so the port buffer, the logic
@@ -1844,10 +1852,15 @@ overflowed on 1,221 edges. The grade holds the fill cells on these port
 paths, the 66 registers that ``src_beat_valid`` and ``src_req_ready`` reach
 through logic and the 167 gates between, in an inclusive placement region
 at the west edge, x = 1.08 to 19 um, y = 28 to 54 um
-(``flow/gdc_1200/floorplan_port_region.tcl``). The rest of the fill follows
-them west, and the registers' other inputs, which come from the fill's own
-entries and from the leaf queue, are register to register paths with the
-whole period. The release build (run *g1200-r*) has +17.7 ps on the west
+(``flow/gdc_1200/floorplan_port_region.tcl``). The box is about ten times
+the cells' area, and the detailed placer puts its members on whole rows and
+sites inside it, although its lower edge falls inside a row. Repair adds
+cells to the group as it sizes and splits its nets (324 members in the
+final database, all inside). The rest of the fill follows them west, and the
+registers' other inputs, which come from the fill's own entries and from the
+leaf queue, and their outputs, among them the cache write address about
+110 um away, are register to register paths with the whole period (the
+write address has +456 ps, under Macros). The release build (run *g1200-r*) has +17.7 ps on the west
 inputs after routing. Useful skew on these registers is bounded by the
 port-skew bar of the sign-off command (registers on port paths near the mean
 arrival), so it is not a means here. The change held in reserve was an RTL
@@ -1858,9 +1871,9 @@ it was not needed.
 units by their connections: in the release build the fill and the
 curvature check lie in the west, the tile setup and the lanes along the south,
 the line cache in the middle, and the evaluator, the APB registers and the
-crossing in the east. The evaluator reaches the node macros only through the
-curvature check and the tile scheduler, so it does not need the west third,
-and the APB paths have 5 ns. Global routing leaves 79 overflowing edges
+crossing in the east. The evaluator's only memory paths are its writes into
+the node macros, which have the slack given under Macros, so it does not need
+the west third, and the APB paths have 5 ns. Global routing leaves 79 overflowing edges
 (1.0: 198), and detailed routing ends with no violation.
 
 **RTL.** An RTL change for timing is made only for a class that the layout
@@ -1895,11 +1908,12 @@ Hold at FF
 
 Hold has the 8 ps uncertainty at FF. The SLVT cells that the grade adds for
 setup also shorten short paths, so hold is repaired after every step that
-swaps cells, with a 10 ps margin (``HOLD_SLACK_MARGIN``): at the tree, in
-the repair on global routes, which swaps most of the SLVT cells and repairs
-setup and hold together, and in the ECO stage, which brings every end back
-to 8 ps after routing. The release build has +10.0 ps of hold at FF after
-the tree and after global routing, and +9.3 ps after routing (flow timer). The scan
+swaps cells: at the tree and in the repair on global routes, which swaps
+most of the SLVT cells and repairs setup and hold together, each with a
+10 ps margin (``HOLD_SLACK_MARGIN``), and in the ECO stage on the routed
+database, which repairs every end below 8 ps. The release build has
++10.0 ps of hold at FF after the tree and after global routing, and +9.3 ps
+after routing (flow timer), so the ECO stage had nothing to repair. The scan
 shift paths are timed in the layout constraints with ``scan_en`` free, so
 they get the same repair, and the two ECO 1 flops, now on the ``pclk``
 chain, with them.

@@ -213,7 +213,12 @@ scan targets, and ``make g1200-lef-same`` found the abstract equal to 1.0's
 Not run or not settled
 ----------------------
 
-* The region was added after the plan's review, and was not reviewed again.
+* The region was added after the plan's first review. A second review of
+  the new parts found five faults in the plan's text (V1 to V5 in
+  *Mousehole-GDC design review*), which the plan now answers; the memory
+  paths it asked for were timed in the flow's timer on the release build
+  (node macro writes +237 ps, cache write address +456 ps, hold at memory
+  inputs +58 ps or more), all estimates on the memories' typical view.
 * The builds a to f placed their own pins, so their slack does not carry
   over to the grade. Only the choice of synthesis settings rests on them.
 * No RTL change was made, so the reserve change on the beat handshake was
