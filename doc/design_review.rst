@@ -223,3 +223,46 @@ V5        low       The region's lower edge (y = 28 um) falls inside a row,     
                     and x = 19 um is off the site grid.                         on whole rows and sites inside the box; the plan    members, all inside the box
                                                                                 says so.
 ========  ========  ==========================================================  ==================================================  ==========================================
+
+Power recovery (release 2.1)
+----------------------------
+
+Finding P1 came from the sign-off figures of 2.0 and led to the release. The
+plan of the release (*Mousehole-GDC specification*, Power recovery (release
+2.1)) was then reviewed by a reviewer who had no part in it and saw only the
+requirements, *Mousehole-GDC interface* and that plan. The reviewer worked a
+write after a write-free stretch and back-to-back writes through the new
+gate, the enable checks of the new gates at SS and FF, the stall to the new
+gates, hold at the macro write pins, scan shift, the tree's balance, the
+evaluator's data gate cycle by cycle around an idle stretch (entry at phase 0,
+the last evaluation leaving, a stall in the first or last round), the power
+arithmetic and the SLVT count. These held: the write timing through the gate,
+the enable checks (Liberty 35 to 52 ps of setup at SS), scan shift, the data
+gate's cycle behaviour, the arithmetic (23.4 mW, 41.8 mW, 29% duty), the drop
+and the SLVT share.
+
+========  ========  ==========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                fix, or reason for none                             covering test or run
+========  ========  ==========================================================  ==================================================  ==========================================
+P1        high      Each cache macro's write clock was tied to ``clk``, and     The write clock goes through a ``clock_gate``       unit bench ``cache_ram`` (write clock
+                    its view charges 1.345 pJ on every edge, so 23 mW of 2.0's  enabled by the write and forced on in scan shift.  check, and its fault case on 2.0's
+                    65.2 mW served no write (releases 1.0, 1.1 and 2.0 keep                                                          wrapper); run *lp-a*: 41.8 mW; sign-off
+                    this).                                                                                                          power of the release
+Q1        high      An ICGx1 cannot drive a macro's 25 fF clock pin (290 ps of  The tree builder puts a buffer behind every gate   flow timer on run *lp-c*; sign-off
+                    slew at SS), and the plan both balanced the write pins and  and balances the macro pin as a sink: write       clocks and slack of the release
+                    gave them a hold loss of the gate's delay.                  clocks at 277 to 292 ps at SS against a 261 ps
+                                                                                mean, hold at the write pins +14.1 ps at FF.
+Q2        medium    Holding the evaluator's registers saves only their clock    Run *lp-b* measured 2.2 mW. The operand selects     runs *lp-b* and *lp-d*; sign-off power
+                    pins (at most 1.2 mW). The ring and the step counters keep  and CORDIC steps come from registers that are      of the release
+                    switching the operand selects and CORDIC shifts, so the     zero while idle (2.2 mW more in *lp-d*).
+                    4 to 5.5 mW were not supported.
+Q3        medium    The reserve could not cover a shortfall: synthesis gating   Both means are set aside with their reason. The     run *lp-d*: 37.2 mW, a margin of 2.8 mW
+                    leaves the utilization band, and the write-data means       reserve is sizing and Vt recovery, and the
+                    rested on pin energies that the macros' figures do not      measured margin is 2.8 mW.
+                    contain.
+Q4        low       The requirements ask the stall to reach every memory        The plan states the exception and its reason (a     own stall report: write gate enables
+                    enable, and the plan kept it from the write gates without   beat accepted in a stall cycle must be written),    reached by a stall cause 0, by the cache
+                    saying so.                                                  and the stall report shows them as exempt.          write registers 8 of 8; its fault case
+Q5        low       ``u_gate_data`` clocks over 400 flops, so its clock pin is  The plan gives the gate's place in the tree and     flow timer on run *lp-c*: +212 ps setup
+                    about 120 ps ahead of its sinks, not 20 to 40 ps.           its measured enable slack.                          at SS, +165 ps hold at FF
+========  ========  ==========================================================  ==================================================  ==========================================

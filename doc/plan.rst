@@ -1990,6 +1990,234 @@ them on the ``pclk`` chain (``scan_in[8]``) by location. The scan check of
 the project's own checks shifts through every chain of the grade's final
 netlist, these two flops included.
 
+Power recovery (release 2.1)
+----------------------------
+
+Release 2.1, ``gdc_1200_lp``, is release 2.0's function at 833 ps with the
+power on the workload brought from 65.2 mW to at most 40.0 mW (the release's
+own goal on the sign-off figure ``power_mw``, at TT). The outline, pins and
+pin order, the ten macros and their places, and the supply grid are 2.0's,
+and every limit of the grade holds. The SoC carries two engines, so the
+25 mW saved on each is worth more than any area or timing it costs. Like 2.0
+it is a full-layer implementation: ``rtl/`` with the ECO 1 patch and one
+patch of its own, synthesized and laid out anew. Releases 1.0, 1.1 and 2.0
+keep every input of their databases.
+
+Power of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The power check of 2.0's release sign-off (commit 997b2f0) runs the workload
+on the routed netlist at 833 ps and reports 65.2 mW at TT. Its groups, and its
+per-instance table summed by unit (mW):
+
+=====================  ======  ======  =====  =====  =====
+unit                   memory  regs    clock  logic  total
+=====================  ======  ======  =====  =====  =====
+line cache             30.20   1.88    0.07   1.18   33.34
+evaluator              .       1.68    0.01   4.91   6.60
+clock tree             .       .       3.47   .      3.47
+lanes (two)            .       0.96    0.02   1.52   2.50
+repair buffers         .       0.08    .      1.92   2.01
+fill                   .       0.43    0.01   0.03   0.46
+tile setup             .       0.37    0.01   0.04   0.41
+node store             0.29    0.02    .      .      0.31
+output packer          .       0.24    0.01   0.04   0.28
+curvature check        .       0.18    0.04   0.03   0.25
+other units            .       0.15    .      .      0.16
+assumed macro power    15.40   .       .      .      15.40
+total                  45.89   5.99    3.64   9.68   65.19
+=====================  ======  ======  =====  =====  =====
+
+"Repair buffers" are the buffers and inverters that timing repair added
+outside any unit's name, most of them on the evaluator's paths. The assumed
+macro power is what the limits state for the static drop, 1.7 mW a cache
+macro and 0.9 mW a node macro, which the power check adds to each instance
+on top of its Liberty power. Leakage is 1.46 mW of the total, 1.29 mW of it in
+the ten macros, so the logic leaks only 0.17 mW at TT.
+
+The memories' figures rest on their Liberty views, which are typical only and
+give a fixed energy an edge, so every memory figure here and below is an
+estimate.
+
+What the workload's activity says
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same check's activity, per pin, shows where the energy goes:
+
+* Each cache macro draws 3.61 to 3.67 mW, of which 3.23 mW is its write
+  clock. The view charges 1.345 pJ on every edge of ``wclk``, with or without
+  ``wen_in``, and ``cache_ram`` ties ``wclk`` to ``clk``. The write enable is
+  high in 9.4 to 9.6% of the cycles, so nine tenths of that energy, 23.4 mW
+  over the eight macros, buys no write (finding P1 of *Design review*,
+  Power recovery (release 2.1)). The read clocks are already
+  gated and rise in 11.5 to 13.3% of the cycles (0.37 to 0.43 mW a macro).
+  The clock pins and leakage account for the whole of each macro's figure,
+  so the signal pins add nothing that the check counts.
+* The evaluator runs its fixed schedule in every unstalled cycle whether or not
+  an evaluation is in flight. On the workload a request enters in 16% of the
+  rounds, in bursts of about nine rounds with about 46 idle rounds between
+  them, so its three multipliers and three CORDICs, clocked in every cycle,
+  spend most of 6.6 mW, and most of the repair buffers' 2.0 mW, on slots that
+  carry nothing.
+* Of the 10,694 flops, 2,655 are clocked in more than half of the cycles and
+  draw 5.15 mW: 1,977 sit behind gates whose stage is busy in 94 to 100% of
+  the cycles (line-cache pipeline, lanes, evaluator), and 621 load on an
+  enable through a multiplexer with no gate (0.89 mW, most of them holding
+  their value in over 98% of the cycles). The 6,550 flops behind gates of
+  under 20% duty draw 0.51 mW in all.
+* The clock tree is 785 BUFx12 cells, 1.52 mW in the cells and 1.95 mW in the
+  nets they drive. A BUFx12 drives on average 14 sinks, far below its
+  strength.
+* The stall is never asserted on the workload, so the stall-gated stages
+  run in every cycle that they have work.
+
+Means
+~~~~~
+
+==================================  ===========  ===============================================
+means                               gain (mW)    cost
+==================================  ===========  ===============================================
+P1: gate each cache macro's write   23.4         eight clock gates; the write pins are clocked
+clock by its write enable           (estimate)   through a gate, so their hold and the gate's
+                                                 own enable check are new paths
+P2: hold the evaluator's data path  1.1 to 1.2   one clock gate and an OR of eight bits; the
+while no evaluation is in flight                 enable of seven gates gains a term
+P2, operands: force the evaluator's 2 to 3       eleven registers beside the phase ring; no
+operand selects and CORDIC steps                 new logic on the operand paths
+to zero while idle
+tree cells sized by load            0.3 to 0.8   insertion and skew move; held to the targets
+(BUFx4 to BUFx12)                                of `Clock tree at 833 ps`_
+sizing and Vt recovery on paths     0.2 to 0.5   logic leakage is only 0.17 mW, so the gain is
+with slack                                       in input capacitance; held to setup and SLVT
+==================================  ===========  ===============================================
+
+P1 and P2 go into the RTL patch of the release, because each is a gate that
+the activity shows to pay, and no other means reaches 40.0 mW. The tree cells
+are a layout setting. Sizing and Vt recovery are kept in reserve for a miss.
+Two more means were looked at and set aside. Synthesis could gate the 621
+enable flops (211 gates, 0.6 to 0.8 mW), but its netlist has 1.4% less cell
+area and falls out of the outline's 54% utilization band. Holding each bank's
+write data between its writes would save nothing that the power check counts,
+because the clock pins and leakage account for the whole of each macro's
+figure.
+
+P1 puts ``wclk`` of each cache macro behind a ``clock_gate`` instance enabled
+by the bank's write enable and forced on by ``scan_en``, like the read gate.
+The macro still sees ``wen_in``, so a write takes the same edge as before,
+and a scan-shift edge writes nothing that 2.0 did not. The energy left is
+that of the write cycles: 9.5% of 3.23 mW, 0.31 mW a macro, so the gain is
+23.4 mW. The gate's enable comes from ``cache_wen`` and ``cache_wbank``, two
+flops of the fill, through the bank decode.
+
+P2 adds ``u_gate_data`` to the evaluator, enabled while a request enters or a
+valid evaluation is in flight (``req_valid`` or any bit of ``node_valid``, the
+chain that already tracks the seven rounds of each evaluation), and gives the
+same term to the seven phase gates. The three multipliers, the three CORDICs
+and the Horner register take ``gclk_data``. The phase ring, its step
+counters, the CORDIC loads and ``resp_valid`` stay on ``gclk_run``, so the
+schedule, ``req_ready`` and the response timing are unchanged. Each
+evaluation's registers are first written at or after the edge that sets its
+``node_valid[0]``, and an evaluation reads only what it wrote itself in its
+seven rounds, so the values that the data path holds through an idle stretch
+are never read. The chain of valid bits, which would only shift zeros, holds
+its zeros.
+
+Holding the registers alone saves only their clock pins (run *lp-b*: 1.1 mW
+of the evaluator's 1.7 mW in registers). The phase ring and the step counters
+keep running, so with held registers the operand selects and the CORDIC
+shifts still switch in every cycle, and the multipliers and CORDICs compute
+each time. So the operand selects and the CORDIC steps come from a copy of
+the ring and of the step counters (``operand_at``, ``operand_*_step``) that
+equals them in every cycle in which an evaluation is in flight or may enter
+(phase 0, or any bit of ``node_valid``) and is zero in the other cycles. The
+copies are registers of their own on ``gclk_run``, so every operand select
+still starts at a flop, and the multiplier paths gain no logic. While the
+data path is idle, its logic then sees constant inputs except for the few
+operands of phase 0.
+
+The stall reaches every new gate through ``advance``, as it reaches the
+others. Writes obey no stall (`Global stall`_), so the stall reaches none of
+the write gates: a beat that the fill accepts in a stall cycle must still be
+written. This is the one exception to the rule that the stall reaches every
+memory enable, and the stall report shows the eight write gate enables as
+exempt.
+
+Timing of the new gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new gate is an ICGx1 whose enable is latched while ``clk`` is low, so
+the enable has a setup check at the rising edge of the gate's clock pin,
+40 to 54 ps at SS and 22 to 34 ps at FF for the slews of the tree, and a hold
+check whose requirement is negative at both corners (-12 to -32 ps at SS).
+The tree builder puts a buffer behind each gate and balances the gate's sinks
+with the registers, so the gate's clock pin is early by the gate and the
+levels below it, which takes that much from setup and gives it to hold. The
+figures below are those of run *lp-c* (flow timer, routed parasitics).
+
+* Write gates: the enable is ``cache_wen`` and the two ``cache_wbank`` flops
+  of the fill, through a two-level decode. The gate's clock pin is 63 ps
+  ahead of the macro's clock pin at SS. The enables have +325 ps of setup at
+  SS and +120 ps of hold at FF.
+* The evaluator's gates: ``req_valid`` comes from the tile scheduler's
+  registers through one OR, ``node_valid`` from the evaluator's own chain,
+  and both meet ``advance`` and the phase bit in the same AND that 2.0's
+  enables already have. ``u_gate_data`` clocks over 400 flops, so its clock
+  pin sits about 120 ps ahead of its sinks at SS, like that of 2.0's
+  ``u_gate_run``, whose sinks it takes over. Its enable has +212 ps of setup
+  at SS and +165 ps of hold at FF, the phase gates' +211 ps or more.
+
+The write pins of each cache macro (``wen_in``, ``waddr_in``, ``wdata_in``)
+are captured by the gated clock through the buffer behind the gate, which the
+tree balances with the registers: the write clocks arrive at 277 to 292 ps at
+SS, with the read clocks of the same macros, against a register mean of
+261 ps. Hold at FF at the write pins is +14.1 ps (``wdata_in``), +19.2 ps
+(``wen_in``) and +29.0 ps (``waddr_in``), repaired in the same steps as in
+`Hold at FF`_. ``wmask_in`` is tied high in the wrapper and has no path. The
+memories' timing views are typical only, so these slacks are estimates.
+
+Budget and margin
+~~~~~~~~~~~~~~~~~
+
+Each means was measured by the power check of the sign-off on a routed
+build (run record *Power recovery*):
+
+===========================================  ========  =========
+run and means                                power     setup SS
+===========================================  ========  =========
+2.0 release build                            65.2 mW   +20.8 ps
+*lp-a*: P1 in 2.0's flow                     41.8 mW   +20.4 ps
+*lp-b*: P1 and the data gate                 39.6 mW   +18.3 ps
+*lp-c*: as *lp-b*, tree cells sized by load  39.4 mW   +19.5 ps
+*lp-d*: as *lp-c*, with the operand copies   37.2 mW   see below
+===========================================  ========  =========
+
+P1 gave what the arithmetic predicts (65.2 - 23.4). The data gate alone gave
+2.2 mW, of which 1.1 mW in the evaluator's registers, and the operand copies
+2.2 mW more in its logic and the repair buffers on its paths. The release's
+expected 37.2 mW leaves 2.8 mW, 7% of the goal. Of it, 22.5 mW is memory
+power, 15.4 mW assumed by the limits and 7.1 mW from the typical-only views,
+so those are estimates. The logic's power comes from the kit's Liberty at TT
+and the activity of the netlist without cell delays, so glitches are left
+out.
+
+What 2.0 took from the old power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Supply drop (`Supply drop`_): the drop check adds the limits' macro powers
+  to the cells' power on the workload. 2.0 dropped 2.07% at 65.2 mW. The
+  cells' share falls by some 28 mW, so the drop falls with it, and the grid
+  stays as it is.
+* The clock tree's targets stay those of `Clock tree at 833 ps`_: insertion
+  at most 278 ps, skew at most 60 ps, and the port skew bar. With the cells
+  sized by load, run *lp-c* gave 260.7 ps of insertion, 31.1 ps of skew and
+  10.5 ps of port skew at SS, and 24.5 ps of clock slew at TT.
+* Hold at FF: see `Timing of the new gates`_.
+* Scan: every new gate has ``scan_en`` on its test enable, so shift clocks
+  every register behind it, and the scan check shifts through all nine
+  chains of the release's netlist.
+* SLVT: the new cells are nine gates, an OR and eleven flops, none of which
+  needs SLVT, so the share stays under the 25% bar as in 2.0.
+
 Test source image
 -----------------
 
