@@ -420,6 +420,54 @@ g1200-lef-same: $(STAMPS)/views.$(ECO_KEY) g1200-views
 	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(G1200_BUILD))/final/views/gdc.lef
 endif
 
+# Release 2.1: gdc_1200_lp, the power recovery of the 1.2 GHz grade
+# Release 2.0's function with one patch of its own (eco/gdc_1200_lp_rtl.patch,
+# after ECO 1's), laid out at 833 ps in the outline, pins, memories and grid
+# of release 2.0, with the power settings of flow/gdc_1200_lp/. Its stages are
+# the targets above in their own build folder: make g1200lp-place and so on.
+ifndef GRADE
+G1200LP_BUILD ?= build/gdc_1200_lp
+G1200LP_SRC := $(abspath $(G1200LP_BUILD))/src
+G1200LP_PATCHES := eco/eco1_rtl.patch eco/gdc_1200_lp_rtl.patch eco/eco1_tb.patch
+G1200LP_RTL_FILES := $(addprefix $(G1200LP_BUILD)/src/,$(RTL_FILES))
+G1200LP_SRC_KEY := $(call hash_files,gdc_1200_lp,$(RTL_FILES) $(shell find tb -type f | sort) $(G1200LP_PATCHES))
+G1200LP_STAMPS := $(abspath $(G1200LP_BUILD))/stamps
+G1200LP_SYNTH_SCRIPT := $(wildcard tools/synth_1200_lp.tcl)
+G1200LP_FLOW_FILES := flow/config.mk flow/gdc_1200/config.mk flow/gdc_1200_lp/config.mk
+G1200LP_EXTRA = $(filter-out %/config.mk,$(wildcard flow/gdc_1200/$(1)_* flow/gdc_1200_lp/$(1)_*))
+G1200LP_VARS = GRADE=gdc_1200_lp BUILD=$(G1200LP_BUILD) RTL_FILES='$(G1200LP_RTL_FILES)' \
+  FUNC_SDC=constraints/gdc_1200/func.sdc LAYOUT_SDC=constraints/gdc_1200/layout.sdc \
+  GDC_SYNTH_SCRIPT='tools/synth.tcl tools/synth_1200.tcl $(G1200LP_SYNTH_SCRIPT)' \
+  SYNTH_CMD='$(SYNTH_EXE) $(or $(G1200LP_SYNTH_SCRIPT),tools/synth_1200.tcl)' \
+  FLOW_CONFIG=flow/gdc_1200_lp/config.mk FLOW_CONFIG_FILES='$(G1200LP_FLOW_FILES)' \
+  FLOORPLAN_EXTRA='$(call G1200LP_EXTRA,floorplan)' PLACE_EXTRA='$(call G1200LP_EXTRA,place)' \
+  CTS_EXTRA='$(call G1200LP_EXTRA,cts)' GRT_EXTRA='$(call G1200LP_EXTRA,grt)' ECO_EXTRA='$(call G1200LP_EXTRA,eco)' \
+  SIGNOFF_CONFIG=signoff/gdc_1200_lp.toml LATENCY_DESIGN=eco/gdc_1200_lp.json PICTURE=doc/layout_2_1.png STALL_WRITE_GATES=8 \
+  SCAN_ON_CHAIN='u_apb_regs.overflow_seen u_apb_regs.idle_last' SCAN_FAULT_NETLIST=$(ECO1_FINAL)/gdc.v
+
+.PHONY: g1200lp-src $(addprefix g1200lp-,$(G1200_TARGETS)) g1200lp-lef-same
+
+g1200lp-src: $(G1200LP_STAMPS)/src.$(G1200LP_SRC_KEY)
+
+$(G1200LP_STAMPS)/src.$(G1200LP_SRC_KEY):
+	rm -rf $(G1200LP_SRC) $(G1200LP_STAMPS)/src.*
+	mkdir -p $(G1200LP_SRC) $(G1200LP_STAMPS)
+	cp -r rtl tb $(G1200LP_SRC)/
+	for patch in $(G1200LP_PATCHES); do patch -p1 -s -d $(G1200LP_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(addprefix g1200lp-,$(G1200_TARGETS)): g1200lp-%: g1200lp-src
+	$(MAKE) --no-print-directory $* $(G1200LP_VARS)
+
+g1200lp-check-faults: eco1
+
+# The release drops into the place of 1.0 and 2.0: its abstract must equal 1.0's.
+views: g1200lp-lef-same
+
+g1200lp-lef-same: $(STAMPS)/views.$(ECO_KEY) g1200lp-views
+	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(G1200LP_BUILD))/final/views/gdc.lef
+endif
+
 # Unit benches, the project's own checks and continuous integration
 include scripts/checks.mk
 include scripts/patch_mutants.mk
