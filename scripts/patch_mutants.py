@@ -52,13 +52,49 @@ def added_lines(patch_path):
     return {name: lines for name, lines in added.items() if lines}
 
 
+def replaced_lines(patch_path):
+    """The removed lines that each run of added lines replaces, by file name and
+    new-file line number of the added line."""
+    with open(patch_path) as text:
+        lines = text.read().splitlines()
+    replaced = {}
+    name = None
+    line_number = 0
+    removed = []
+    for line in lines:
+        if line.startswith("+++ "):
+            path = line[4:].split("\t")[0].strip()
+            name = None if path == "/dev/null" else re.sub(r"^b/", "", path)
+            removed = []
+            continue
+        if line.startswith("--- ") or line.startswith("diff ") or line.startswith("index "):
+            continue
+        hunk = re.match(r"^@@ -\d+(?:,\d+)? \+(\d+)(?:,\d+)? @@", line)
+        if hunk:
+            line_number = int(hunk.group(1))
+            removed = []
+            continue
+        if name is None:
+            continue
+        if line.startswith("-"):
+            removed.append(line[1:])
+        elif line.startswith("+"):
+            if removed:
+                replaced.setdefault(name, {})[line_number] = list(removed)
+            line_number += 1
+        elif line.startswith(" ") or line == "":
+            removed = []
+            line_number += 1
+    return replaced
+
+
 # Expressions
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<cast>\d+'\()
   | (?P<number>\d*'[sS]?[bodhBODH][0-9a-fA-F_xXzZ?]+|'[01xXzZ]|\d+)
-  | (?P<name>\$?[A-Za-z_][A-Za-z0-9_$]*(?:::[A-Za-z_][A-Za-z0-9_$]*)?)
+  | (?P<name>\$?[A-Za-z_][A-Za-z0-9_$]*(?:::[A-Za-z_][A-Za-z0-9_$]*)?(?:\.[A-Za-z_][A-Za-z0-9_$]*)*)
   | (?P<operator>===|!==|==|!=|<=|>=|&&|\|\||<<<|>>>|<<|>>|~&|~\||~\^|\^~|[-+*/%<>!~&|^?:()\[\]{},])
 """, re.X)
 
@@ -192,8 +228,9 @@ class Parser:
         return items
 
 
-def operands(root):
-    """Every operand of every operator below the root, a ~ or ! kept with its operand."""
+def operands(root, with_root=False):
+    """Every operand of every operator below the root, a ~ or ! kept with its
+    operand, and the root itself with with_root."""
     found = []
 
     def visit(node, is_operand):
@@ -212,7 +249,7 @@ def operands(root):
             for child in node.children[1:]:
                 visit(child, True)
 
-    visit(root, False)
+    visit(root, with_root)
     return found
 
 
@@ -252,6 +289,63 @@ def read_constants(paths):
     return constants
 
 
+def read_ports(paths):
+    """Port directions of every module of the sources, by module and port."""
+    ports = {}
+    for path in paths:
+        with open(path) as text:
+            clean = strip_comments(text.read())
+        for header in re.finditer(r"\bmodule\s+([A-Za-z_]\w*)", clean):
+            position = header.end()
+            parameters = re.compile(r"\s*#\s*\(").match(clean, position)
+            if parameters:
+                position = closing(clean, parameters.end() - 1) + 1
+            opening = re.compile(r"\s*\(").match(clean, position)
+            if not opening:
+                continue
+            inner = clean[opening.end():closing(clean, opening.end() - 1)]
+            direction = None
+            found = {}
+            for item in split_top(inner, ","):
+                words = re.findall(r"[A-Za-z_]\w*", re.sub(r"\[[^\]]*\]", " ", item))
+                if words and words[0] in ("input", "output", "inout"):
+                    direction = words[0]
+                if words and direction:
+                    found[words[-1]] = direction
+            ports[header.group(1)] = found
+    return ports
+
+
+def closing(text, position):
+    """Index of the parenthesis that closes the one at position."""
+    depth = 0
+    for index in range(position, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise ScriptError(f"unbalanced parentheses after {text[position:position + 40]!r}")
+
+
+def split_top(text, separator):
+    """Pieces of text between separators outside brackets and parentheses."""
+    pieces = []
+    depth = 0
+    start = 0
+    for index, character in enumerate(text):
+        if character in "([{":
+            depth += 1
+        elif character in ")]}":
+            depth -= 1
+        elif character == separator and depth == 0:
+            pieces.append(text[start:index])
+            start = index + 1
+    pieces.append(text[start:])
+    return pieces
+
+
 # Mutants
 
 def strip_comments(text):
@@ -278,9 +372,87 @@ def statements(text):
 
 
 ASSIGNMENT = re.compile(r"(?:^|\s|:)(?:assign\s+)?([A-Za-z_]\w*(?:\[[^\]]*\])?)\s*(<=|=)(?!=)")
+INSTANCE = re.compile(r"\s*([A-Za-z_]\w*)\s*(?:#\s*\(.*?\)\s*)?([A-Za-z_]\w*)\s*\(", re.S)
+CONNECTION = re.compile(r"\.\s*([A-Za-z_]\w*)\s*\(")
 
 
-def mutants_of_file(name, path, lines_added, constants):
+def operand_changes(label, text, constant):
+    """Inverted and stuck mutants of one operand, as (label, replacement),
+    leaving out a constant's own value."""
+    changes = [("inverted", f"(~({text}))", None),
+               ("stuck at 0", f"{{$bits({text}){{1'b0}}}}", 0),
+               ("stuck at 1", f"{{$bits({text}){{1'b1}}}}", -1)]
+    found = []
+    values = set()
+    for change, replacement, value in changes:
+        if constant is not None:
+            width = constant[1]
+            if width is None:
+                if value == 0 and constant[0] == 0:
+                    continue
+            else:
+                full = (1 << width) - 1
+                result = {"inverted": ~constant[0] & full, "stuck at 0": 0, "stuck at 1": full}[change]
+                if result == constant[0] or result in values:
+                    continue
+                values.add(result)
+        found.append((f"{label} {change}", replacement))
+    return found
+
+
+def connection_mutants(name, original, clean, start, end, added_spans, replaced, constants, ports):
+    """Mutants of the input connections of an instance on the added lines. A
+    connection that replaces one of the same port also gets that one back."""
+    instance = INSTANCE.match(clean, start)
+    if not instance or instance.group(1) not in ports or instance.end() > end:
+        return []
+    module_ports = ports[instance.group(1)]
+    inner_start = instance.end()
+    inner_end = closing(clean, inner_start - 1)
+    found = []
+    position = inner_start
+    while True:
+        connection = CONNECTION.search(clean, position, inner_end)
+        if not connection:
+            break
+        port = connection.group(1)
+        expression_start = connection.end()
+        expression_end = closing(clean, expression_start - 1)
+        position = expression_end + 1
+        if not any(connection.start() < added_end and expression_end > added_start
+                   for added_start, added_end in added_spans):
+            continue
+        if module_ports.get(port) != "input" or not clean[expression_start:expression_end].strip():
+            continue
+        line = original.count("\n", 0, expression_start) + 1
+        target = f"{instance.group(2)}.{port}"
+        parser = Parser(tokenize(clean[expression_start:expression_end], expression_start))
+        root = parser.expression()
+        if parser.index != len(parser.tokens):
+            raise ScriptError(f"{name}:{line}: cannot read the connection of {target}")
+        for operand in operands(root, with_root=True):
+            text = original[operand.start:operand.end]
+            label = f"{name}:{line} {target}: {' '.join(text.split())}"
+            for change_label, replacement in operand_changes(label, text, constant_value(operand, constants)):
+                found.append((change_label, operand.start, operand.end, replacement))
+        for removed in replaced.get(line, []):
+            removed_clean = strip_comments(removed)
+            header = INSTANCE.match(removed_clean)
+            if header and header.group(2) != instance.group(2):
+                continue
+            old = re.search(rf"\.\s*{port}\s*\(([^()]*(?:\([^()]*\)[^()]*)*)\)", removed_clean)
+            if not old:
+                continue
+            old_text = removed[old.start(1):old.end(1)].strip()
+            new_text = original[expression_start:expression_end].strip()
+            if old_text and old_text != new_text:
+                found.append((f"{name}:{line} {target}: {' '.join(new_text.split())} restored to {old_text}",
+                              expression_start, expression_end, old_text))
+            break
+    return found
+
+
+def mutants_of_file(name, path, lines_added, constants, ports=None, replaced=None):
     """Every mutant of the added statements of one file, as (label, start, end, replacement)."""
     with open(path) as source:
         original = source.read()
@@ -311,6 +483,8 @@ def mutants_of_file(name, path, lines_added, constants):
                 match = candidate
                 break
         if match is None:
+            found += connection_mutants(name, original, clean, start, end - 1, added_spans, replaced or {},
+                                        constants, ports or {})
             continue
         target = match.group(1)
         expression_start = start + match.end()
@@ -324,24 +498,8 @@ def mutants_of_file(name, path, lines_added, constants):
         for operand in operands(root):
             text = original[operand.start:operand.end]
             label = f"{name}:{line} {target}: {' '.join(text.split())}"
-            constant = constant_value(operand, constants)
-            changes = [("inverted", f"(~({text}))", None),
-                       ("stuck at 0", f"{{$bits({text}){{1'b0}}}}", 0),
-                       ("stuck at 1", f"{{$bits({text}){{1'b1}}}}", -1)]
-            values = set()
-            for change, replacement, value in changes:
-                if constant is not None:
-                    width = constant[1]
-                    if width is None:
-                        if value == 0 and constant[0] == 0:
-                            continue
-                    else:
-                        full = (1 << width) - 1
-                        result = {"inverted": ~constant[0] & full, "stuck at 0": 0, "stuck at 1": full}[change]
-                        if result == constant[0] or result in values:
-                            continue
-                        values.add(result)
-                found.append((f"{label} {change}", operand.start, operand.end, replacement))
+            for change_label, replacement in operand_changes(label, text, constant_value(operand, constants)):
+                found.append((change_label, operand.start, operand.end, replacement))
 
         # A new register's next state stuck
         if match.group(2) == "<=":
@@ -366,10 +524,33 @@ def judge(status, text):
     return "error", f"exit {status}, no verdict line ({tail})"
 
 
+UNIT_PASS = re.compile(r"(^|_tb )PASS|_tb: 1 passed, 0 failed$", re.M)
+
+
+def judge_unit(status, text, unit):
+    """The same for a unit bench. It passes as the unit bench regression has
+    it, on exit 0 and its pass line, and is killed by a failure that one of
+    its own files reports, never by a mutant that does not build."""
+    files = "|".join(re.escape(os.path.basename(path)) for path in unit["bench_files"])
+    message = re.search(rf"^.*?\b(?:error|fatal)\b.*?\b(?:{files}):\d+:\s*(.*)$", text, re.M | re.I)
+    if message:
+        if status == 1:
+            return "killed", re.sub(rf"^{unit['top']}: ", "", message.group(1).strip())
+        return "error", f"exit {status} after a failure of the bench"
+    if status == 0 and UNIT_PASS.search(text):
+        return "pass", ""
+    tail = " | ".join(line.strip() for line in text.splitlines()[-3:])
+    return "error", f"exit {status}, no verdict line ({tail})"
+
+
 def run_bench(settings, folder, run):
-    """One bench run on the RTL copy in folder."""
+    """One bench or unit bench run on the RTL copy in folder."""
     log_path = os.path.join(folder, f"{run}.log")
-    command = settings["command"] + [f"+test={run}", f"+period_ns={settings['period_ns']}"]
+    unit = settings["units"].get(run)
+    if unit:
+        command = settings["unit_commands"][run]
+    else:
+        command = settings["command"] + [f"+test={run}", f"+period_ns={settings['period_ns']}"]
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(command, cwd=settings["run_dir"], stdout=log, stderr=subprocess.STDOUT,
@@ -380,7 +561,7 @@ def run_bench(settings, folder, run):
         return "error", f"the simulator did not start: {error}"
     with open(log_path, errors="replace") as log:
         text = log.read()
-    verdict, reason = judge(result.returncode, text)
+    verdict, reason = judge_unit(result.returncode, text, unit) if unit else judge(result.returncode, text)
     if verdict == "error":
         reason = f"{reason} ({log_path})"
     return verdict, reason
@@ -403,6 +584,22 @@ def prepare(settings, folder, mutated_file=None, mutated_text=None):
         listing.write("\n".join(settings["models"] + sources + settings["bench_files"]) + "\n")
     settings = dict(settings)
     settings["command"] = shlex.split(settings["template"].format(files=file_list, top=settings["top"]))
+
+    # A unit bench's list takes the copies in place of the RTL files it names
+    copies = {os.path.basename(path): path for path in sources}
+    settings["unit_commands"] = {}
+    for run, unit in settings["units"].items():
+        entries = []
+        for entry in unit["entries"]:
+            if entry.startswith(("-", "+")):
+                entries.append(entry)
+            else:
+                entries.append(copies.get(os.path.basename(entry), os.path.join(settings["root"], entry)))
+        unit_list = os.path.join(folder, f"{run}.f")
+        with open(unit_list, "w") as listing:
+            listing.write("\n".join(entries) + "\n")
+        settings["unit_commands"][run] = shlex.split(settings["template"].format(files=unit_list, top=unit["top"])) \
+            + unit["plusargs"]
     return settings
 
 
@@ -427,7 +624,11 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--root", default=".", help="folder that the design's paths start from")
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
-    parser.add_argument("--runs", nargs="+", required=True, help="bench runs, in the order they are tried")
+    parser.add_argument("--runs", nargs="+", required=True,
+                        help="bench runs and unit bench names, in the order they are tried")
+    parser.add_argument("--unit", nargs="+", action="append", default=[], metavar="NAME LIST TOP [+PLUSARG]",
+                        help="a unit bench run: its file list, whose RTL files are taken from the copy, its top "
+                             "and its plusargs")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds for one run")
@@ -451,19 +652,47 @@ def main():
             if not os.path.isfile(path):
                 raise ScriptError(f"missing input {path}")
         known = set(bench.get("plusargs", []))
+        units = {}
+        model_names = {os.path.basename(path) for path in models}
+        for unit in args.unit:
+            if len(unit) < 3 or not all(word.startswith("+") for word in unit[3:]):
+                raise ScriptError(f"--unit {' '.join(unit)}: give a name, a file list, a top and plusargs")
+            unit_name, unit_list, unit_top = unit[:3]
+            if f"+test={unit_name}" in known or unit_name in units:
+                raise ScriptError(f"the unit bench name {unit_name} is taken")
+            try:
+                with open(unit_list) as text:
+                    entries = [line.strip() for line in strip_comments(text.read()).splitlines() if line.strip()]
+            except OSError as error:
+                raise ScriptError(f"cannot read the unit bench list {unit_list}: {error}")
+            for entry in entries:
+                if not entry.startswith(("-", "+")) and os.path.basename(entry) not in rtl_names \
+                        and not os.path.isfile(os.path.join(root, entry)):
+                    raise ScriptError(f"missing input {entry} of {unit_list}")
+            own = [entry for entry in entries if not entry.startswith(("-", "+"))
+                   and os.path.basename(entry) not in rtl_names and os.path.basename(entry) not in model_names]
+            if not own:
+                raise ScriptError(f"the unit bench list {unit_list} names no file of its own")
+            units[unit_name] = {"entries": entries, "top": unit_top, "plusargs": unit[3:], "bench_files": own}
         for run in args.runs:
-            if f"+test={run}" not in known:
+            if f"+test={run}" not in known and run not in units:
                 raise ScriptError(f"the bench has no run {run}")
+        for unit_name in units:
+            if unit_name not in args.runs:
+                raise ScriptError(f"the unit bench {unit_name} is not among the runs")
 
         # Mutants
         constants = read_constants(rtl_files)
+        ports = read_ports(rtl_files + models)
+        replaced = replaced_lines(args.patch)
         mutants = []
         originals = {}
         for name, lines in added_lines(args.patch).items():
             base = os.path.basename(name)
             if base not in rtl_names:
                 raise ScriptError(f"the patch changes {name}, which the design does not list")
-            original, found = mutants_of_file(name, os.path.join(os.path.abspath(args.rtl), base), lines, constants)
+            original, found = mutants_of_file(name, os.path.join(os.path.abspath(args.rtl), base), lines, constants,
+                                              ports, replaced.get(name, {}))
             originals[base] = original
             for label, start, end, replacement in found:
                 mutants.append((label, base, original[:start] + replacement + original[end:]))
@@ -481,7 +710,7 @@ def main():
             os.symlink(os.path.join(root, "tests"), cases)
         settings = {"template": args.simulator, "top": bench["top"], "runs": args.runs, "timeout": args.timeout,
                     "period_ns": period_ns, "rtl_files": rtl_files, "bench_files": bench_files, "models": models,
-                    "work": work, "run_dir": work}
+                    "work": work, "run_dir": work, "units": units, "root": root}
 
         # With no mutant on, every run must pass
         folder = os.path.join(work, "unmutated")

@@ -107,6 +107,96 @@ $(eval $(call unit_run,fill.3,fill,west_fill,tb,3,+data=$$(UNIT_VECTORS)/fill3))
 $(eval $(call unit_run,fill.8,fill,west_fill,tb,8,+data=$$(UNIT_VECTORS)/fill8))
 $(eval $(call unit_run,wrappers.2,,west_wrappers,tb,2,))
 
+# Line-cache memory wrapper
+# The bench runs on the RTL folder given as UNIT_CACHE_RAM_RTL, by default
+# release 2.1's patched copy. The fault case runs it on rtl/, whose wrapper
+# clocks the macro's write port on every cycle, and passes only when the bench
+# fails on the write clock check.
+UNIT_CACHE_RAM_RTL ?= build/gdc_1200_lp/src/rtl
+UNIT_CACHE_RAM_FAULT_RTL ?= rtl
+UNIT_CACHE_RAM_SEED ?= 1
+UNIT_CACHE_RAM_FAULT = write clock rose in a cycle without wen or scan_en
+
+# cache_ram_list name, RTL folder
+cache_ram_list = mkdir -p $(UNIT_LOGS) && sed 's|^rtl/|$(2)/|' tb/unit/cache_ram.f > $(UNIT_LOGS)/$(1).f
+cache_ram_summary = grep -h '^cache_ram_tb: [0-9]' $(UNIT_LOGS)/$(1).log || true
+
+.PHONY: unit-cache-ram unit-cache-ram-fault
+
+unit-cache-ram: $(if $(filter build/gdc_1200_lp/src/rtl,$(UNIT_CACHE_RAM_RTL)),g1200lp-src)
+	@test -f $(UNIT_CACHE_RAM_RTL)/cache_ram.sv || { echo "FAIL  cache_ram: no $(UNIT_CACHE_RAM_RTL)/cache_ram.sv"; exit 1; }
+	@$(call cache_ram_list,cache_ram,$(UNIT_CACHE_RAM_RTL))
+	@$(call unit_check,cache_ram,$(call sim_args,$(UNIT_LOGS)/cache_ram.f,cache_ram_tb,$(UNIT_CACHE_RAM_SEED)))
+	@$(call cache_ram_summary,cache_ram)
+	@test "$$(cat $(UNIT_LOGS)/cache_ram.result)" = passed
+
+unit-cache-ram-fault:
+	@test -f $(UNIT_CACHE_RAM_FAULT_RTL)/cache_ram.sv || { echo "FAIL  cache_ram_fault: no $(UNIT_CACHE_RAM_FAULT_RTL)/cache_ram.sv"; exit 1; }
+	@$(call cache_ram_list,cache_ram_fault,$(UNIT_CACHE_RAM_FAULT_RTL))
+	@log=$(UNIT_LOGS)/cache_ram_fault.log; status=0; \
+	timeout $(UNIT_TIMEOUT) $(SIM_RUN) $(call sim_args,$(UNIT_LOGS)/cache_ram_fault.f,cache_ram_tb,$(UNIT_CACHE_RAM_SEED)) \
+	  > $$log 2>&1 || status=$$?; \
+	$(call cache_ram_summary,cache_ram_fault); \
+	if [ $$status -eq 1 ] && grep -q '$(UNIT_CACHE_RAM_FAULT)' $$log && grep -q '^cache_ram_tb: 0 passed, 1 failed' $$log; then \
+	  echo "pass  cache_ram_fault: $(UNIT_CACHE_RAM_FAULT_RTL)/cache_ram.sv fails on '$(UNIT_CACHE_RAM_FAULT)'"; \
+	else \
+	  echo "FAIL  cache_ram_fault: exit $$status, expected the bench to fail on '$(UNIT_CACHE_RAM_FAULT)', see $$log"; \
+	  tail -n 4 $$log; exit 1; \
+	fi
+
+# Evaluator's gated clocks and operands
+# The bench runs the evaluator of the RTL folder given as UNIT_EVAL_GATES_RTL,
+# by default release 2.1's patched copy, beside rtl/proj_eval.sv renamed to
+# proj_eval_reference. Only release 2.1 has the operand registers, so the list
+# of that run defines EVAL_OPERAND_REGISTERS for the bench to probe them. The
+# fault case runs the bench on rtl/, whose evaluator clocks its data path in
+# every unstalled cycle, and passes only when the bench fails on the data
+# clock check.
+UNIT_EVAL_GATES_RTL ?= build/gdc_1200_lp/src/rtl
+UNIT_EVAL_GATES_FAULT_RTL ?= rtl
+UNIT_EVAL_GATES_SEED ?= 1
+UNIT_EVAL_GATES_REFERENCE = $(UNIT_BUILD)/proj_eval_reference.sv
+UNIT_EVAL_GATES_FAULT = gclk_data (u_mul_rotate.clk) rose in a cycle where its enable was not due
+UNIT_EVAL_GATES_ARGS = +vectors=$(UNIT_VECTORS)/eval.txt
+
+# eval_gates_list name, RTL folder, then the define of release 2.1, if any
+eval_gates_list = mkdir -p $(UNIT_LOGS) && { $(if $(3),echo +define+$(3);) sed 's|^rtl/|$(2)/|' tb/unit/proj_eval_gates.f; \
+  echo $(UNIT_EVAL_GATES_REFERENCE); } > $(UNIT_LOGS)/$(1).f
+eval_gates_summary = grep -h '^proj_eval_gates_tb: [0-9]' $(UNIT_LOGS)/$(1).log || true
+
+.PHONY: unit-eval-gates unit-eval-gates-fault unit-eval-gates-list
+
+$(UNIT_EVAL_GATES_REFERENCE): rtl/proj_eval.sv
+	@mkdir -p $(@D)
+	@sed 's/^module proj_eval$$/module proj_eval_reference/' $< > $@.new
+	@test "$$(grep -c '^module proj_eval_reference$$' $@.new)" = 1 \
+	  || { echo "FAIL  eval_gates: no module line to rename in $<"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+unit-eval-gates-list: $(UNIT_EVAL_GATES_REFERENCE) $(if $(filter build/gdc_1200_lp/src/rtl,$(UNIT_EVAL_GATES_RTL)),g1200lp-src)
+	@test -f $(UNIT_EVAL_GATES_RTL)/proj_eval.sv || { echo "FAIL  eval_gates: no $(UNIT_EVAL_GATES_RTL)/proj_eval.sv"; exit 1; }
+	@$(call eval_gates_list,eval_gates,$(UNIT_EVAL_GATES_RTL),EVAL_OPERAND_REGISTERS)
+
+unit-eval-gates: unit-eval-gates-list unit-vectors.eval
+	@$(call unit_check,eval_gates,$(call sim_args,$(UNIT_LOGS)/eval_gates.f,proj_eval_gates_tb,$(UNIT_EVAL_GATES_SEED)) \
+	  $(UNIT_EVAL_GATES_ARGS))
+	@$(call eval_gates_summary,eval_gates)
+	@test "$$(cat $(UNIT_LOGS)/eval_gates.result)" = passed
+
+unit-eval-gates-fault: $(UNIT_EVAL_GATES_REFERENCE) unit-vectors.eval
+	@test -f $(UNIT_EVAL_GATES_FAULT_RTL)/proj_eval.sv || { echo "FAIL  eval_gates_fault: no $(UNIT_EVAL_GATES_FAULT_RTL)/proj_eval.sv"; exit 1; }
+	@$(call eval_gates_list,eval_gates_fault,$(UNIT_EVAL_GATES_FAULT_RTL),)
+	@log=$(UNIT_LOGS)/eval_gates_fault.log; status=0; \
+	timeout $(UNIT_TIMEOUT) $(SIM_RUN) $(call sim_args,$(UNIT_LOGS)/eval_gates_fault.f,proj_eval_gates_tb,$(UNIT_EVAL_GATES_SEED)) \
+	  $(UNIT_EVAL_GATES_ARGS) > $$log 2>&1 || status=$$?; \
+	$(call eval_gates_summary,eval_gates_fault); \
+	if [ $$status -eq 1 ] && grep -qF '$(UNIT_EVAL_GATES_FAULT)' $$log && grep -q '^proj_eval_gates_tb: 0 passed, 1 failed' $$log; then \
+	  echo "pass  eval_gates_fault: $(UNIT_EVAL_GATES_FAULT_RTL)/proj_eval.sv fails on '$(UNIT_EVAL_GATES_FAULT)'"; \
+	else \
+	  echo "FAIL  eval_gates_fault: exit $$status, expected the bench to fail on '$(UNIT_EVAL_GATES_FAULT)', see $$log"; \
+	  tail -n 4 $$log; exit 1; \
+	fi
+
 # Summary, in the order of the runs
 .PHONY: unit-benches
 unit-benches: $(addprefix unit-run.,$(UNIT_RUNS))
