@@ -5,8 +5,10 @@ CI_SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
 CI_FUNCTION_THREADS ?= $(THREADS)
 CI_LAYOUT_THREADS ?= 4
 CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence early \
-  g1200-place g1200-check-floorplan g1200-equivalence g1200-early
-CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1 function-signoff-g1200
+  g1200lp-place g1200lp-check-floorplan g1200lp-equivalence g1200lp-early
+CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1 \
+  unit-cache-ram unit-cache-ram-fault function-signoff-g1200 function-signoff-g1200lp \
+  unit-eval-gates unit-eval-gates-fault patch-mutants-g1200lp
 CI_STEP_COUNT = $(words $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS))
 
 # Each step runs even when an earlier one failed, and the summary counts them.
@@ -21,18 +23,28 @@ ci_step = start=$$(date +%s); \
     echo "FAIL  $(1)"; tail -25 $(CI_OUT)/$(1).log; echo fail > $(CI_OUT)/$(1).result; \
   fi
 
-.PHONY: ci model-tests function-signoff function-signoff-eco1 function-signoff-g1200
+.PHONY: ci model-tests function-signoff function-signoff-eco1 function-signoff-g1200 function-signoff-g1200lp
 
 # The function checks take the longest, so they run beside the layout steps.
 # The recipes run under -e and pipefail, so a count of zero must not end the
 # summary: grep -c exits 1 when it finds nothing.
+# The 2.0 and 2.1 checks share one group, which stays shorter than the layout
+# chain. Its first step makes release 2.1's patched copy, minutes before the
+# layout chain reaches g1200lp-place, because two makes that build the same
+# copy at once would race.
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
 	@{ $(call ci_step,function-signoff,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-signoff.out 2>&1 & \
 	{ $(call ci_step,function-signoff-eco1,$(CI_FUNCTION_THREADS)); \
 	  $(call ci_step,patch-mutants-eco1,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-eco1.out 2>&1 & \
-	{ $(call ci_step,function-signoff-g1200,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-g1200.out 2>&1 & \
+	{ $(call ci_step,unit-cache-ram,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,unit-cache-ram-fault,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,function-signoff-g1200,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,function-signoff-g1200lp,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,unit-eval-gates,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,unit-eval-gates-fault,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,patch-mutants-g1200lp,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-g1200.out 2>&1 & \
 	$(foreach step,$(CI_LAYOUT_STEPS),$(call ci_step,$(step),$(CI_LAYOUT_THREADS));) \
 	wait; \
 	cat $(CI_OUT)/function-signoff.out $(CI_OUT)/function-eco1.out $(CI_OUT)/function-g1200.out
@@ -60,10 +72,15 @@ function-signoff-g1200: g1200-src
 	signoff run signoff/gdc_1200.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_SIGNOFF_OUT)-g1200
 
+# The same function checks of release 2.1, on its patched RTL
+function-signoff-g1200lp: g1200lp-src
+	signoff run signoff/gdc_1200_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_SIGNOFF_OUT)-g1200lp
+
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views, the
 # project's own checks on the final database, then the sign-off command, for
-# release 1.0, for ECO 1 (release 1.1) on its database, and for the 1.2 GHz
-# grade (release 2.0).
+# release 1.0, for ECO 1 (release 1.1) on its database, for the 1.2 GHz
+# grade (release 2.0) and for its power recovery (release 2.1).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures, and SIGNOFF_ARGS=--release then holds a release to that record.
 SIGNOFF_ARGS ?=
@@ -71,12 +88,13 @@ ECO1_CHECK_VARS = CHECKS_AFTER=eco1 CHECKS_DIR=$(ECO1_DIR)/checks FINAL_DEF=$(EC
   FINAL_NETLIST=$(ECO1_FINAL)/gdc.v FINAL_SPEF=$(ECO1_FINAL)/gdc.spef SYNTH_NETLIST=$(ECO1_DIR)/synth/gdc.v \
   LATENCY_DESIGN=eco/design.json
 
-.PHONY: signoff signoff-eco1 signoff-g1200
+.PHONY: signoff signoff-eco1 signoff-g1200 signoff-g1200lp
 signoff: final views
 	$(MAKE) --no-print-directory own-checks CHECKS_AFTER=final
 	signoff run signoff/gdc.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-g1200
+	$(MAKE) --no-print-directory signoff-g1200lp
 
 signoff-eco1: eco1-views eco1-synth eco1-src
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
@@ -85,3 +103,7 @@ signoff-eco1: eco1-views eco1-synth eco1-src
 signoff-g1200: g1200-eco g1200-views g1200-lef-same
 	$(MAKE) --no-print-directory g1200-own-checks CHECKS_AFTER=eco
 	signoff run signoff/gdc_1200.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-g1200lp: g1200lp-eco g1200lp-views g1200lp-lef-same
+	$(MAKE) --no-print-directory g1200lp-own-checks CHECKS_AFTER=eco
+	signoff run signoff/gdc_1200_lp.toml -j $(THREADS) $(SIGNOFF_ARGS)
