@@ -27,6 +27,10 @@ LATENCY_DESIGN ?= design.json
 SCAN_ON_CHAIN ?=
 SCAN_FAULT_NETLIST ?=
 
+# Clock gates on the memories' write clocks that the stall report must find
+STALL_WRITE_GATES ?=
+stall_write_gates = $(if $(STALL_WRITE_GATES),--write-gates $(STALL_WRITE_GATES))
+
 # Minimum reset lengths in ns
 CORE_RESET_NS ?= 30
 APB_RESET_NS ?= 10
@@ -66,7 +70,7 @@ stall-report: | $(CHECKS_AFTER)
 	PLATFORM_DIR=$(PLATFORM_DIR) GDC_FUNC_SDC=$(ROOT)/$(FUNC_SDC) python3 scripts/stall_report.py --timer '$(CHECK_TIMER)' \
 	  --script scripts/stall_report.tcl --platform $(PLATFORM_DIR) \
 	  --layout $(LAYOUT_DEF) --wires $(LAYOUT_WIRES) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
-	  --work $(CHECKS_DIR)/stall --report $(CHECKS_DIR)/stall_report.txt
+	  --work $(CHECKS_DIR)/stall --report $(CHECKS_DIR)/stall_report.txt $(stall_write_gates)
 
 # Each check run once on a deliberately broken copy of its input, and expected to fail
 FAULTS_DIR = $(CHECKS_DIR)/faults
@@ -89,7 +93,12 @@ check-faults: $(CELL_MODELS) | $(CHECKS_AFTER)
 	! PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/stall_report.py --timer '$(CHECK_TIMER)' \
 	  --script scripts/stall_report.tcl --platform $(PLATFORM_DIR) \
 	  --layout $(FAULTS_DIR)/memory_enable_cut.def --wires $(LAYOUT_WIRES) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
-	  --work $(FAULTS_DIR)/stall --report $(FAULTS_DIR)/stall_report.txt
+	  --work $(FAULTS_DIR)/stall --report $(FAULTS_DIR)/stall_report.txt $(stall_write_gates)
+	$(if $(STALL_WRITE_GATES),python3 tests/faults/write_gate_cut.py $(LAYOUT_DEF) $(FAULTS_DIR)/write_gate_cut.def)
+	$(if $(STALL_WRITE_GATES),! PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/stall_report.py --timer '$(CHECK_TIMER)' \
+	  --script scripts/stall_report.tcl --platform $(PLATFORM_DIR) \
+	  --layout $(FAULTS_DIR)/write_gate_cut.def --wires $(LAYOUT_WIRES) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
+	  --work $(FAULTS_DIR)/stall_write --report $(FAULTS_DIR)/stall_write_report.txt $(stall_write_gates))
 	! python3 scripts/latency_check.py --design design.json \
 	  --models sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v)) \
 	  --simulator 'python3 $(ROOT)/tests/faults/latency_over.py {files} {top}' --work $(FAULTS_DIR)/latency

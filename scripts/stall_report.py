@@ -16,6 +16,7 @@ BROADCAST_GROUPS = ["row_origin", "row_gradient", "beat_step", "box_", "all_regi
 # removes those two replicas as unloaded.
 UNLOADED = {"stall_fill_w", "stall_conflict_w"}
 MEMORY_ENABLES = 10
+WRITE_GROUP = "cache_write"
 
 
 def run_corner(template, script, work, corner, layout, wires, spef, platform, timeout):
@@ -58,7 +59,7 @@ def run_corner(template, script, work, corner, layout, wires, spef, platform, ti
                 }
             except ValueError:
                 fail(f"unparsed line in {table}: {line.strip()}")
-    missing = [group for group in STALL_GROUPS + BROADCAST_GROUPS if group not in rows]
+    missing = [group for group in STALL_GROUPS + [WRITE_GROUP] + BROADCAST_GROUPS if group not in rows]
     if missing:
         fail(f"{table} lacks {', '.join(missing)}")
     return rows
@@ -80,6 +81,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--write-gates", type=int, default=0,
+                        help="clock gates on the memories' write clocks that the layout must hold")
     args = parser.parse_args()
 
     if args.wires == "spef" and not args.spef:
@@ -110,8 +113,13 @@ def main():
         f"{'slow arr':>9} {'setup':>7} {'hold':>6} {'fast arr':>9} {'setup':>7} {'hold':>6}",
     ]
     faults = []
-    for group in STALL_GROUPS + BROADCAST_GROUPS:
+    for group in STALL_GROUPS + [WRITE_GROUP] + BROADCAST_GROUPS:
         slow, fast = results["slow"][group], results["fast"][group]
+        if group == WRITE_GROUP and args.write_gates == 0:
+            if slow["endpoints"] or fast["endpoints"]:
+                faults.append(f"{group} reaches write gates that this layout should not have")
+            lines.append(f"{group:<18} {'no memory write gates':>40}")
+            continue
         if slow["drivers"] == 0:
             if group in UNLOADED:
                 lines.append(f"{group:<18} {'removed by synthesis, no loads':>40}")
@@ -125,19 +133,35 @@ def main():
 
     lines.append("")
     lines.append("Latest endpoint of each group at the slow corner:")
-    for group in STALL_GROUPS + BROADCAST_GROUPS:
+    for group in STALL_GROUPS + [WRITE_GROUP] + BROADCAST_GROUPS:
         row = results["slow"][group]
         if row["drivers"]:
             lines.append(f"  {group:<18} {row['endpoint']}")
 
-    # The skid cause must reach every memory enable through its replicas.
+    # The skid cause must reach every memory enable through its replicas, and
+    # no stall cause may reach a write gate, since cache writes obey no stall.
     reached = set()
+    stalled_writes = set()
+    for corner in CORNERS:
+        for group in STALL_GROUPS:
+            stalled_writes |= {pin for pin in results[corner][group]["memories"] if "u_gate_write" in pin}
     for region in "wme":
-        reached |= results["slow"][f"stall_skid_{region}"]["memories"]
+        reached |= {pin for pin in results["slow"][f"stall_skid_{region}"]["memories"] if "u_gate_write" not in pin}
     lines.append("")
     lines.append(f"memory enables reached by the skid cause: {len(reached)} of {MEMORY_ENABLES}")
     if len(reached) != MEMORY_ENABLES:
         faults.append(f"the skid cause reaches {len(reached)} memory enables, not {MEMORY_ENABLES}")
+    lines.append(f"memory write gate enables, exempt from the stall, reached by a stall cause: {len(stalled_writes)}")
+    if stalled_writes:
+        faults.append(f"a stall cause reaches {len(stalled_writes)} write gate enables")
+    if args.write_gates:
+        for corner in CORNERS:
+            found = results[corner][WRITE_GROUP]["endpoints"]
+            if found != args.write_gates:
+                faults.append(f"the cache write enables reach {found} write gates at the {corner} corner, "
+                              f"not {args.write_gates}")
+        lines.append(f"memory write gate enables reached by the cache write registers: "
+                     f"{results['slow'][WRITE_GROUP]['endpoints']} of {args.write_gates}")
 
     report = "\n".join(lines) + "\n"
     with open(args.report, "w") as out:

@@ -76,9 +76,11 @@ foreach cell [get_cells *] {
   }
 }
 set gate_enables [lsearch -all -inline -regexp [lmap pin $gate_enables { get_full_name $pin }] {/ENA$}]
+set write_enables [lsearch -all -inline -glob $gate_enables *u_gate_write*/ENA]
 set macro_enables [lsearch -all -inline -regexp [lmap pin $macro_enables { get_full_name $pin }] {/(ce_in|ren_in)$}]
 set lane_pins [lmap pin $lane_pins { get_full_name $pin }]
-puts "stall_report: [llength $gate_enables] clock gate enables, [llength $macro_enables] memory enables, [llength $lane_pins] lane inputs"
+puts "stall_report: [llength $gate_enables] clock gate enables, [llength $macro_enables] memory enables,\
+  [llength $write_enables] memory write gate enables, [llength $lane_pins] lane inputs"
 if {![llength $gate_enables] || [llength $macro_enables] != 10 || ![llength $lane_pins]} {
   error "stall_report: endpoints not found"
 }
@@ -129,7 +131,7 @@ proc measure {drivers endpoints} {
       }
     }
   }
-  set macros [lsearch -all -inline -regexp [dict keys $reached] {/(ce_in|ren_in)$}]
+  set macros [lsearch -all -inline -regexp [dict keys $reached] {/(ce_in|ren_in)$|u_gate_write.*/ENA$}]
   if {![llength $macros]} {
     set macros "-"
   }
@@ -151,6 +153,16 @@ foreach cause {skid fill conflict} {
     puts $out [join [concat $group [llength $drivers] $figures] "\t"]
   }
 }
+
+# Cache writes obey no stall. Their enables come from the fill's write
+# registers, and on a grade with write gates they end at those gates.
+set drivers [concat [registers u_fill.cache_wen*] [registers u_fill.cache_wbank*]]
+if {[llength $write_enables]} {
+  set figures [measure $drivers $write_enables]
+} else {
+  set figures [list 0 - - - - -]
+}
+puts $out [join [concat cache_write [llength $drivers] $figures] "\t"]
 
 # Tile-setup broadcast registers. coord_jump is decoded from several tile setup
 # registers, so it is covered by the paths from every register of the unit.
