@@ -124,6 +124,37 @@ test program must shift two more cycles on that chain and the flag is no
 longer arbitrary after a scan test. The eight ``clk`` chains keep 1,248
 flops each.
 
+Release 2.1, the power recovery of the 1.2 GHz grade
+----------------------------------------------------
+
+Release 2.1 (``gdc_1200_lp``) is release 2.0's function at 833 ps with the
+write clock of each line-cache memory gated by its write and the evaluator's
+data path held while it has no work. Nothing changes at the pins: the
+abstract equals 1.0's pin by pin (``make views`` compares it), the port
+budgets, the clock's mean arrival target and the registers are those of 2.0,
+and the outputs come in the same cycles. What changes is the power and the
+supply current. Its views are built into ``build/gdc_1200_lp/final/views``
+by ``make g1200lp-views`` (part of ``make views``), with the same names and
+corners as 2.0's, and its constraints are 2.0's (``constraints/gdc_1200/``).
+
+From the sign-off run of the 2.1 build (run *lp-d*, the release build, in
+the run record *Power recovery*), at TT on the workload:
+
+=====================================  ==============================  ==============================
+figure                                 release 2.0                     release 2.1
+=====================================  ==============================  ==============================
+power on the workload, TT              65.2 mW                         37.2 mW
+supply current at 0.7 V                93 mA                           53 mA
+macro powers for the static drop       1.7 and 0.9 mW                  1.7 and 0.9 mW (the limits')
+mean ``clk`` arrival at SS             257 ps                          261 ps
+flops on each ``clk`` scan chain       1,248                           1,250 (1,251 on chain 7)
+=====================================  ==============================  ==============================
+
+The seventeen new flops of the evaluator sit on the ``clk`` chains, so the
+test program shifts two more cycles on each (three on chain 7). A bank's write clock now runs only in its
+write cycles and in scan shift, so the SoC's supply sees the line cache's
+current in bursts with the source beats rather than in every cycle.
+
 Clocks and resets
 -----------------
 

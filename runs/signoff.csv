@@ -33,6 +33,23 @@ gdc_1200,setup_slack_ns,0.020819
 gdc_1200,synth_cells,44220
 gdc_1200,timed_endpoints,44683
 gdc_1200,wire_length_um,424118
+gdc_1200_lp,bench_curve_pixels_per_lane_cycle,0.765
+gdc_1200_lp,bench_cycles,33903
+gdc_1200_lp,bench_minify_pixels_per_lane_cycle,0.8891
+gdc_1200_lp,bench_pixels_per_lane_cycle,0.9665
+gdc_1200_lp,cell_area_um2,8395.28
+gdc_1200_lp,core_area_um2,18095.2
+gdc_1200_lp,die_area_um2,18697.1
+gdc_1200_lp,excepted_endpoints,2393
+gdc_1200_lp,exceptions,17
+gdc_1200_lp,hold_slack_ns,0.008525
+gdc_1200_lp,max_delays_ns,10.833
+gdc_1200_lp,period_ns,0.833
+gdc_1200_lp,power_mw,37.2291
+gdc_1200_lp,setup_slack_ns,0.019122
+gdc_1200_lp,synth_cells,44343
+gdc_1200_lp,timed_endpoints,44769
+gdc_1200_lp,wire_length_um,425816
 gdc_eco1,bench_curve_pixels_per_lane_cycle,0.767
 gdc_eco1,bench_cycles,33903
 gdc_eco1,bench_minify_pixels_per_lane_cycle,0.889
