@@ -137,8 +137,9 @@ supply current. Its views are built into ``build/gdc_1200_lp/final/views``
 by ``make g1200lp-views`` (part of ``make views``), with the same names and
 corners as 2.0's, and its constraints are 2.0's (``constraints/gdc_1200/``).
 
-From the sign-off run of the 2.1 build (run *lp-d*, the release build, in
-the run record *Power recovery*), at TT on the workload:
+From the record run of the 2.1 build (``signoff run
+signoff/gdc_1200_lp.toml --record``, the release build of the run record
+*Power recovery*), power at TT on the workload:
 
 =====================================  ==============================  ==============================
 figure                                 release 2.0                     release 2.1
@@ -146,7 +147,7 @@ figure                                 release 2.0                     release 2
 power on the workload, TT              65.2 mW                         37.2 mW
 supply current at 0.7 V                93 mA                           53 mA
 macro powers for the static drop       1.7 and 0.9 mW                  1.7 and 0.9 mW (the limits')
-mean ``clk`` arrival at SS             257 ps                          261 ps
+mean ``clk`` arrival at SS             257 ps                          260 ps
 flops on each ``clk`` scan chain       1,248                           1,250 (1,251 on chain 7)
 =====================================  ==============================  ==============================
 

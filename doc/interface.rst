@@ -13,7 +13,7 @@ Ports
 =================  =====  =====  ======  ==============================================
 port               dir    width  clock   function
 =================  =====  =====  ======  ==============================================
-clk                in     1              core clock, 941 ps (833 ps in 2.0)
+clk                in     1              core clock, 941 ps (833 ps in 2.0 and 2.1)
 rst_n              in     1              core reset, active low, asynchronous assertion
 pclk               in     1              APB clock, 10 ns, asynchronous to clk
 presetn            in     1              APB reset, active low, asynchronous assertion
@@ -259,8 +259,8 @@ reset flop). In ``pclk`` the pin sets CORE_RESET at the first edge after it
 falls and CORE_RESET clears the request at the next, and the synchronizer may
 take one more edge to see the pin, so only the third ``pclk`` edge after the
 pin falls is sure to have cleared it. The same 30 ns give the core more than
-31 ``clk`` edges (36 at the 833 ps of release 2.0), where its pipelines need
-one.
+31 ``clk`` edges (36 at the 833 ps of releases 2.0 and 2.1), where its
+pipelines need one.
 CORE_RESET stays high until two ``pclk`` edges after ``rst_n`` rises, which is
 after the core has left reset, so a START in the first transfer after
 CORE_RESET reads 0 is taken.

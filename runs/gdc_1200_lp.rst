@@ -137,8 +137,9 @@ widen that, and was not run.
 Sign-off runs
 -------------
 
-``signoff run signoff/gdc_1200_lp.toml --record`` on the release build, at
-commit 899bb68::
+``signoff run signoff/gdc_1200_lp.toml --record`` on the release build,
+started at commit 69371dd (the commits made while it ran touched no input of
+the database)::
 
     PASS  slack        42 of 42 items passed
     PASS  clocks       16 of 16 items passed
@@ -164,3 +165,17 @@ coverage, lines / branches   99.2/98.5  99.5/98.9
 
 The goal ``power_mw`` passed at 37.229 mW against 40.0. The record wrote the
 ``gdc_1200_lp`` rows of ``runs/signoff.csv``.
+
+The release run at commit 04e815d, on the same database, held the release to
+that record::
+
+    $ signoff run signoff/gdc_1200_lp.toml --release
+    PASS  lock         2 of 2 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS gdc_1200_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+

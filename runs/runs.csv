@@ -30,3 +30,7 @@ g1200-d,route (833 ps; synthesis high effort and leakage price 0.04; pins placed
 g1200-f,route (833 ps; synthesis high effort and leakage price 0.1; pins placed anew),-13.5,-197.3,9.5,168,0,11475
 g1200-p,route (833 ps; 1.0's pins copied; the ECO stage then left -0.2 ps in its own timer),-8.8,-8.8,9.0,1221,0,11499
 g1200-r,eco (833 ps; 1.0's pins copied; region for the fill's west port paths; release build),15.1,0.0,9.3,79,0,11391
+lp-a,eco (833 ps; write clock gates; 2.0's flow; sign-off power 41.78 mW),11.6,0.0,8.9,49,0,11458
+lp-b,eco (833 ps; lp-a and the evaluator's data gate; sign-off power 39.56 mW),12.8,0.0,9.6,71,0,11416
+lp-c,eco (833 ps; lp-b and tree cells sized by load; sign-off power 39.44 mW),14.0,0.0,9.7,99,0,11450
+lp-d,eco (833 ps; lp-c and the evaluator's operand copies; release build of 2.1; sign-off power 37.23 mW),15.2,0.0,8.8,71,0,11464
