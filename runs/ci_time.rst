@@ -151,3 +151,30 @@ commit 997b2f0 with an empty ``HOME`` took 8.4 minutes (503 s)::
 The layout steps run one after another on four threads beside the three
 function checks, so the grade's steps added about five minutes to the
 layout chain and the run stayed under ten minutes.
+
+With release 2.1, CI runs its function checks, its two gate benches with
+their fault cases and its patch's mutants, and its flow through global
+placement, floorplan check, equivalence and early checks in place of 2.0's
+layout steps; 2.0's function checks stay, and ``make signoff`` still rebuilds
+2.0. ``.ci/run`` in a clean clone of commit 72616b5 with an empty ``HOME``
+took 10.3 minutes (619 s)::
+
+    pass  g1200lp-place (115 s)
+    pass  g1200lp-check-floorplan (3 s)
+    pass  g1200lp-equivalence (79 s)
+    pass  g1200lp-early (114 s)
+    pass  function-signoff (203 s)
+    pass  function-signoff-eco1 (212 s)
+    OPEN  patch-mutants-eco1 (listed in signoff/pending)
+    pass  unit-cache-ram (0 s)
+    pass  unit-cache-ram-fault (1 s)
+    pass  function-signoff-g1200 (216 s)
+    pass  function-signoff-g1200lp (155 s)
+    pass  unit-eval-gates (0 s)
+    pass  unit-eval-gates-fault (1 s)
+    pass  patch-mutants-g1200lp (53 s)
+    open items, listed in signoff/pending: 1
+    19 passed, 0 failed
+
+(The step timer counts whole seconds, so 0 s is a step of under a second;
+the gate benches' logs show their full runs.)
