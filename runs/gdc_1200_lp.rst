@@ -179,3 +179,25 @@ that record::
     PASS  record       19 of 19 items passed
     SIGNOFF PASS gdc_1200_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+
+The routed netlist was also proved against the patched RTL with the same
+equivalence job as ``make g1200lp-equivalence`` (``tools/eqcheck.sh`` on
+``build/gdc_1200_lp/final/gdc.v``, run by hand): EQUIVALENT, exit 0.
+
+Not run or not settled
+----------------------
+
+* The power check needs the routed netlist, so no idea was judged by power
+  at placement or after the tree. Each run went to routing, which here costs
+  four minutes.
+* Sizing and Vt recovery on paths with slack were kept in reserve and not
+  run, so the SLVT share's 0.24 points of room stay as the repair left them.
+* Synthesis clock gating of the 621 enable flops was tried in synthesis only
+  (211 gates, 1.4% less cell area) and not laid out, because its netlist
+  leaves the 54% utilization band.
+* The evaluator's data gate rests on the argument that an evaluation reads
+  only what it wrote. The unit bench compares the patched and unpatched
+  evaluators over 100,000 cycles and the testbench passes; no formal proof
+  of the two evaluators' equality was run.
+* The memories' power is that of their typical views and of the limits'
+  assumed powers, so every memory figure here is an estimate.
