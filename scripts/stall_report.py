@@ -2,6 +2,7 @@
 """Arrival and slack of the stall and tile-setup broadcast nets at the slow and fast corners."""
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -17,6 +18,7 @@ BROADCAST_GROUPS = ["row_origin", "row_gradient", "beat_step", "box_", "all_regi
 UNLOADED = {"stall_fill_w", "stall_conflict_w"}
 MEMORY_ENABLES = 10
 WRITE_GROUP = "cache_write"
+WRITE_GATE = re.compile(r"^u_line_cache\.u_bank_[a-z0-9]+\.u_gate_write\.")
 
 
 def run_corner(template, script, work, corner, layout, wires, spef, platform, timeout):
@@ -144,9 +146,9 @@ def main():
     stalled_writes = set()
     for corner in CORNERS:
         for group in STALL_GROUPS:
-            stalled_writes |= {pin for pin in results[corner][group]["memories"] if "u_gate_write" in pin}
+            stalled_writes |= {pin for pin in results[corner][group]["memories"] if WRITE_GATE.search(pin)}
     for region in "wme":
-        reached |= {pin for pin in results["slow"][f"stall_skid_{region}"]["memories"] if "u_gate_write" not in pin}
+        reached |= {pin for pin in results["slow"][f"stall_skid_{region}"]["memories"] if not WRITE_GATE.search(pin)}
     lines.append("")
     lines.append(f"memory enables reached by the skid cause: {len(reached)} of {MEMORY_ENABLES}")
     if len(reached) != MEMORY_ENABLES:

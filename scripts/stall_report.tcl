@@ -76,7 +76,7 @@ foreach cell [get_cells *] {
   }
 }
 set gate_enables [lsearch -all -inline -regexp [lmap pin $gate_enables { get_full_name $pin }] {/ENA$}]
-set write_enables [lsearch -all -inline -glob $gate_enables *u_gate_write*/ENA]
+set write_enables [lsearch -all -inline -regexp $gate_enables {^u_line_cache\.u_bank_[a-z0-9]+\.u_gate_write\..*/ENA$}]
 set macro_enables [lsearch -all -inline -regexp [lmap pin $macro_enables { get_full_name $pin }] {/(ce_in|ren_in)$}]
 set lane_pins [lmap pin $lane_pins { get_full_name $pin }]
 puts "stall_report: [llength $gate_enables] clock gate enables, [llength $macro_enables] memory enables,\
@@ -131,11 +131,13 @@ proc measure {drivers endpoints} {
       }
     }
   }
-  set macros [lsearch -all -inline -regexp [dict keys $reached] {/(ce_in|ren_in)$|u_gate_write.*/ENA$}]
+  set macros [lsearch -all -inline -regexp [dict keys $reached] {/(ce_in|ren_in)$|^u_line_cache\.u_bank_[a-z0-9]+\.u_gate_write\..*/ENA$}]
   if {![llength $macros]} {
     set macros "-"
   }
-  return [list [dict size $reached] $latest $latest_endpoint $setup $hold [join $macros ,]]
+  return [lmap value [list [dict size $reached] $latest $latest_endpoint $setup $hold [join $macros ,]] {
+    expr {$value eq "" ? "-" : $value}
+  }]
 }
 
 set out [open $out_file w]
