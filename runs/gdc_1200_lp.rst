@@ -180,6 +180,26 @@ that record::
     SIGNOFF PASS gdc_1200_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 
+A clean clone of commit 72616b5 with ``build/`` empty first ran ``make
+signoff`` and stopped in 1.0's own checks after 13 minutes: the stall report
+could not parse its new ``cache_write`` row on 1.0's database. It had taken
+the fill's write-data gate, also named ``u_gate_write``, for a memory write
+gate, and printed empty fields where that gate's enable was reached by
+nothing. Commit 86cf178 finds the write gates by the line-cache banks' names
+and prints ``-`` for such fields; the stall report then passed on 1.0, 1.1,
+2.0 and 2.1, and the write gate fault case still failed as it must. A clean
+clone of 86cf178 then ran ``make signoff`` in 60.1 minutes, rebuilt all four
+databases bit for bit (DEF md5 2ceec137, 5c578ebf, ca096101 and cd5e5f4e)
+and passed the own checks on each::
+
+    SIGNOFF PASS gdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gdc_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gdc_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gdc_1200_lp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+(The clone has no locked copy beside it, so the lock check does not apply
+there; the release run above ran it.)
+
 The routed netlist was also proved against the patched RTL with the same
 equivalence job as ``make g1200lp-equivalence`` (``tools/eqcheck.sh`` on
 ``build/gdc_1200_lp/final/gdc.v``, run by hand): EQUIVALENT, exit 0.
