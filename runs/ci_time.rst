@@ -178,3 +178,7 @@ took 10.3 minutes (619 s)::
 
 (The step timer counts whole seconds, so 0 s is a step of under a second;
 the gate benches' logs show their full runs.)
+
+After the stall report's fix and the clean-clone sign-off, ``.ci/run`` in a
+clean clone of commit 5f9e57a passed again in 9.1 minutes (544 s), 19 passed
+and the same item open.
