@@ -2082,9 +2082,9 @@ clock by its write enable           (estimate)   through a gate, so their hold a
                                                  own enable check are new paths
 P2: hold the evaluator's data path  1.1 to 1.2   one clock gate and an OR of eight bits; the
 while no evaluation is in flight                 enable of seven gates gains a term
-P2, operands: force the evaluator's 2 to 3       eleven registers beside the phase ring; no
+P2, operands: the evaluator's       2 to 3       eleven registers beside the phase ring; no
 operand selects and CORDIC steps                 new logic on the operand paths
-to zero while idle
+forced to zero while idle
 tree cells sized by load            0.3 to 0.8   insertion and skew move; held to the targets
 (BUFx4 to BUFx12)                                of `Clock tree at 833 ps`_
 sizing and Vt recovery on paths     0.2 to 0.5   logic leakage is only 0.17 mW, so the gain is
@@ -2217,6 +2217,238 @@ What 2.0 took from the old power
   chains of the release's netlist.
 * SLVT: the new cells are nine gates, an OR and eleven flops, none of which
   needs SLVT, so the share stays under the 25% bar as in 2.0.
+
+Area derivative (release 3.0)
+-----------------------------
+
+The SoC's next floorplan gives each of its two engines a slot of at most
+16,400 um2 at 1.6:1, long axis west to east. Release 2.1 needs 18,697.1 um2.
+Release 3.0 (``gdc_1200_small``) is 2.1's function, RTL and patches
+unchanged, at 833 ps with every target of the grade and 2.1's power goal of
+40.0 mW, in a die under 16,400 um2. Releases 1.0 to 2.1 stay as they are.
+
+Where 2.1's area is
+~~~~~~~~~~~~~~~~~~~
+
+From the routed 2.1 database (DEF md5 cd5e5f4e, ``scripts/area_table.py``),
+in um2:
+
+================  =======  =======  =======  =======  ======  ======  ========
+unit              macros   flops    logic    buffers  inv.    other   total
+================  =======  =======  =======  =======  ======  ======  ========
+line cache        2247.2   531.3    474.7    .        62.7    12.6    3328.4
+curve check       .        1607.1   204.9    .        38.1    17.8    1868.0
+evaluator         .        444.7    1201.2   .        109.6   2.1     1757.6
+tile setup        .        389.3    513.9    .        36.1    1.3     940.6
+node store        722.3    4.4      5.4      .        0.5     0.8     733.3
+fill              .        176.1    373.4    .        17.4    1.8     568.7
+lanes (two)       .        157.0    399.0    .        38.1    2.0     596.2
+apb_regs, cdc     .        450.6    63.3     .        26.8    6.9     547.5
+other units       .        125.3    77.9     1.8      37.8    1.6     244.4
+timing repair     .        .        87.9     208.8    98.7    .       395.4
+clock tree        .        .        .        160.5    .       .       160.5
+hold repair       .        .        .        136.1    .       .       136.1
+port buffers      .        .        .        28.3     .       .       28.3
+taps, spares      .        .        .        .        .       158.3   158.3
+total             2969.5   3885.8   3401.7   535.5    465.8   205.0   11463.5
+================  =======  =======  =======  =======  ======  ======  ========
+
+(other: clock gates, taps and spare groups; 54,989 cells and macros.)
+Macros and flops are 60% of it and fixed by the function: every flop is a
+register of the RTL, kept one to one for the proofs, and the curve check's
+flops are the leaf queue's storage. What the layout can move is the 1,050
+um2 of buffers and inverters that repair, the tree and hold added, and
+the logic that synthesis sized for 833 ps.
+
+Synthesis gave 6,868.3 um2 of cells (44,343), the scan swap, taps and spares
+brought the placed design to 11,089.3 um2 with the macros, and the tree and
+repair added 374 um2 more, 3.4%. The placed design stands at 58% of the area
+free of macros and halos, and every window of an 8 x 5 grid at 60 to 66%,
+except the windows beside the node macros (30 to 53%) and the fill's port
+region (33 to 38%), which the placer keeps sparse (picture
+``doc/density_2_1.png``, placement density of the placed 2.1 database).
+
+Outline
+~~~~~~~
+
+The row is 0.27 um and the site 0.054 um, and the die keeps the 1.08 um
+margin of 1.0. At 1.6:1 a die under 16,400 um2 is at most 101.2 um high.
+366 rows give a core 98.82 um high and a die 100.98 um high, and at 1.6:1
+the die is 161.568 um wide, with 2,952 sites in the core:
+
+==========  ====================  =========  ====================  =========
+            die (um)              um2        core (um)             um2
+==========  ====================  =========  ====================  =========
+2.1         172.260 x 108.540     18,697.1   170.100 x 106.380     18,095.2
+3.0         161.568 x 100.980     16,315.1   159.408 x  98.820     15,752.7
+==========  ====================  =========  ====================  =========
+
+The die is 0.5% under the goal and 12.7% under 2.1. The core is 1.613:1,
+within the floorplan check's 0.02 of 1.6. One more row would give
+16,402.5 um2, over the goal. The outline is fixed in
+``flow/gdc_1200_small/outline.mk``, as 1.0's was at RTL freeze, and does not
+follow the netlist.
+
+Utilization is counted as in the floorplan check: the standard cells (taps,
+filler and decap left out) and the macros by their LEF sizes, over the core.
+On this count 2.1 stood at 54.4% from synthesis, 60.7% placed and 62.8%
+routed. 2.1's netlist gives 62.4% in the new core, and at 2.1's growth
+69.8% placed and 72.1% routed. The floorplan check holds the starting
+figure to 59 to 64% and the placed one to 62 to 76%. With the means below
+we expect about 61% from synthesis and 70% routed.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The arrangement of 2.1 derives from the core (``flow/macros.tcl``) and is
+kept, because the data flow that set it is unchanged and every channel and
+pin strip still fits:
+
+* the cache block (four Y and C pairs, 8 um channels, the pairs back to
+  back one site apart) is 49.49 um wide, centred in the middle third
+  (53.14 um), at 56.04 to 105.53 um. Row bank 0 stands flush with the north
+  edge and row bank 1 flush with the south edge;
+* the corridor between the rows is 98.82 - 2 x 33.6 = 31.62 um high
+  (2.1: 39.18). It carries the line cache's lookup, address, read and capture
+  registers (1,081 um2 of cells in 2.1), the conflict logic, the middle stall
+  replicas and the east-west traffic from the fill and tile setup to the
+  lanes. Inside the halos the corridor has 27.62 x 49.49 = 1,367 um2 of rows
+  and the four channels 538 um2, which hold 1,333 um2 of cells at 70%, so
+  the line cache's own 1,081 um2 fit. The rest of the traffic crosses over
+  the macros on M5 to M7, which the macros leave free (they block M1 to M4);
+* each channel is 8 um, 4 um of rows inside the halos, and holds one bank's
+  address, write data, read capture and the hold buffers at its pins. Its
+  load does not change with the outline;
+* the node macros stand flush with the north edge in the west third, 10 um
+  apart, pins east;
+* every macro keeps its 2 um halo, and the 6 um pin-side strips at half
+  density through global placement, for the hold buffers at the inputs.
+
+The units should land where 2.1's placer put them, which follows the data:
+the fill, tile setup and curve check in the west third (the fill's request
+and beat control in the port region at the west pins), the line cache in
+the corridor and channels, the lanes south of the cache block and the
+output packer at the east pins, which sit in the south-east corner. The
+evaluator went north-east in 2.0 and 2.1, unlike the unit sketch of
+`Floorplan`_. Its place is free by reason: it exchanges about 90 signals a
+round with the curve check (33 in, 58 out, `Evaluator ports`_), each from
+and to a flop, against 12,315 cells inside it, so the placer puts its dense
+datapath in the largest free block and a wire of 100 um on the request and
+response costs some 30 ps against a full cycle. Its configuration inputs are
+static while a frame runs. The floorplan therefore holds only the fill's
+port region and leaves the evaluator to the placer.
+
+Pins
+~~~~
+
+Every signal pin keeps its edge, layer, size and place in the order along
+its edge (``flow/gdc_1200_small/floorplan_pins.tcl``). The script reads 2.1's
+pin table, keeps the 0.096 um pitch between neighbours that had it, and
+shrinks only the wider gaps between groups, so that the pins fit the shorter
+edges. The south edge is mapped in two halves about ``clk``, which stays at
+the edge's centre, and the west pins stay 2 um below the node macros:
+
+=======  =====  =====  ===========  ==================  ==================
+edge     pins   layer  pitch (um)   2.1 span (um)       3.0 span (um)
+=======  =====  =====  ===========  ==================  ==================
+west     160    M4     0.096        38.32 to 83.82      34.09 to 76.26
+east     91     M4     0.096        3.76 to 21.90       3.47 to 20.90
+south    105    M5     0.096        1.07 to 165.42      0.99 to 155.16
+=======  =====  =====  ===========  ==================  ==================
+
+(3.0 spans before the pins snap to their tracks, which moves each by at most
+one track.) ``clk`` is at 80.784 um. The floorplan check compares each
+edge's order and layers with 2.1's table, and a check of the abstract
+compares 3.0's LEF with 1.0's, which 2.1's equals.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid of ``flow/pdn.tcl`` derives from the core's origin and is kept. The
+sign-off's feed points stay the area array of 2.1 at 43.2 um, 12 a rail on
+the same M8 and M9 crossings. On the smaller core the last column and row
+lie 23.6 and 6.2 um from the east and north edges (2.1: 33.2 and 13.8). 2.1
+dropped 1.08% at 37.2 mW with the limits' macro powers (1.7 and 0.9 mW). The
+same power on 13% less area raises the current a strap carries by 15%, while
+the farthest cell is nearer a feed point, so we expect 1.0 to 1.3%, under
+the 3% limit. The memory powers are the limits' assumption, so this figure
+is an estimate.
+
+Clock, hold and port region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` still enters at the centre of the south edge. The farthest sink is
+7% nearer the root, so the targets of `Clock tree at 833 ps`_ stand: at most
+278 ps of insertion, 60 ps of skew, the port skew bar and 60 ps of clock
+slew. 2.1 had 260 ps and 23 ps. Hold at the memory inputs comes from the
+memories' typical view (about 50 ps at each corner), which the outline does
+not change, so the pin-side strips stay and hold is repaired with a 10 ps
+margin as in 2.0. The fill's port region is derived from the pins: 17.92 um
+deep at the west edge and 26 um tall, centred on ``src_beat_valid`` and
+``src_req_ready`` wherever the pin script puts them
+(``flow/gdc_1200_small/floorplan_port_region.tcl``).
+
+Stall and broadcast reach
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 2.1 (own stall report, routed) the stall replicas reached their farthest
+ends with +173 to +457 ps at SS and +57 ps or more of hold at FF, and the
+tile-setup broadcast reached the lanes with +79 ps (``beat_step``) and +50 ps
+over all its registers. Every distance shrinks by 6 to 7%, so these can only
+improve if the units land as above, and the stall report of the own checks
+gives them again for 3.0 at both corners. The memory enables' figures rest on
+the typical-only views and are estimates.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The spare grid of `Spare cells`_ is kept: 8 x 5 windows, here 19.93 x
+19.76 um, each with room for cells gets a group, and a window where the
+control units gather gets a second. 2.1 had 53 groups for 1.0% of its logic
+cells, and 3.0, with the same cells and windows, should again have 50 to 56,
+within the check's 0.8 to 1.5%. Scan is 2.1's: nine chains, 1,250 flops on
+each ``clk`` chain and 650 on the ``pclk`` chain. Every clock gate that
+synthesis adds must take ``scan_en`` on its test enable, so that shift
+reaches the flops behind it, and the scan check flushes all nine chains.
+
+Means of area recovery
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  =============  ====================================================
+means                               gain           cost
+==================================  =============  ====================================================
+the outline itself                  50 um2         wires 7% shorter, so less repair; none
+                                    (estimate)
+synthesis clock gating of the 621   96 um2,        211 gates on the tree, more skew to balance; their
+ungated enable flops                0.6-0.8 mW     test enables must be tied to ``scan_en``; a proof with
+                                                   the gating's hints
+sizing down on paths with slack     30-100 um2     setup slack; held to +10 ps at SS; the SLVT share
+(repair's power recovery)                          falls with it
+Vt recovery (SLVT to LVT by slack)  0 um2          setup slack; 2.1 is at 24.76%, 0.24 points under the
+                                                   bar, and leakage falls
+fewer hold buffers by placement     up to 136 um2  the memories' hold is in their view, so little moves;
+                                                   kept in reserve
+halo of 1 um off the pin side       no cell area,  pin access and taps beside the macros
+                                    +500 um2 free
+==================================  =============  ====================================================
+
+The outline and synthesis gating go into the first build, and sizing and Vt
+recovery into its repair, because each is measured cheaply at placement and
+none needs an RTL change. The halo is the second attempt if placement
+overflows, and another arrangement (the cache rows moved west and the
+corridor widened) the third.
+
+What 2.1 took over
+~~~~~~~~~~~~~~~~~~
+
+* SLVT: smaller wires need less SLVT, and any new gate is LVT. The share is
+  held to 25% by the utilization check.
+* Power: the goal stays 40.0 mW. 2.1 gave 37.2 mW, and synthesis gating
+  takes 0.6 to 0.8 mW more, while a denser layout has shorter wires. The
+  memory power (22.5 mW) rests on the typical views and the limits'
+  assumptions, so it is an estimate.
+* Latency and throughput are the RTL's: 9 unstalled cycles and 0.9665 pixels
+  a lane a cycle on the workload.
 
 Test source image
 -----------------
