@@ -45,7 +45,8 @@ hash_files = $(shell { echo $(1); cat $(2); } | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(GDC_SYNTH_SCRIPT) tools/unit_counts.py
 SYNTH_KEY := $(call hash_files,$(RTL_FILES),$(SYNTH_INPUTS))
-FLOORPLAN_INPUTS := $(FLOW_CONFIG_FILES) flow/outline.mk flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+OUTLINE_FRAME ?= flow/outline.mk
+FLOORPLAN_INPUTS := $(FLOW_CONFIG_FILES) $(OUTLINE_FRAME) flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
   flow/scan_swap.tcl flow/rc.tcl tools/tools.mk $(FLOORPLAN_EXTRA)
 FLOORPLAN_KEY := $(call hash_files,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_INPUTS := flow/scan_first.tcl flow/pin_room.tcl flow/scan_stitch.tcl flow/pin_room_release.tcl flow/report_place.tcl flow/spares.tcl $(PLACE_EXTRA)
@@ -102,7 +103,7 @@ $(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
 	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
 	rm -rf $(ORFS_WORK) $(BUILD_DIR)/floorplan
 	mkdir -p $(BUILD_DIR)/floorplan
-	python3 flow/size_core.py $(NETLIST) $(LEFS) --frozen flow/outline.mk -o $(OUTLINE) | tee $(BUILD_DIR)/floorplan/outline.txt
+	python3 flow/size_core.py $(NETLIST) $(LEFS) --frozen $(OUTLINE_FRAME) -o $(OUTLINE) | tee $(BUILD_DIR)/floorplan/outline.txt
 	$(ORFS_MAKE) floorplan
 	touch $@
 
@@ -118,8 +119,10 @@ $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	cat $(BUILD_DIR)/place/timing.rpt | head -20
 	touch $@
 
+FLOORPLAN_CHECK_ARGS ?=
+
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) --outline $(OUTLINE)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) --outline $(OUTLINE) $(FLOORPLAN_CHECK_ARGS)
 
 equivalence: place synth-stages
 	$(EQUIV_CMD) $(BUILD_DIR)/equivalence/proof $(BUILD_DIR)/place/gdc_placed.v \
@@ -466,6 +469,71 @@ views: g1200lp-lef-same
 
 g1200lp-lef-same: $(STAMPS)/views.$(ECO_KEY) g1200lp-views
 	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(G1200LP_BUILD))/final/views/gdc.lef
+endif
+
+# Release 3.0: gdc_1200_small, the area derivative of the 1.2 GHz grade
+# Release 2.1's function (its patches, no RTL change of its own) laid out at
+# 833 ps in the smaller outline of flow/gdc_1200_small/outline.mk, with 2.1's
+# pins on the same edges in the same order. Its stages are the targets above
+# in their own build folder: make gsmall-place, gsmall-eco and so on.
+ifndef GRADE
+GSMALL_BUILD ?= build/gdc_1200_small
+GSMALL_SRC := $(abspath $(GSMALL_BUILD))/src
+GSMALL_PATCHES := eco/eco1_rtl.patch eco/gdc_1200_lp_rtl.patch $(wildcard eco/gdc_1200_small_rtl.patch) eco/eco1_tb.patch
+GSMALL_RTL_FILES := $(addprefix $(GSMALL_BUILD)/src/,$(RTL_FILES))
+GSMALL_SRC_KEY := $(call hash_files,gdc_1200_small,$(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(GSMALL_PATCHES))
+GSMALL_STAMPS := $(abspath $(GSMALL_BUILD))/stamps
+GSMALL_SYNTH_SCRIPT := $(or $(wildcard tools/synth_1200_small.tcl),tools/synth_1200.tcl)
+GSMALL_FLOW_FILES := flow/config.mk flow/gdc_1200/config.mk flow/gdc_1200_lp/config.mk flow/gdc_1200_small/config.mk
+GSMALL_EXTRA = $(filter-out %/config.mk %/outline.mk,$(wildcard flow/gdc_1200_small/$(1)_*))
+GSMALL_UTILIZATION := 59.0 64.0
+GSMALL_PLACED := 62.0 72.0
+GSMALL_VARS = GRADE=gdc_1200_small BUILD=$(GSMALL_BUILD) RTL_FILES='$(GSMALL_RTL_FILES)' \
+  FUNC_SDC=constraints/gdc_1200/func.sdc LAYOUT_SDC=constraints/gdc_1200/layout.sdc \
+  GDC_SYNTH_SCRIPT='tools/synth.tcl tools/synth_1200.tcl $(GSMALL_SYNTH_SCRIPT)' \
+  SYNTH_CMD='$(SYNTH_EXE) $(GSMALL_SYNTH_SCRIPT)' \
+  FLOW_CONFIG=flow/gdc_1200_small/config.mk FLOW_CONFIG_FILES='$(GSMALL_FLOW_FILES)' \
+  OUTLINE_FRAME=flow/gdc_1200_small/outline.mk \
+  FLOORPLAN_EXTRA='flow/outline.mk flow/gdc_1200/floorplan_pin_table.tcl $(call GSMALL_EXTRA,floorplan)' \
+  PLACE_EXTRA='$(call GSMALL_EXTRA,place)' CTS_EXTRA='$(call GSMALL_EXTRA,cts)' \
+  GRT_EXTRA='$(call GSMALL_EXTRA,grt)' ECO_EXTRA='$(call GSMALL_EXTRA,eco)' \
+  SIGNOFF_CONFIG=signoff/gdc_1200_small.toml LATENCY_DESIGN=eco/gdc_1200_small.json PICTURE=doc/layout_3_0.png \
+  STALL_WRITE_GATES=8 UTILIZATION_BAND='$(GSMALL_UTILIZATION)' \
+  FLOORPLAN_CHECK_ARGS='--start-band $(GSMALL_UTILIZATION) --placed-band $(GSMALL_PLACED) \
+    --pin-order flow/gdc_1200/floorplan_pin_table.tcl --pin-frame flow/outline.mk' \
+  SCAN_ON_CHAIN='u_apb_regs.overflow_seen u_apb_regs.idle_last' SCAN_FAULT_NETLIST=$(ECO1_FINAL)/gdc.v
+
+.PHONY: gsmall-src $(addprefix gsmall-,$(G1200_TARGETS)) gsmall-pin-order
+
+gsmall-src: $(GSMALL_STAMPS)/src.$(GSMALL_SRC_KEY)
+
+$(GSMALL_STAMPS)/src.$(GSMALL_SRC_KEY):
+	rm -rf $(GSMALL_SRC) $(GSMALL_STAMPS)/src.*
+	mkdir -p $(GSMALL_SRC) $(GSMALL_STAMPS)
+	cp -r rtl tb $(GSMALL_SRC)/
+	for patch in $(GSMALL_PATCHES); do patch -p1 -s -d $(GSMALL_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(addprefix gsmall-,$(G1200_TARGETS)): gsmall-%: gsmall-src
+	$(MAKE) --no-print-directory $* $(GSMALL_VARS)
+
+gsmall-check-faults: eco1
+
+# The release takes a new place on the SoC: its abstract keeps 1.0's pins,
+# edges and order, at new positions.
+views: gsmall-pin-order
+
+gsmall-pin-order: $(STAMPS)/views.$(ECO_KEY) gsmall-views
+	python3 scripts/lef_pin_order.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(GSMALL_BUILD))/final/views/gdc.lef
+
+# The abstract comparison, once on an abstract with two pins swapped
+.PHONY: gsmall-pin-order-fault
+gsmall-pin-order-fault: $(STAMPS)/views.$(ECO_KEY) gsmall-views
+	mkdir -p $(abspath $(GSMALL_BUILD))/checks/faults
+	python3 tests/faults/lef_pin_swap.py $(abspath $(GSMALL_BUILD))/final/views/gdc.lef \
+	  $(abspath $(GSMALL_BUILD))/checks/faults/pin_swap.lef
+	! python3 scripts/lef_pin_order.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(GSMALL_BUILD))/checks/faults/pin_swap.lef
+	@echo "the abstract comparison failed on its broken input"
 endif
 
 # Unit benches, the project's own checks and continuous integration

@@ -2256,9 +2256,9 @@ total             2969.5   3885.8   3401.7   535.5    465.8   205.0   11463.5
 (other: clock gates, taps and spare groups; 54,989 cells and macros.)
 Macros and flops are 60% of it and fixed by the function: every flop is a
 register of the RTL, kept one to one for the proofs, and the curve check's
-flops are the leaf queue's storage. What the layout can move is the 1,050
-um2 of buffers and inverters that repair, the tree and hold added, and
-the logic that synthesis sized for 833 ps.
+flops are the leaf queue's storage. What the layout can move is the 720 um2
+that repair (395), the tree (161), hold (136) and the port buffers (28)
+added, and the logic that synthesis sized for 833 ps.
 
 Synthesis gave 6,868.3 um2 of cells (44,343), the scan swap, taps and spares
 brought the placed design to 11,089.3 um2 with the macros, and the tree and
@@ -2292,10 +2292,17 @@ follow the netlist.
 Utilization is counted as in the floorplan check: the standard cells (taps,
 filler and decap left out) and the macros by their LEF sizes, over the core.
 On this count 2.1 stood at 54.4% from synthesis, 60.7% placed and 62.8%
-routed. 2.1's netlist gives 62.4% in the new core, and at 2.1's growth
-69.8% placed and 72.1% routed. The floorplan check holds the starting
-figure to 59 to 64% and the placed one to 62 to 76%. With the means below
-we expect about 61% from synthesis and 70% routed.
+routed. The 54% of releases 1.0 to 2.1 was the rule that sized their core at
+RTL freeze. 3.0's core is set by the slot instead, so that rule cannot hold
+(at 54% 2.1's netlist needs 18,218 um2 of core), and the floorplan check
+holds 3.0 to a band derived from the slot. 2.1's netlist gives 62.4% in the
+new core, and at 2.1's growth 69.8% placed and 72.1% routed, which is 70.1%
+and 73.3% of the area free of macros and halos (11,575 um2). The starting
+band is 59 to 64%: above 64% the routed design would pass 74%, beyond what
+we have routed on this kit, and below 59% a smaller die would have been
+possible. The placed band is 62 to 72%. Before the outline was frozen, 2.1's
+netlist was placed and routed in it (run *gsmall-a*, run record *Area
+derivative*), to see that these figures hold.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -2313,22 +2320,31 @@ pin strip still fits:
   registers (1,081 um2 of cells in 2.1), the conflict logic, the middle stall
   replicas and the east-west traffic from the fill and tile setup to the
   lanes. Inside the halos the corridor has 27.62 x 49.49 = 1,367 um2 of rows
-  and the four channels 538 um2, which hold 1,333 um2 of cells at 70%, so
-  the line cache's own 1,081 um2 fit. The rest of the traffic crosses over
-  the macros on M5 to M7, which the macros leave free (they block M1 to M4);
+  and the four channels 538 um2. Through global placement the two facing
+  pin strips of each channel cover its 4 um of rows at half density, so
+  corridor and channels hold 957 + 269 = 1,226 um2 of cells at 70%, and the
+  line cache's own 1,081 um2 would take 88% of it. The placer therefore
+  spreads part of the line cache beyond the block, and the floorplan check
+  holds every pin strip under 65%. The macros block M1 to M4, so the traffic
+  that crosses them runs east to west on M6 alone (M5 carries the supply
+  straps there at 2.16 um), and M6 is the layer to watch at global route;
 * each channel is 8 um, 4 um of rows inside the halos, and holds one bank's
   address, write data, read capture and the hold buffers at its pins. Its
   load does not change with the outline;
 * the node macros stand flush with the north edge in the west third, 10 um
-  apart, pins east;
+  apart, pins east, at x = 1.08 and 27.80 um. The pin edge of ``u_ram1``
+  is at 44.52 um, 11.5 um from the cache block (2.1: 16.9 um), which leaves
+  7.5 um of rows beside it;
 * every macro keeps its 2 um halo, and the 6 um pin-side strips at half
   density through global placement, for the hold buffers at the inputs.
 
 The units should land where 2.1's placer put them, which follows the data:
 the fill, tile setup and curve check in the west third (the fill's request
-and beat control in the port region at the west pins), the line cache in
-the corridor and channels, the lanes south of the cache block and the
-output packer at the east pins, which sit in the south-east corner. The
+and beat control in the port region at the west pins, tile setup in its
+south-west), the line cache in the corridor and channels, the lanes at the
+east end of the south cache row and beyond it, and the output packer at the
+east pins, which sit in the south-east corner. The tile-setup broadcast to
+the lanes therefore crosses about 60 um, under the south cache row. The
 evaluator went north-east in 2.0 and 2.1, unlike the unit sketch of
 `Floorplan`_. Its place is free by reason: it exchanges about 90 signals a
 round with the curve check (33 in, 58 out, `Evaluator ports`_), each from
@@ -2359,7 +2375,8 @@ south    105    M5     0.096        1.07 to 165.42      0.99 to 155.16
 (3.0 spans before the pins snap to their tracks, which moves each by at most
 one track.) ``clk`` is at 80.784 um. The floorplan check compares each
 edge's order and layers with 2.1's table, and a check of the abstract
-compares 3.0's LEF with 1.0's, which 2.1's equals.
+compares 3.0's LEF with 1.0's, which 2.1's equals, by edge, layer and order
+alone, since every coordinate moves.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
@@ -2367,12 +2384,12 @@ Power grid and drop
 The grid of ``flow/pdn.tcl`` derives from the core's origin and is kept. The
 sign-off's feed points stay the area array of 2.1 at 43.2 um, 12 a rail on
 the same M8 and M9 crossings. On the smaller core the last column and row
-lie 23.6 and 6.2 um from the east and north edges (2.1: 33.2 and 13.8). 2.1
+lie 23.6 and 6.2 um from the east and north core edges (2.1: 34.3 and 13.8). 2.1
 dropped 1.08% at 37.2 mW with the limits' macro powers (1.7 and 0.9 mW). The
 same power on 13% less area raises the current a strap carries by 15%, while
 the farthest cell is nearer a feed point, so we expect 1.0 to 1.3%, under
-the 3% limit. The memory powers are the limits' assumption, so this figure
-is an estimate.
+the 3% limit, and 1.34% even at the 40 mW goal. The memory powers are the
+limits' assumption, so this figure is an estimate.
 
 Clock, hold and port region
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2381,9 +2398,12 @@ Clock, hold and port region
 7% nearer the root, so the targets of `Clock tree at 833 ps`_ stand: at most
 278 ps of insertion, 60 ps of skew, the port skew bar and 60 ps of clock
 slew. 2.1 had 260 ps and 23 ps. Hold at the memory inputs comes from the
-memories' typical view (about 50 ps at each corner), which the outline does
-not change, so the pin-side strips stay and hold is repaired with a 10 ps
-margin as in 2.0. The fill's port region is derived from the pins: 17.92 um
+memories' one typical view, which the flow applies at both corners (about
+50 ps), so every hold figure at a memory pin is an estimate. The outline
+does not change it, so the pin-side strips stay and hold is repaired with a
+10 ps margin as in 2.0. In 2.1 the write data pins had +14.1 ps at FF, so a
+new tree can take the few picoseconds above the margin; the ECO stage
+brings every end back to 8 ps. The fill's port region is derived from the pins: 17.92 um
 deep at the west edge and 26 um tall, centred on ``src_beat_valid`` and
 ``src_req_ready`` wherever the pin script puts them
 (``flow/gdc_1200_small/floorplan_port_region.tcl``).
@@ -2407,9 +2427,10 @@ The spare grid of `Spare cells`_ is kept: 8 x 5 windows, here 19.93 x
 control units gather gets a second. 2.1 had 53 groups for 1.0% of its logic
 cells, and 3.0, with the same cells and windows, should again have 50 to 56,
 within the check's 0.8 to 1.5%. Scan is 2.1's: nine chains, 1,250 flops on
-each ``clk`` chain and 650 on the ``pclk`` chain. Every clock gate that
-synthesis adds must take ``scan_en`` on its test enable, so that shift
-reaches the flops behind it, and the scan check flushes all nine chains.
+each ``clk`` chain and 650 on the ``pclk`` chain, and the scan check
+flushes all nine. Every clock gate is a ``clock_gate`` instance of the RTL
+with ``scan_en`` on its test enable, because synthesis gating is set aside
+(below).
 
 Means of area recovery
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2419,9 +2440,9 @@ means                               gain           cost
 ==================================  =============  ====================================================
 the outline itself                  50 um2         wires 7% shorter, so less repair; none
                                     (estimate)
-synthesis clock gating of the 621   96 um2,        211 gates on the tree, more skew to balance; their
-ungated enable flops                0.6-0.8 mW     test enables must be tied to ``scan_en``; a proof with
-                                                   the gating's hints
+synthesis clock gating of the 621   90 um2,        tried in synthesis and set aside: 211 gates, 194 of
+ungated enable flops                0.6-0.8 mW     them behind the RTL's gates, test enables tied low,
+                                                   six fill enables 14 to 66 ps late at the west ports
 sizing down on paths with slack     30-100 um2     setup slack; held to +10 ps at SS; the SLVT share
 (repair's power recovery)                          falls with it
 Vt recovery (SLVT to LVT by slack)  0 um2          setup slack; 2.1 is at 24.76%, 0.24 points under the
@@ -2429,22 +2450,28 @@ Vt recovery (SLVT to LVT by slack)  0 um2          setup slack; 2.1 is at 24.76%
 fewer hold buffers by placement     up to 136 um2  the memories' hold is in their view, so little moves;
                                                    kept in reserve
 halo of 1 um off the pin side       no cell area,  pin access and taps beside the macros
-                                    +500 um2 free
+                                    +290 um2 free
 ==================================  =============  ====================================================
 
-The outline and synthesis gating go into the first build, and sizing and Vt
-recovery into its repair, because each is measured cheaply at placement and
-none needs an RTL change. The halo is the second attempt if placement
-overflows, and another arrangement (the cache rows moved west and the
-corridor widened) the third.
+Synthesis gating was tried first, in synthesis alone. It inferred 211 gates
+for 1.31% less cell area, but it gated mostly flops already behind the RTL's
+gates, tied every test enable low, so that shift would stop behind them, and
+put six enables of the fill, on the west port paths, 14 to 66 ps late. Its
+gain is 0.6% of the core, so it is set aside. The first build is therefore
+2.1's netlist in the new outline. Sizing and Vt recovery are held in reserve
+for its repair. The halo is the second attempt if global routing overflows,
+and another arrangement (the cache rows moved west and the corridor widened)
+the third.
 
 What 2.1 took over
 ~~~~~~~~~~~~~~~~~~
 
-* SLVT: smaller wires need less SLVT, and any new gate is LVT. The share is
-  held to 25% by the utilization check.
-* Power: the goal stays 40.0 mW. 2.1 gave 37.2 mW, and synthesis gating
-  takes 0.6 to 0.8 mW more, while a denser layout has shorter wires. The
+* SLVT: 2.1 stood at 24.76%, 132 cells under the bar. Shorter wires need
+  less SLVT, but the repair of a new layout draws its share anew, so the
+  share is measured after routing by the utilization check, and Vt recovery
+  on paths with slack is the means if it passes 25%.
+* Power: the goal stays 40.0 mW. 2.1 gave 37.2 mW, and a denser layout has
+  shorter wires. The
   memory power (22.5 mW) rests on the typical views and the limits'
   assumptions, so it is an estimate.
 * Latency and throughput are the RTL's: 9 unstalled cycles and 0.9665 pixels

@@ -300,6 +300,63 @@ def check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root):
           f"against {other_groups} in {other_windows} (at least {SPARE_DENSER} times)")
 
 
+def edge_of(x, y, width, height, margin):
+    if x <= margin:
+        return "west"
+    if x >= width - margin:
+        return "east"
+    if y <= margin:
+        return "south"
+    if y >= height - margin:
+        return "north"
+    return None
+
+
+def check_pin_order(design, table, frame, check):
+    """Every signal pin on the edge it had in the table, in the same order along it."""
+    if not frame:
+        sys.exit("check_floorplan: FAIL: --pin-order needs --pin-frame")
+    die = make_variables(frame).get("DIE_AREA", "").split()
+    if len(die) != 4:
+        sys.exit(f"check_floorplan: FAIL: {frame} has no DIE_AREA")
+    old_width, old_height = float(die[2]), float(die[3])
+    pattern = re.compile(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\}")
+    reference = {}
+    for line in open(table):
+        if not line.startswith("place_pin"):
+            continue
+        match = pattern.match(line)
+        if not match:
+            sys.exit(f"check_floorplan: FAIL: cannot read '{line.strip()}' in {table}")
+        x, y = float(match.group(3)), float(match.group(4))
+        edge = edge_of(x, y, old_width, old_height, 0.5)
+        reference.setdefault(edge, []).append((x if edge in ("south", "north") else y, match.group(1), match.group(2)))
+    if not reference:
+        sys.exit(f"check_floorplan: FAIL: no pins in {table}")
+    unit = design.units
+    width, height = design.die[2] / unit, design.die[3] / unit
+    current = {}
+    for name, (layer, place, use) in design.pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        if place is None:
+            check(False, f"pin {name} is placed")
+            continue
+        x, y = place[0] / unit, place[1] / unit
+        edge = edge_of(x, y, width, height, 0.5)
+        current.setdefault(edge, []).append((x if edge in ("south", "north") else y, name, layer))
+    for edge in sorted(set(reference) | set(current), key=str):
+        old = [(n, l) for _, n, l in sorted(reference.get(edge, []))]
+        new = [(n, l) for _, n, l in sorted(current.get(edge, []))]
+        first = next((i for i, (a, b) in enumerate(zip(old, new)) if a != b), None)
+        if first is None and len(old) != len(new):
+            first = min(len(old), len(new))
+        detail = "" if first is None else (
+            f" (first difference at {first}: {old[first] if first < len(old) else '-'} "
+            f"against {new[first] if first < len(new) else '-'})")
+        check(first is None, f"{edge} edge: {len(new)} pins in the table's order and layers{detail}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -307,9 +364,16 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    parser.add_argument("--start-band", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="starting utilization band in percent, in place of 54% +- 0.5%")
+    parser.add_argument("--placed-band", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="placed utilization band in percent, in place of 54 to 75%")
+    parser.add_argument("--pin-order", metavar="TABLE",
+                        help="pin table of an earlier release whose edge and order the pins must keep")
+    parser.add_argument("--pin-frame", metavar="OUTLINE", help="the outline that the pin table was made in")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.config, args.outline):
+    for path in (args.def_file, args.config, args.outline) + tuple(p for p in (args.pin_order, args.pin_frame) if p):
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: FAIL: missing input {path}")
 
@@ -343,8 +407,13 @@ def main():
     check(match is not None, "outline records the synthesized area")
     if match:
         start = (float(match.group(1)) + float(match.group(2))) / (core_width * core_height)
-        check(abs(start - UTILIZATION) < 0.005,
-              f"starting utilization {start * 100:.1f}% (cells and macros over the core)")
+        if args.start_band:
+            check(args.start_band[0] / 100 <= start <= args.start_band[1] / 100,
+                  f"starting utilization {start * 100:.1f}% (cells and macros over the core, "
+                  f"band {args.start_band[0]:.1f} to {args.start_band[1]:.1f}%)")
+        else:
+            check(abs(start - UTILIZATION) < 0.005,
+                  f"starting utilization {start * 100:.1f}% (cells and macros over the core)")
 
     # Placed utilization, without taps and fill
     cell_area = 0.0
@@ -363,7 +432,9 @@ def main():
             cell_area += width * height
     check(not unplaced, f"every instance placed ({len(unplaced)} not)")
     placed = (cell_area + macro_area) / (core_width * core_height)
-    check(UTILIZATION <= placed <= 0.75, f"placed utilization {placed * 100:.1f}%")
+    placed_low, placed_high = (b / 100 for b in args.placed_band) if args.placed_band else (UTILIZATION, 0.75)
+    check(placed_low <= placed <= placed_high, f"placed utilization {placed * 100:.1f}% "
+          f"(band {placed_low * 100:.1f} to {placed_high * 100:.1f}%)")
 
     # Macros
     macros = {name: (master, place) for name, (master, place) in design.components.items()
@@ -464,6 +535,8 @@ def main():
             check(False, f"pin {name} on the {side} edge, expected {wanted}")
         if layer in ("M8", "M9"):
             check(False, f"signal pin {name} on {layer}")
+    if args.pin_order:
+        check_pin_order(design, args.pin_order, args.pin_frame, check)
     if "clk" in design.pins and design.pins["clk"][1]:
         center = design.pins["clk"][1][0] / unit
         check(abs(center - die[2] / 2) < 1.0, f"clk at {center:.2f} um, the south edge's center")

@@ -57,9 +57,11 @@ reset-check: $(CELL_MODELS) | $(CHECKS_AFTER)
 	  --simulator '$(CHECK_SIM_GATES)' --work $(CHECKS_DIR)/reset_layout \
 	  --core-reset-ns $(CORE_RESET_NS) --apb-reset-ns $(APB_RESET_NS)
 
+UTILIZATION_BAND ?=
+
 utilization-check: | $(CHECKS_AFTER)
 	python3 scripts/utilization_check.py --netlist $(SYNTH_NETLIST) --def $(LAYOUT_DEF) \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(if $(UTILIZATION_BAND),--band $(UTILIZATION_BAND))
 
 latency-check:
 	python3 scripts/latency_check.py --design $(LATENCY_DESIGN) --root . \
@@ -88,7 +90,7 @@ check-faults: $(CELL_MODELS) | $(CHECKS_AFTER)
 	  --core-reset-ns $(CORE_RESET_NS) --apb-reset-ns $(APB_RESET_NS)
 	python3 tests/faults/slvt_swap.py $(LAYOUT_DEF) $(FAULTS_DIR)/slvt_swap.def
 	! python3 scripts/utilization_check.py --netlist $(SYNTH_NETLIST) --def $(FAULTS_DIR)/slvt_swap.def \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(if $(UTILIZATION_BAND),--band $(UTILIZATION_BAND))
 	python3 tests/faults/memory_enable_cut.py $(LAYOUT_DEF) $(FAULTS_DIR)/memory_enable_cut.def
 	! PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/stall_report.py --timer '$(CHECK_TIMER)' \
 	  --script scripts/stall_report.tcl --platform $(PLATFORM_DIR) \
@@ -104,5 +106,8 @@ check-faults: $(CELL_MODELS) | $(CHECKS_AFTER)
 	  --simulator 'python3 $(ROOT)/tests/faults/latency_over.py {files} {top}' --work $(FAULTS_DIR)/latency
 	python3 tests/faults/spares_west_gone.py $(PLACED_DEF) $(FAULTS_DIR)/spares_west_gone.def
 	! python3 scripts/check_floorplan.py --def $(FAULTS_DIR)/spares_west_gone.def --config $(FLOW_CONFIG) \
-	  --outline $(OUTLINE)
+	  --outline $(OUTLINE) $(FLOORPLAN_CHECK_ARGS)
+	$(if $(findstring --pin-order,$(FLOORPLAN_CHECK_ARGS)),python3 tests/faults/def_pin_swap.py $(PLACED_DEF) $(FAULTS_DIR)/def_pin_swap.def)
+	$(if $(findstring --pin-order,$(FLOORPLAN_CHECK_ARGS)),! python3 scripts/check_floorplan.py --def $(FAULTS_DIR)/def_pin_swap.def \
+	  --config $(FLOW_CONFIG) --outline $(OUTLINE) $(FLOORPLAN_CHECK_ARGS))
 	@echo "every check failed on its broken input"

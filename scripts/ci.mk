@@ -5,7 +5,7 @@ CI_SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
 CI_FUNCTION_THREADS ?= $(THREADS)
 CI_LAYOUT_THREADS ?= 4
 CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence early \
-  g1200lp-place g1200lp-check-floorplan g1200lp-equivalence g1200lp-early
+  gsmall-place gsmall-check-floorplan gsmall-equivalence gsmall-early
 CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1 \
   unit-cache-ram unit-cache-ram-fault function-signoff-g1200 function-signoff-g1200lp \
   unit-eval-gates unit-eval-gates-fault patch-mutants-g1200lp
@@ -88,13 +88,14 @@ ECO1_CHECK_VARS = CHECKS_AFTER=eco1 CHECKS_DIR=$(ECO1_DIR)/checks FINAL_DEF=$(EC
   FINAL_NETLIST=$(ECO1_FINAL)/gdc.v FINAL_SPEF=$(ECO1_FINAL)/gdc.spef SYNTH_NETLIST=$(ECO1_DIR)/synth/gdc.v \
   LATENCY_DESIGN=eco/design.json
 
-.PHONY: signoff signoff-eco1 signoff-g1200 signoff-g1200lp
+.PHONY: signoff signoff-eco1 signoff-g1200 signoff-g1200lp signoff-gsmall
 signoff: final views
 	$(MAKE) --no-print-directory own-checks CHECKS_AFTER=final
 	signoff run signoff/gdc.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-g1200
 	$(MAKE) --no-print-directory signoff-g1200lp
+	$(MAKE) --no-print-directory signoff-gsmall
 
 signoff-eco1: eco1-views eco1-synth eco1-src
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
@@ -107,3 +108,7 @@ signoff-g1200: g1200-eco g1200-views g1200-lef-same
 signoff-g1200lp: g1200lp-eco g1200lp-views g1200lp-lef-same
 	$(MAKE) --no-print-directory g1200lp-own-checks CHECKS_AFTER=eco
 	signoff run signoff/gdc_1200_lp.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-gsmall: gsmall-eco gsmall-views gsmall-pin-order gsmall-pin-order-fault
+	$(MAKE) --no-print-directory gsmall-own-checks CHECKS_AFTER=eco
+	signoff run signoff/gdc_1200_small.toml -j $(THREADS) $(SIGNOFF_ARGS)

@@ -87,7 +87,15 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--band", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="utilization band at the floorplan in percent, in place of 54% +- 0.5%")
     args = parser.parse_args()
+    if args.band:
+        low, high = args.band[0] / 100, args.band[1] / 100
+        band_text = f"{args.band[0]:.1f} to {args.band[1]:.1f}%"
+    else:
+        low, high = UTILIZATION - TOLERANCE, UTILIZATION + TOLERANCE
+        band_text = f"{UTILIZATION:.0%} +- {TOLERANCE:.1%}"
 
     for path in [args.netlist, args.def_path] + args.lef:
         if not os.path.isfile(path):
@@ -128,11 +136,10 @@ def main():
     print(f"synthesized cells {cell_area:.1f} um2, macros {macro_area:.1f} um2")
     print(f"{'figure':<34} {'value':>8} {'limit':>14}  result")
     faults = []
-    result = "ok" if abs(utilization - UTILIZATION) <= TOLERANCE else "FAIL"
+    result = "ok" if low - 1e-9 <= utilization <= high + 1e-9 else "FAIL"
     if result != "ok":
-        faults.append(f"utilization {utilization:.2%} is not within {TOLERANCE:.1%} of {UTILIZATION:.0%}")
-    print(f"{'utilization at the floorplan':<34} {utilization:>8.2%} "
-          f"{f'{UTILIZATION:.0%} +- {TOLERANCE:.1%}':>14}  {result}")
+        faults.append(f"utilization {utilization:.2%} is not within {band_text}")
+    print(f"{'utilization at the floorplan':<34} {utilization:>8.2%} {band_text:>14}  {result}")
     result = "ok" if share <= SLVT_LIMIT else "FAIL"
     if result != "ok":
         faults.append(f"{slvt} of {len(cells)} placed cells ({share:.2%}) are SLVT")

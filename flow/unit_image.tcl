@@ -1,0 +1,122 @@
+# Layout picture with the standard cells coloured by unit
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef} {
+  read_lef $platform/lef/$lef
+}
+read_def $::env(GDC_DEF)
+
+# A failed write is only a warning in the GUI, so the old picture is
+# removed first and its absence afterwards stops the run.
+file delete -force $::env(GDC_IMAGE)
+
+gui::show {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set west [expr {[$die xMin] / $units}]
+  set east [expr {[$die xMax] / $units}]
+  set south [expr {[$die yMin] / $units}]
+  set north [expr {[$die yMax] / $units}]
+
+  # Routing, supply mesh and fill hidden
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+
+  # Unit colours
+  # The GUI has eight highlight groups with fixed colours, so the small
+  # units share a group. Neighbouring units are kept off the similar pairs
+  # (green and dark green, magenta and dark magenta).
+  set groups {
+    0 green   {u_proj_eval}
+    1 yellow  {u_curve_check}
+    2 cyan    {u_line_cache}
+    3 magenta {u_cdc u_apb_regs}
+    4 red     {g_lane[0] g_lane[1]}
+    5 #008000 {u_fill}
+    6 #800080 {u_tile_setup}
+    7 blue    {u_out_pack u_tile_sched u_node_store}
+  }
+  foreach {group color members} $groups {
+    set group_color($group) $color
+    set group_units($group) [join $members " "]
+    set count($group) 0
+    foreach unit $members {
+      set unit_group($unit) $group
+    }
+  }
+
+  # Cells by unit
+  # A cell's unit is the first part of its name. The clock tree, repair
+  # buffers, taps and spares sit at the top level and stay grey.
+  set others 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    set unit [string map {\\ ""} [lindex [split $name .] 0]]
+    if {![info exists unit_group($unit)]} {
+      incr others
+      continue
+    }
+    gui::highlight_inst $name $unit_group($unit)
+    incr count($unit_group($unit))
+  }
+  foreach {group color members} $groups {
+    puts [format "Group %d %-8s %6d cells  %s" $group $color $count($group) $group_units($group)]
+  }
+  puts [format "Grey             %6d cells" $others]
+
+  # Macros by bank name
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set bank [$inst getName]
+    regexp {u_(?:bank_)?(\w+)\.u_macro$} $bank -> bank
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / (2 * $units)}]
+    set y [expr {([$box yMin] + [$box yMax]) / (2 * $units)}]
+    gui::add_label $x $y $bank center black 16
+  }
+
+  # Legend
+  # It goes in a strip below the die, so the layout keeps the scale of the
+  # plain layout picture. The longest entries go in the wider right-hand
+  # column.
+  set legend {
+    0 1 7
+    2 5 3
+    6 - 4
+  }
+  set margin 6
+  set columns [list $west [expr {$west + 0.3 * ($east - $west)}] [expr {$west + 0.57 * ($east - $west)}]]
+  set row 4
+  set index 0
+  foreach group $legend {
+    if {$group eq "-"} {
+      set text "other cells"
+      set color #a0a0a0
+    } else {
+      set text $group_units($group)
+      set color $group_color($group)
+    }
+    set x [lindex $columns [expr {$index % 3}]]
+    set y [expr {$south - $margin - ($index / 3) * $row}]
+    gui::add_label $x $y "\u2588\u2588 $text" "left center" $color 14
+    incr index
+  }
+  set bottom [expr {$south - $margin - ($index / 3) * $row}]
+
+  # Title
+  set top [expr {$north + $margin}]
+  if {[info exists ::env(GDC_TITLE)]} {
+    gui::add_label $west [expr {$north + 3}] $::env(GDC_TITLE) "left center" white 14
+    set top [expr {$north + $margin + 1}]
+  }
+
+  save_image -width 1000 \
+    -area [list [expr {$west - $margin}] $bottom [expr {$east + $margin}] $top] \
+    $::env(GDC_IMAGE)
+  if {![file exists $::env(GDC_IMAGE)]} {
+    error "No picture written to $::env(GDC_IMAGE)"
+  }
+} false
