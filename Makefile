@@ -198,11 +198,22 @@ $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	touch $@
 
 # Small layout picture for the documents
-.PHONY: picture
+.PHONY: picture density-picture
+PICTURE_SCRIPT ?= flow/layout_image.tcl
+
 picture: final
 	PLATFORM_DIR=$(PLATFORM_DIR) GDC_DEF=$(BUILD_DIR)/final/gdc.def GDC_IMAGE=$(ROOT)/$(PICTURE) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl > $(BUILD_DIR)/final/image.log 2>&1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(PICTURE_SCRIPT) > $(BUILD_DIR)/final/image.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/final/image.log; exit 1; }
+
+# Placement density of the placed design, with its table by window
+DENSITY_PICTURE ?= $(BUILD_DIR)/place/density.png
+
+density-picture: place
+	PLATFORM_DIR=$(PLATFORM_DIR) GDC_DEF=$(PLACED_DEF) GDC_IMAGE=$(abspath $(DENSITY_PICTURE)) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/density_image.tcl > $(BUILD_DIR)/place/density.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/place/density.log; exit 1; }
+	grep -v '^\[' $(BUILD_DIR)/place/density.log | tail -12
 
 # The same picture of release 1.1, with the spares that ECO 1 uses
 .PHONY: picture-eco1
@@ -386,7 +397,7 @@ G1200_VARS = GRADE=gdc_1200 BUILD=$(G1200_BUILD) RTL_FILES='$(G1200_RTL_FILES)' 
   SCAN_ON_CHAIN='u_apb_regs.overflow_seen u_apb_regs.idle_last' SCAN_FAULT_NETLIST=$(ECO1_FINAL)/gdc.v
 
 G1200_TARGETS := synth synth-stages floorplan place check-floorplan equivalence early cts grt route final eco \
-  views picture own-checks check-faults
+  views picture density-picture own-checks check-faults
 .PHONY: g1200-src $(addprefix g1200-,$(G1200_TARGETS)) g1200-lef-same
 
 g1200-src: $(G1200_STAMPS)/src.$(G1200_SRC_KEY)
@@ -498,6 +509,7 @@ GSMALL_VARS = GRADE=gdc_1200_small BUILD=$(GSMALL_BUILD) RTL_FILES='$(GSMALL_RTL
   PLACE_EXTRA='$(call GSMALL_EXTRA,place)' CTS_EXTRA='$(call GSMALL_EXTRA,cts)' \
   GRT_EXTRA='$(call GSMALL_EXTRA,grt)' ECO_EXTRA='$(call GSMALL_EXTRA,eco)' \
   SIGNOFF_CONFIG=signoff/gdc_1200_small.toml LATENCY_DESIGN=eco/gdc_1200_small.json PICTURE=doc/layout_3_0.png \
+  PICTURE_SCRIPT=flow/unit_image.tcl DENSITY_PICTURE=doc/density_3_0.png \
   STALL_WRITE_GATES=8 UTILIZATION_BAND='$(GSMALL_UTILIZATION)' \
   FLOORPLAN_CHECK_ARGS='--start-band $(GSMALL_UTILIZATION) --placed-band $(GSMALL_PLACED) \
     --pin-order flow/gdc_1200/floorplan_pin_table.tcl --pin-frame flow/outline.mk' \

@@ -245,15 +245,15 @@ and the SLVT share.
 finding   severity  failing case                                                fix, or reason for none                             covering test or run
 ========  ========  ==========================================================  ==================================================  ==========================================
 P1        high      Each cache macro's write clock was tied to ``clk``, and     The write clock goes through a ``clock_gate``       unit bench ``cache_ram`` (write clock
-                    its view charges 1.345 pJ on every edge, so 23 mW of 2.0's  enabled by the write and forced on in scan shift.  check, and its fault case on 2.0's
-                    65.2 mW served no write (releases 1.0, 1.1 and 2.0 keep                                                          wrapper); run *lp-a*: 41.8 mW; sign-off
+                    its view charges 1.345 pJ on every edge, so 23 mW of 2.0's  enabled by the write and forced on in scan shift.   check, and its fault case on 2.0's
+                    65.2 mW served no write (releases 1.0, 1.1 and 2.0 keep                                                         wrapper); run *lp-a*: 41.8 mW; sign-off
                     this).                                                                                                          power of the release
-Q1        high      An ICGx1 cannot drive a macro's 25 fF clock pin (290 ps of  The tree builder puts a buffer behind every gate   flow timer on run *lp-c*; sign-off
-                    slew at SS), and the plan both balanced the write pins and  and balances the macro pin as a sink: write       clocks and slack of the release
+Q1        high      An ICGx1 cannot drive a macro's 25 fF clock pin (290 ps of  The tree builder puts a buffer behind every gate    flow timer on run *lp-c*; sign-off
+                    slew at SS), and the plan both balanced the write pins and  and balances the macro pin as a sink: write         clocks and slack of the release
                     gave them a hold loss of the gate's delay.                  clocks at 277 to 292 ps at SS against a 261 ps
                                                                                 mean, hold at the write pins +14.1 ps at FF.
 Q2        medium    Holding the evaluator's registers saves only their clock    Run *lp-b* measured 2.2 mW. The operand selects     runs *lp-b* and *lp-d*; sign-off power
-                    pins (at most 1.2 mW). The ring and the step counters keep  and CORDIC steps come from registers that are      of the release
+                    pins (at most 1.2 mW). The ring and the step counters keep  and CORDIC steps come from registers that are       of the release
                     switching the operand selects and CORDIC shifts, so the     zero while idle (2.2 mW more in *lp-d*).
                     4 to 5.5 mW were not supported.
 Q3        medium    The reserve could not cover a shortfall: synthesis gating   Both means are set aside with their reason. The     run *lp-d*: 37.2 mW, a margin of 2.8 mW
@@ -265,4 +265,50 @@ Q4        low       The requirements ask the stall to reach every memory        
                     saying so.                                                  and the stall report shows them as exempt.          write registers 8 of 8; its fault case
 Q5        low       ``u_gate_data`` clocks over 400 flops, so its clock pin is  The plan gives the gate's place in the tree and     flow timer on run *lp-c*: +212 ps setup
                     about 120 ps ahead of its sinks, not 20 to 40 ps.           its measured enable slack.                          at SS, +165 ps hold at FF
+========  ========  ==========================================================  ==================================================  ==========================================
+
+Area derivative (release 3.0)
+-----------------------------
+
+The plan of the release (*Mousehole-GDC specification*, Area derivative
+(release 3.0)) was reviewed by a reviewer who had no part in it and saw only
+the requirements, *Mousehole-GDC interface* and the plan. The reviewer worked
+the outline arithmetic, the pin spans of each edge, the corridor and channels
+at the new density, the reach of the stall and the broadcast, the drop with
+the kept feed points, hold at the memory pins, the SLVT count, the scan
+chains and the utilization count. The outline (366 rows, the largest at
+1.6:1 in the slot), the pin fit (15.3, 8.7 and 10.0 um needed against 42.2,
+17.4 and 154.2 um given) and the drop held. The review ran beside the first
+layout run, whose database the findings did not change.
+
+========  ========  ==========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                fix, or reason for none                             covering test or run
+========  ========  ==========================================================  ==================================================  ==========================================
+R1        high      The floorplan check's 54% +- 0.5% was replaced by a band    The plan derives the band from the slot and says    floorplan check and utilization check
+                    of 59 to 64% with no reason given; at 54% 2.1's netlist     why 54% cannot hold.                                of run gsmall-a: 62.45%
+                    needs 18,218 um2 of core.
+R2        high      The means removed 176 to 246 um2, so 70% routed was not     The plan gives the free-area figures and the        run gsmall-a: 69.7% placed, 71.6%
+                    credible, and a placed band to 76% guarded nothing.         placed band is 62 to 72%; 2.1's netlist was         routed, no overflow at detailed route
+                                                                                placed and routed in the outline first.
+R3        medium    The channels' pin strips cover their rows at half density,  The plan gives 1,226 um2 and says that the line     run gsmall-a: pin strips 35 to 53% full,
+                    so corridor and channels hold 1,226 um2, not 1,333, and     cache spreads beyond the block; M6 is named as      M6 51.8% used, 0 router violations
+                    only M6 crosses the macros east to west.                    the layer to watch.
+R4        medium    "Lanes south of the cache block" is impossible with the     The plan places the lanes east of the south row     own stall report of run gsmall-a:
+                    south row flush with the edge, and the broadcast crosses    and gives the broadcast's length; the stall report  beat_step +64 ps, all registers +34 ps
+                    the block.                                                  measures it.                                        at SS
+R5        high      Synthesis gating can put port-path registers behind an      Gating is set aside: in the trial six fill enables  synthesis trial of the run record
+                    ICG, whose enable setup and early clock cost 40 to 120 ps.  were 14 to 66 ps late and every test enable was     *Area derivative*
+                                                                                tied low.
+R6        medium    SLVT headroom was 132 cells, and gating would have cut the  Gating is set aside; the share is measured after    utilization check of run gsmall-a:
+                    cell count; sizing down does not lower the share.           routing and Vt recovery is the means if it          22.29%
+                                                                                passes 25%.
+R7        low       The plan did not say which step ties an inferred gate's     No inferred gates in the release.                   scan check of run gsmall-a: 9 chains
+                    test enable to ``scan_en``.
+R8        medium    Hold at the memory pins had no figure and was not marked    The plan marks it as an estimate and gives 2.1's    sign-off slack of run gsmall-a: hold
+                    as an estimate (one typical view at both corners).          +14.1 ps; the ECO stage repairs ends below 8 ps.    +8.7 ps at FF
+R9        low       The abstract check would fail if it compared coordinates.   No change of method: it compares edge, layer and    ``make gsmall-pin-order`` and its fault
+                                                                                order alone; the plan says so.                      case ``make gsmall-pin-order-fault``
+R10       low       Arithmetic: 1,050 um2 of added buffers (720.3), a           The figures are corrected. The east distance of     plan text
+                    halo gain of 500 um2 (290), 2.1's east feed distance        23.6 um is from the core edge and stands.
+                    33.2 um (34.3).
 ========  ========  ==========================================================  ==================================================  ==========================================

@@ -156,6 +156,42 @@ test program shifts two more cycles on each (three on chain 7). A bank's write c
 write cycles and in scan shift, so the SoC's supply sees the line cache's
 current in bursts with the source beats rather than in every cycle.
 
+Release 3.0, the area derivative of the 1.2 GHz grade
+------------------------------------------------------
+
+Release 3.0 (``gdc_1200_small``) is release 2.1's function, RTL and
+constraints at 833 ps in a die of 161.568 x 100.98 um (16,315.1 um2), for
+the SoC's slots of 16,400 um2. The outline and every pin coordinate change.
+The pins do not change otherwise: each keeps its edge, layer, size and order
+along the edge, so a neighbour's bus runs in the same sequence.
+``make views`` compares 3.0's abstract with 1.0's by edge, layer and order.
+The new coordinates are in the abstract and in ``doc/pins_3_0.tcl``
+(generated from the routed DEF by ``scripts/pin_table.py``). Its views are
+built into ``build/gdc_1200_small/final/views`` by ``make gsmall-views``.
+
+=====================================  ==============================  ==============================
+figure                                 release 2.1                     release 3.0
+=====================================  ==============================  ==============================
+die (um)                               172.260 x 108.540               161.568 x 100.980
+die area                               18,697.1 um2                    16,315.1 um2
+west pins (160, M4), y span            38.32 to 83.82 um               34.09 to 76.28 um
+east pins (91, M4), y span             3.76 to 21.90 um                3.47 to 20.89 um
+south pins (105, M5), x span           1.07 to 165.42 um               0.97 to 155.15 um
+``clk`` pin, x                         86.124 um                       80.796 um
+supply straps (M9), pitch and offset   10.8 um, from the core origin   the same
+power on the workload, TT              37.2 mW                         36.8 mW
+supply current at 0.7 V                53 mA                           53 mA
+mean ``clk`` arrival at SS             260 ps                          254 ps
+flops on each ``clk`` scan chain       1,250 (1,251 on chain 7)        the same
+=====================================  ==============================  ==============================
+
+(3.0 figures from its record run, ``signoff run signoff/gdc_1200_small.toml
+--record``; pin spans from the routed DEF.) The port budgets, the
+registers, the cycle behaviour, the scan chains and the reset and clock
+rules are 2.1's. The supply feed points of the sign-off stay on the same
+43.2 um array from the core's origin, 12 a rail, so the upper grid lands as
+for 2.1 and the static drop is 1.01%.
+
 Clocks and resets
 -----------------
 

@@ -2263,10 +2263,12 @@ added, and the logic that synthesis sized for 833 ps.
 Synthesis gave 6,868.3 um2 of cells (44,343), the scan swap, taps and spares
 brought the placed design to 11,089.3 um2 with the macros, and the tree and
 repair added 374 um2 more, 3.4%. The placed design stands at 58% of the area
-free of macros and halos, and every window of an 8 x 5 grid at 60 to 66%,
-except the windows beside the node macros (30 to 53%) and the fill's port
-region (33 to 38%), which the placer keeps sparse (picture
-``doc/density_2_1.png``, placement density of the placed 2.1 database).
+free of macros and halos. In an 8 x 5 grid of windows the windows clear of
+the macros stand at 53 to 64%, the windows across the cache rows' channels
+at 38 to 40%, those beside the node macros at 29 to 40%, and those of the
+fill's port region at 33 to 37%, which the placer keeps sparse (picture
+``doc/density_2_1.png`` and its table, ``flow/density_image.tcl`` on the
+placed 2.1 database).
 
 Outline
 ~~~~~~~

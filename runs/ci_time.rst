@@ -182,3 +182,11 @@ the gate benches' logs show their full runs.)
 After the stall report's fix and the clean-clone sign-off, ``.ci/run`` in a
 clean clone of commit 5f9e57a passed again in 9.1 minutes (544 s), 19 passed
 and the same item open.
+
+With release 3.0, CI runs 3.0's placement, floorplan check, equivalence and
+early checks in place of 2.1's, and keeps 2.1's function checks. ``.ci/run``
+in a clean clone of commit 633ac43 with an empty HOME passed, 19 passed and
+the same item open. The layout chain took 813 s (``gsmall-place`` 163 s,
+``gsmall-equivalence`` 57 s, ``gsmall-early`` 102 s), and the longest
+function group about 14 minutes, beside a release sign-off run on the same
+machine.

@@ -34,3 +34,4 @@ lp-a,eco (833 ps; write clock gates; 2.0's flow; sign-off power 41.78 mW),11.6,0
 lp-b,eco (833 ps; lp-a and the evaluator's data gate; sign-off power 39.56 mW),12.8,0.0,9.6,71,0,11416
 lp-c,eco (833 ps; lp-b and tree cells sized by load; sign-off power 39.44 mW),14.0,0.0,9.7,99,0,11450
 lp-d,eco (833 ps; lp-c and the evaluator's operand copies; release build of 2.1; sign-off power 37.23 mW),15.2,0.0,8.8,71,0,11464
+gsmall-a,eco (833 ps; 2.1's netlist in the 3.0 outline of 16,315 um2; release build of 3.0; sign-off power 36.77 mW),12.6,0.0,8.8,486,0,11372

@@ -50,6 +50,23 @@ gdc_1200_lp,setup_slack_ns,0.019122
 gdc_1200_lp,synth_cells,44343
 gdc_1200_lp,timed_endpoints,44769
 gdc_1200_lp,wire_length_um,425816
+gdc_1200_small,bench_curve_pixels_per_lane_cycle,0.765
+gdc_1200_small,bench_cycles,33903
+gdc_1200_small,bench_minify_pixels_per_lane_cycle,0.8891
+gdc_1200_small,bench_pixels_per_lane_cycle,0.9665
+gdc_1200_small,cell_area_um2,8307.95
+gdc_1200_small,core_area_um2,15752.7
+gdc_1200_small,die_area_um2,16315.1
+gdc_1200_small,excepted_endpoints,2393
+gdc_1200_small,exceptions,17
+gdc_1200_small,hold_slack_ns,0.008701
+gdc_1200_small,max_delays_ns,10.833
+gdc_1200_small,period_ns,0.833
+gdc_1200_small,power_mw,36.7741
+gdc_1200_small,setup_slack_ns,0.021586
+gdc_1200_small,synth_cells,44343
+gdc_1200_small,timed_endpoints,44769
+gdc_1200_small,wire_length_um,415520
 gdc_eco1,bench_curve_pixels_per_lane_cycle,0.767
 gdc_eco1,bench_cycles,33903
 gdc_eco1,bench_minify_pixels_per_lane_cycle,0.889
