@@ -188,5 +188,5 @@ early checks in place of 2.1's, and keeps 2.1's function checks. ``.ci/run``
 in a clean clone of commit 633ac43 with an empty HOME passed, 19 passed and
 the same item open. The layout chain took 813 s (``gsmall-place`` 163 s,
 ``gsmall-equivalence`` 57 s, ``gsmall-early`` 102 s), and the longest
-function group about 14 minutes, beside a release sign-off run on the same
-machine.
+function group (2.0's and 2.1's checks) 644 s, beside a release sign-off
+run on the same machine.
