@@ -29,9 +29,8 @@ ci_step = start=$$(date +%s); \
 # The recipes run under -e and pipefail, so a count of zero must not end the
 # summary: grep -c exits 1 when it finds nothing.
 # The 2.0 and 2.1 checks share one group, which stays shorter than the layout
-# chain. Its first step makes release 2.1's patched copy, minutes before the
-# layout chain reaches g1200lp-place, because two makes that build the same
-# copy at once would race.
+# chain. Release 3.0's patched copy is its own folder, made only by the
+# layout chain, so no two makes build one copy at once.
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
