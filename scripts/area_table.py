@@ -14,6 +14,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from utilization_check import lef_sizes  # noqa: E402
+
 KINDS = ("macro", "flop", "clock gate", "logic", "buffer", "inverter", "tap", "spare")
 ADDED = (
     (r"clkbuf_|clkload|cts_", "clock tree"),
@@ -23,20 +26,6 @@ ADDED = (
     (r"(TAP_|PHY_EDGE_|TAPCELL)", "taps"),
     (r"spare_g\d+_", "spare groups"),
 )
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = float(words[1]) * float(words[3])
-    return sizes
 
 
 def components(path):
@@ -92,8 +81,8 @@ def main():
     args = parser.parse_args()
 
     lef_dir = os.path.join(args.platform, "lef")
-    sizes = lef_sizes([os.path.join(lef_dir, n) for n in os.listdir(lef_dir)
-                       if n.startswith(("asap7sc7p5t_28_", "fake"))])
+    sizes = {name: width * height for name, (width, height) in lef_sizes(
+        [os.path.join(lef_dir, n) for n in os.listdir(lef_dir) if n.startswith(("asap7sc7p5t_28_", "fake"))]).items()}
     cells = [(n, m) for n, m in components(args.def_file) if not m.startswith(("FILLER", "DECAP"))]
     if not cells:
         sys.exit(f"area_table: FAIL: no components in {args.def_file}")
