@@ -112,6 +112,12 @@ passed with 19 steps and the one listed open item; its layout chain, with
 3.0's placement, floorplan check, equivalence and early checks in place of
 2.1's, took 813 s.
 
+A clean clone of db57deb with an empty ``build/`` ran ``make signoff`` in
+82 minutes. It rebuilt the DEFs of 1.0, 1.1, 2.0 and 2.1 bit for bit
+(2ceec137, 5c578ebf, ca096101, cd5e5f4e) and 3.0's as signed off
+(cc5851bf), passed the own checks on each and ended SIGNOFF PASS at all five
+levels (28, 29, 28, 28 and 28 passed).
+
 Stall and broadcast at SS, from the own stall report (ps):
 
 ================  ============  ============
