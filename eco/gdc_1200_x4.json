@@ -1,0 +1,105 @@
+{
+  "top": "gdc",
+  "files": [
+    "build/gdc_1200_x4/src/rtl/gdc_pkg.sv",
+    "build/gdc_1200_x4/src/rtl/apb_regs.sv",
+    "build/gdc_1200_x4/src/rtl/cache_ram.sv",
+    "build/gdc_1200_x4/src/rtl/cache_window.sv",
+    "build/gdc_1200_x4/src/rtl/cdc.sv",
+    "build/gdc_1200_x4/src/rtl/clock_gate.sv",
+    "build/gdc_1200_x4/src/rtl/curve_check.sv",
+    "build/gdc_1200_x4/src/rtl/fill.sv",
+    "build/gdc_1200_x4/src/rtl/footprint.sv",
+    "build/gdc_1200_x4/src/rtl/gdc.sv",
+    "build/gdc_1200_x4/src/rtl/lane.sv",
+    "build/gdc_1200_x4/src/rtl/leaf_queue.sv",
+    "build/gdc_1200_x4/src/rtl/line_cache.sv",
+    "build/gdc_1200_x4/src/rtl/node_ram.sv",
+    "build/gdc_1200_x4/src/rtl/node_store.sv",
+    "build/gdc_1200_x4/src/rtl/out_pack.sv",
+    "build/gdc_1200_x4/src/rtl/proj_cordic.sv",
+    "build/gdc_1200_x4/src/rtl/proj_eval.sv",
+    "build/gdc_1200_x4/src/rtl/proj_mul.sv",
+    "build/gdc_1200_x4/src/rtl/reset_sync.sv",
+    "build/gdc_1200_x4/src/rtl/stall_ctrl.sv",
+    "build/gdc_1200_x4/src/rtl/sync_bit.sv",
+    "build/gdc_1200_x4/src/rtl/tile_sched.sv",
+    "build/gdc_1200_x4/src/rtl/tile_setup.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gdc_tb",
+    "files": [
+      "build/gdc_1200_x4/src/tb/gdc_tb_pkg.sv",
+      "build/gdc_1200_x4/src/tb/apb_master.sv",
+      "build/gdc_1200_x4/src/tb/source_model.sv",
+      "build/gdc_1200_x4/src/tb/output_checker.sv",
+      "build/gdc_1200_x4/src/tb/gdc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=slope20",
+      "+test=rot90",
+      "+test=minify",
+      "+test=overflow8",
+      "+test=border",
+      "+test=curve",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_lengths",
+      "+test=apb"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/gdc_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gdc_1200_x4/config.mk",
+    "sdc": [
+      "constraints/gdc_1200/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
