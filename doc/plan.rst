@@ -2479,6 +2479,349 @@ What 2.1 took over
 * Latency and throughput are the RTL's: 9 unstalled cycles and 0.9665 pixels
   a lane a cycle on the workload.
 
+Four-lane part (release 4.0)
+----------------------------
+
+The SoC's high-end variant needs more pixels a second from each engine in the
+same slot. Release 4.0 (``gdc_1200_x4``) is release 2.1's function (ECO 1's
+and 2.1's patches, the write clock gates and the evaluator's data gate) with
+``LANES = 4``, at 833 ps with every target of the grade, in 2.1's outline of
+172.26 x 108.54 um with the same pins at the same coordinates, so that the
+SoC can place either part in one slot. Its own goal keeps 2.1's energy per
+output pixel: 37.229 mW x (4 x 0.8696) / (2 x 0.9665) = 67.0 mW. Releases
+1.0 to 3.0 stay as they are. The lane count reaches every tool through one
+patch after 2.1's (``eco/gdc_1200_x4_rtl.patch``), which sets the top's
+default; the testbench overrides no parameter and reads the count from ID.
+
+The figures below come from the first synthesis of the four-lane RTL at
+833 ps with 2.1's synthesis script (``make gx4-synth``), set against 2.1's
+synthesis and its routed database. No layout of 4.0 was run before this
+plan.
+
+Area at four lanes
+~~~~~~~~~~~~~~~~~~
+
+From the two synthesized netlists (``scripts/area_table.py`` on each
+``synth/gdc.v``, LEF sizes), in um2; flops are the plain flops of synthesis,
+before the scan swap:
+
+================  ======  =======  =======  ======  =======  =======  ======
+unit              2.1     4.0      added    flops   logic    inv.     cells
+                                            added   added    added    added
+================  ======  =======  =======  ======  =======  =======  ======
+line cache        3191.8  3836.3   +644.5   +195.3  +400.5   +49.2    +4,678
+lanes             567.4   1136.8   +569.4   +125.8  +403.2   +42.8    +4,282
+top level         75.8    129.5    +53.7    0       +41.3    +10.6    +582
+evaluator         1713.7  1734.9   +21.2    0       +16.9    +3.5     +220
+tile setup        868.3   874.3    +6.0     +1.2    +8.2     -1.1     +60
+fill              539.2   544.4    +5.2     0       +4.8     +0.6     +47
+output packer     98.9    90.0     -8.9     -8.7    +0.3     -0.3     -38
+other units       2783.6  2783.5   -0.1     0       +1.4     -0.2     +17
+total             9837.7  11129.7  +1292.0  +313.5  +872.3   +104.7   +9,848
+================  ======  =======  =======  ======  =======  =======  ======
+
+(Both totals hold the 2,969.5 um2 of the ten macros; "other units" are the
+curve check, node store, APB registers, crossing, tile scheduler, stall
+control and reset synchronizers; 2.1 has 44,353 cells and 4.0 54,201, with
+10,656 and 11,726 registers.)
+
+What the two extra lanes add:
+
+* the lanes themselves, 285 um2 and about 2,100 cells each, as the unit
+  counts of 1.0's lane choice gave (run record *Lane count from the first
+  full synthesis*);
+* in the line cache, the read and capture logic of two more lanes: the
+  lookup's request terms and offsets for four lanes, the luma windows that
+  compare four lanes' tags (``cache_window`` at N = 4, chroma at N = 2), up to
+  three more read passes, and the tap capture registers of two more lanes
+  (4 x 64 bits in all, +195 um2 of flops). Its logic nearly doubles;
+* at the top level, the wider side payload (``SIDE_W = 19 x LANES + 25``)
+  and its pipeline registers along the lanes, and the wider tap buses;
+* tile setup's broadcast reaches four lanes instead of two: the same
+  registers (+1.2 um2), with twice the loads on each;
+* the output packer at four lanes packs a whole group in one beat and needs
+  no half-group register, so it is 8.7 um2 of flops smaller;
+* the stall replicas stay; each region's replica drives more enables (the
+  lanes' and the line cache's added clock gates, 198 against 179 gates in
+  all).
+
+Utilization and its band
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted as the floorplan check counts it: standard cells
+(taps, filler and decap left out) and macros by LEF size, over the core of
+170.10 x 106.38 um (18,095.2 um2). 2.1 stood at 54.4% from synthesis, 60.7%
+placed and 62.8% routed, so the scan swap, taps, spares and placement repair
+added 11.6% and the tree and routed repair 3.5% more. 4.0's netlist stands
+at 61.5% at synthesis, and at 2.1's growth at 68.6% placed and 71.0%
+routed. 3.0 routed at 72.2% in a smaller core with no overflow and no
+router violation (run *gsmall-a*), so the four-lane part fits the outline on
+that count, with 1.2 points to spare against 3.0 and 2.8 against the 74%
+beyond which nothing has been routed on this kit.
+
+The floorplan check holds the part to a starting band of 59 to 64% and a
+placed band of 64 to 72%, derived as 3.0's: above 64% from synthesis the
+routed design would pass 74%, and a netlist under 59% is not the four-lane
+part (the two-lane netlist stands at 54.4%). The placed band's top is 3.0's;
+its foot follows from the starting band's foot and 2.1's growth.
+
+Floorplan from the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow does not change with the lane count: the fill writes the line
+cache from the west pins, the lanes read it and hand their pixels to the
+output packer at the east pins, which stand in the south-east corner (east
+edge, y = 3.76 to 21.90 um), and the front end (evaluator, curve check, tile
+setup) feeds the lanes with one broadcast a beat. What four lanes add lies
+almost all on the read side of the cache and beyond it.
+
+*Macro arrangement.* 2.1's arrangement (``flow/macros.tcl``, derived from
+the core) is kept, and with 2.1's outline it puts every macro at 2.1's
+coordinates. The reason is where the area lies. West of the cache block
+(x < 61.4 um), 6,410 um2 of core less the node macros and their halos hold
+the curve check, fill, tile setup, crossing and registers, about 4,300 um2
+placed in 2.1, and these do not grow. East of it (x > 110.9 um), 6,410 um2
+held the evaluator and the two lanes, about 2,900 um2 in 2.1; four lanes and
+the line cache's lane-side logic add some 1,400 um2 placed, which leaves the
+east at about 70%, as the west is. Moving the block west would crowd the
+unchanged west units; moving it east would push the lanes from the east
+pins. The 39.18 um corridor between the cache rows and the four 8 um channels
+(2.1's, not 3.0's 31.62 um) keep 1,741 um2 of rows inside the halos and
+538 um2 in the channels.
+
+*The line cache's logic.* The line cache's bank-side logic (lookup
+register, address stage, read enables, write data and the capture of each
+macro's read data) must land in the corridor and the channels, beside the
+macro pins that it drives and reads, because its paths run from a lookup
+register through the address stage to a macro pin, and from a macro's read
+data to the capture registers, each in one cycle, and the middle stall
+replicas that hold them sit there too. The lane-side part (the tap capture
+of each lane and its select among the passes) should land at the corridor's
+east mouth, between the block and the lanes. On the 2.1 count the line
+cache at four lanes needs about 1,900 um2 placed against about 1,600 um2 of
+corridor and channel rows at 70%, so the lane-side part, some 300 um2, must
+stand beyond the block's east edge. In 3.0 the curve check filled the
+corridor and the line cache's own logic landed east of the block, which cost
+the stall reach 11 to 136 ps against 2.1. In 2.1's wider corridor the
+placer is expected to keep the line cache there; the first placement is
+judged on it: if more than a quarter of the line cache's cell area lies east
+of the block or more than a tenth of the curve check's lies in the corridor,
+the next run holds the line cache's cells in a region over the corridor,
+the channels and a strip east of the block, sized from those cells at 70%,
+and names this section as its reason.
+
+*The lanes.* The four lanes land at the east end of the south cache row and
+east of it, towards the output packer at the east pins, each lane beside its
+share of the capture registers. The read data to the lanes is 4 x (32 luma
++ 32 chroma) = 256 bits from the capture registers, each bit to one lane.
+It runs east out of the corridor's mouth in rows free of macros, so it may
+use every layer from M2 to M7 there; only the traffic that crosses a cache
+row must pass over the macros, which block M1 to M4 and leave M5 to the
+supply straps, so that traffic runs east to west on M6 alone and north to
+south on M7. M6 over the macros is the layer to watch at global route: 3.0
+had 394 of its 486 congested edges there.
+
+*The broadcast.* Tile setup sits in the south-west and broadcasts each beat's
+origin, step and side payload to every lane: in 2.1 it crossed about 60 um
+under the south cache row to two lanes with +50 ps at SS over all its
+registers (own stall report, routed 2.1). At four lanes each broadcast net
+has twice the lane loads at the same distance, so its slack falls by the
+buffering of the added loads, some 10 to 20 ps (estimate); the stall report
+of the own checks gives it for 4.0.
+
+*The output packer.* At the east pins, as in 2.1. At four lanes it takes a
+whole group from the four lanes in one beat into the east output register
+(edge 8 of `Latency`_), with no half-group register, so its paths are the
+lanes' sum and round stage into that register and that register to the pins
+(``pix_*`` output budget 376 ps).
+
+*The evaluator.* Free by reason, as in 3.0's plan: about 90 signals a
+round against 12,315 cells. In 2.1 it went north-east; at four lanes the
+east also holds two more lanes, so it may move north or west of the
+corridor's mouth, which costs nothing measurable.
+
+*The fill's port region.* The fill's request and beat control between
+``src_beat_valid``, ``src_req_ready`` and its first registers is held at
+those pins, as in 2.0 to 3.0. 3.0's region of 26 x 17.92 um (466 um2) held
+about 40 um2 of cells, which the placer kept nearly alone, since a region
+lowers the density that other cells see. 4.0's region
+(``flow/gdc_1200_x4/floorplan_port_region.tcl``) takes the same cone and the
+same centre on the two pins from 3.0's script and is sized from its cells:
+a square of the cells' area at 50% density, rounded up to rows and sites,
+at least 6 um a side. On 3.0's 40 um2 that is about 9 x 9 um, a sixth of
+3.0's region, which returns some 380 um2 of west rows to the placer.
+
+*Pins, grid and feed points.* 2.1's pins, copied by 2.0's pin script
+(``flow/gdc_1200/floorplan_pins.tcl``, from the pin table of 1.0). 2.1's
+grid (``flow/pdn.tcl``, derived from the core) and its 12 feed points a
+rail. The floorplan check holds the pins' edges, layers and order to 2.1's
+table, and the abstract check holds 4.0's LEF to 1.0's pin by pin, as for
+2.0 and 2.1.
+
+Timing at 833 ps of what four lanes lengthen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis times with ideal clocks and wires by fan-out, so its slacks are
+not layout slacks; its logic depth by class is. 2.1's routed slack by class
+(``scripts/timing_classes.tcl`` on 2.1's routed database and parasitics at
+SS, func constraints) and the deepest path of each class below 60 ps at
+synthesis:
+
+==================================  ===========  ==========  ==========
+class                               2.1 routed   levels 2.1  levels 4.0
+                                    worst (ps)   synthesis   synthesis
+==================================  ===========  ==========  ==========
+lane filter from the line cache     +34.1        22          22
+lane stages                         +25.3        19          19
+lane broadcast from tile setup      +50.3        22          29
+line cache, own registers           +72.7        14          16
+line cache lookup from the lanes    +75.8        17          18
+east and other ports                +38.1        3           3
+evaluator CORDIC steps              +15.2        28          29
+==================================  ===========  ==========  ==========
+
+(The flow timer without the sign-off's clock margins; the sign-off gave 2.1
++19.1 ps at SS.) The paths that four lanes lengthen:
+
+* *read conflict and pass logic.* The luma windows compare four lanes' tags
+  in each bank and plan up to four passes; ``plan_more`` ORs three pass
+  flags over the four banks. This sits between the lanes' tap registers and
+  the lookup register ("line cache lookup from the lanes", one level more)
+  and inside the line cache ("own registers", two levels more). Both had
+  over 70 ps in 2.1, so two levels (about 25 ps at SS) leave some 45 ps;
+* *window compares and tap selection.* The capture of each tap selects its
+  word and byte among the passes. The select grows with the pass count but
+  not in depth at synthesis (22 levels both), and "lane filter from the line
+  cache" had +34 ps. The longer wires from the capture registers to four
+  lanes, about 20 um more for the two outer lanes, cost some 10 to 15 ps;
+* *the east path.* At four lanes the packer's eight-cycle path ends in the
+  east output register with one beat, one select level less than two lanes'
+  half-group path. The output budget (376 ps of 833) is the pins' and
+  does not change;
+* *the broadcast.* Seven levels more at synthesis, mostly the buffering of
+  the doubled loads that synthesis adds by fan-out; the layout rebuffers it.
+  It had +50 ps routed in 2.1, and is the class to watch at placement;
+* *the stall fan-out.* The added lane and line cache registers sit behind
+  clock gates, so each stall replica drives about 10% more gate enables and
+  memory enables in the same regions. 2.1's east replica reached its ends
+  with more than +170 ps at SS, so the added loads are not expected to bind.
+
+Every class is expected positive after repair, the line cache's tap
+selection and the broadcast with the least margin (10 to 30 ps, estimate).
+The first placement and global route are judged by these classes.
+
+Power and supply drop
+~~~~~~~~~~~~~~~~~~~~~
+
+2.1 drew 37.23 mW on the workload at TT (sign-off power check): 22.5 mW in
+the memories (7.1 mW from their views, of which 1.3 mW leakage, and the
+limits' assumed 15.4 mW), 6.9 mW of logic, 4.9 mW in registers and 3.0 mW in
+the clock network. 2.1 runs the workload in 33,903 cycles and 4.0 in 18,842
+(the sign-off's bench on each), so the same reads, writes and evaluations come 1.8 times as often.
+At four-lane activity, by group (mW, estimate):
+
+========================  =====  =====  ============================================
+group                     2.1    4.0    scaling
+========================  =====  =====  ============================================
+memories, assumed         15.4   15.4   the limits' macro powers, unchanged
+memories, views           7.1    11.8   accesses x 1.8, leakage unchanged
+line cache logic, regs    3.1    9.0    x 1.8 activity, x 1.5 to 1.9 area
+lanes                     2.5    8.9    x 2 lanes, x 1.8 activity
+evaluator                 3.1    5.6    x 1.8 activity (its data gate stays)
+other units               1.9    2.8    x 1.8 activity on the front end and packer
+repair buffers            1.6    3.3    x 1.8 activity, x 1.13 area
+clock tree                2.8    3.1    x 1.1 sinks, same clock
+total                     37.2   59.9
+========================  =====  =====  ============================================
+
+(The table's groups are by unit, so its rows do not add to 2.1's split by
+kind; both total 37.23 mW.) The x 1.8 on registers is an upper bound, since
+a flop clocked every cycle draws the same clock power at any throughput. So
+we expect 55 to 60 mW against the 67.0 mW goal. The memory figures rest on
+the typical-only views and the limits' assumption and are estimates.
+
+The static drop on 2.1's grid and feed points was 1.08% at 37.2 mW with the
+limits' macro powers (1.7 and 0.9 mW). Drop follows the current, so 60 mW
+gives about 1.7% and the 67 mW goal 1.95%, under the 3% limit; the grid and
+feed points stay.
+
+Clock, hold, SLVT, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* *Clock tree.* 11,726 registers and 198 clock gates against 10,656 and 179:
+  10% more sinks in the same outline. 2.1's tree (cells sized by load,
+  ``flow/gdc_1200_lp/config.mk``) had 260 ps of insertion and 23 ps of skew.
+  The targets of `Clock tree at 833 ps`_ stand: at most 278 ps of insertion,
+  60 ps of skew, the port-skew bar, and 60 ps of clock slew. More sinks in
+  the same area add leaf buffers, not levels, so we expect 260 to 270 ps.
+* *Hold at the macro pins.* Hold at the memory inputs comes from their one
+  typical view, applied at both corners, so every hold figure at a memory pin
+  is an estimate. The arrangement is 2.1's, so its pin-side strips and the
+  10 ps repair margin stay; the ECO stage brings every end back to 8 ps.
+  The added capture registers read the macros' outputs, and their hold is a
+  register's.
+* *SLVT.* 2.1 stood at 24.76%, 3.0 at 22.29%, against the 25% bar. Four
+  lanes add logic of the kinds that took SLVT in 2.1 (the line cache's read
+  logic and the lanes), so the share may rise above the bar. It is measured
+  after routing by the utilization check. The means, in order, are Vt
+  recovery on paths with slack (SLVT to LVT where the slack allows) and a
+  lower share at repair.
+* *Scan.* The same nine chains: eight on ``clk`` and one on ``pclk``. The
+  stitcher cuts each clock's order into equal chains, so each ``clk`` chain
+  grows from about 1,250 to about 1,385 flops; the ``pclk`` chain keeps its
+  650. Shift at 10 ns is not bound by the length, and the scan check
+  flushes all nine.
+* *Spare groups.* `Spare cells`_ asks for about 1% of the logic cells, and
+  the floorplan check holds the share between 0.8 and 1.5%. 2.1's grid of
+  8 x 5 windows gave 53 groups, 424 cells; against 4.0's some 61,000 placed
+  logic cells that is 0.70%, under the band. 4.0 cuts the core into 9 x 6
+  windows (18.9 x 17.7 um) with 2.1's rule of a second group where the
+  control units gather: about 54 + 24 = 78 groups, 624 cells, 1.0%
+  (``flow/gdc_1200_x4/place_spares.tcl`` runs 2.1's spare script with that
+  grid, and the floorplan check reads the same grid).
+
+Means if the part does not fit or close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ==================  =================================================
+means                               gain                cost
+==================================  ==================  =================================================
+a region for the line cache over    stall reach, and    the region's cells compete with the curve check
+the corridor (above)                10-30 ps on the     for the corridor; judged at placement
+                                    read paths
+sizing down and buffer removal on   50-150 um2          setup slack, held to +10 ps at SS; fewer SLVT
+paths with slack (repair's power                        cells with it
+recovery)
+Vt recovery (SLVT to LVT by slack)  2-4 points of       setup slack on the swapped paths; needs no new
+                                    SLVT share,         routing, only a new GDS
+                                    leakage
+fewer hold buffers by placement     up to 150 um2       the memories' hold is in their view, so little
+                                                        moves; kept in reserve
+an RTL change called for by a       the failing class   a patch after this one, with the locked bench,
+report (a pipeline stage off the                        coverage, its own mutants and equivalence, and
+latency path, or a retimed select)                      at most 9 unstalled cycles, as 2.1's had
+==================================  ==================  =================================================
+
+The first build is the four-lane netlist in 2.1's arrangement with the
+sized port region and the finer spare grid. A run is judged at placement and
+global route by overflow, the congestion picture, the timing classes above at
+SS and the unit picture, and routed only when nearly closed; the last
+violations go to the scripted ECO stage.
+
+What stays as in 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+* the outline, pins, grid, feed points, port budgets, constraints and layout
+  settings of ``flow/gdc_1200_lp/config.mk``, which 4.0's own settings
+  include;
+* latency: 8 unstalled cycles at four lanes (`Latency`_), which the latency
+  check requires exactly, under the limit of 9;
+* throughput: 0.8695 pixels a lane a cycle on the workload, 18,842 cycles
+  against the bench's bound of 18,848 (the sign-off's bench in the function
+  groups of ``signoff/gdc_1200_x4.toml`` on the four-lane RTL; the
+  specification's figure is 0.8696); 4 x 0.8695 x 1.2 GHz = 4.17 Gpixel/s
+  against 2.1's 2 x 0.9665 x 1.2 GHz = 2.32 Gpixel/s.
+
 Test source image
 -----------------
 

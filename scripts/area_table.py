@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Area of a placed or routed gdc by kind of cell and by unit.
 
-Reads the DEF's components and the cells' LEF sizes. A cell belongs to the
+Reads the DEF's components (or, for a file ending in .v, the instances of a
+synthesized netlist) and the cells' LEF sizes. A cell belongs to the
 unit named by the first part of its instance name (u_fill.x is in u_fill,
 g_lane[0].u_lane.x in g_lane[0]); cells that the layout tools added carry
 no unit and are listed by what added them (the clock tree, hold repair,
@@ -44,6 +45,18 @@ def components(path):
     return found
 
 
+def netlist_components(path):
+    """Instances of a flat Verilog netlist as (name, master) pairs."""
+    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(")
+    found = []
+    with open(path) as text:
+        for line in text:
+            match = pattern.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+                found.append((match.group(2).replace("\\", ""), match.group(1)))
+    return found
+
+
 def kind_of(name, master):
     if master.startswith("fake"):
         return "macro"
@@ -83,7 +96,8 @@ def main():
     lef_dir = os.path.join(args.platform, "lef")
     sizes = {name: width * height for name, (width, height) in lef_sizes(
         [os.path.join(lef_dir, n) for n in os.listdir(lef_dir) if n.startswith(("asap7sc7p5t_28_", "fake"))]).items()}
-    cells = [(n, m) for n, m in components(args.def_file) if not m.startswith(("FILLER", "DECAP"))]
+    read = netlist_components if args.def_file.endswith(".v") else components
+    cells = [(n, m) for n, m in read(args.def_file) if not m.startswith(("FILLER", "DECAP"))]
     if not cells:
         sys.exit(f"area_table: FAIL: no components in {args.def_file}")
     missing = sorted({m for _, m in cells if m not in sizes})

@@ -1,6 +1,6 @@
 # Setup endpoints of a routed database against another set of constraints
 # Reads the layout with its parasitics (or, with GDC_SPEF empty, wires
-# estimated from placement) at the slow corner and writes one line per
+# estimated from placement, or none for a synthesized netlist) at the slow corner and writes one line per
 # endpoint whose worst setup slack is below GDC_SLACK_MAX (ps) to GDC_PATHS_OUT:
 #   slack_ps  startpoint  endpoint  cell_levels  largest_fanout  fanout_pin  arrival_ps  required_ps
 # scripts/timing_classes.py sorts the lines into classes by unit and cause.
@@ -25,13 +25,19 @@ read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 if {[file extension $layout] eq ".odb"} {
   read_db $layout
+} elseif {[file extension $layout] eq ".v"} {
+  # a synthesized netlist: ideal clocks and no wires
+  read_verilog $layout
+  link_design gdc
 } else {
   read_def $layout
 }
 set ::clock_tree_built 1
 read_sdc $sdc
 source $::env(GDC_ROOT)/flow/rc.tcl
-if {$spef eq ""} {
+if {[file extension $layout] eq ".v"} {
+  puts "timing_classes: no wires on a synthesized netlist"
+} elseif {$spef eq ""} {
   estimate_parasitics -placement
 } else {
   read_spef $spef
@@ -65,8 +71,14 @@ foreach path $paths {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   set slack [format %.1f [get_property $path slack]]
-  set arrival [format %.1f [get_property $path arrival]]
-  set required [format %.1f [get_property $path required]]
+  # a path end without a data arrival (such as a check at a memory pin
+  # without a setup arc) still has its slack, and gives "-" here
+  if {[catch {set arrival [format %.1f [get_property $path arrival]]}]} {
+    set arrival -
+  }
+  if {[catch {set required [format %.1f [get_property $path required]]}]} {
+    set required -
+  }
   puts $out [join [list $slack $start $end $levels $fanout_max $fanout_pin $arrival $required] "\t"]
   incr count
 }
