@@ -548,6 +548,78 @@ gsmall-pin-order-fault: $(STAMPS)/views.$(ECO_KEY) gsmall-views
 	@echo "the abstract comparison failed on its broken input"
 endif
 
+# Release 4.0: gdc_1200_x4, the four-lane part of the 1.2 GHz grade
+# Release 2.1's function (its patches) with one patch of its own that sets
+# LANES = 4 (eco/gdc_1200_x4_rtl.patch), laid out at 833 ps in 2.1's outline
+# and pins with its own memory arrangement, grid and port region from
+# flow/gdc_1200_x4/. Its stages are the targets above in their own build
+# folder: make gx4-place, gx4-eco and so on.
+ifndef GRADE
+GX4_BUILD ?= build/gdc_1200_x4
+GX4_SRC := $(abspath $(GX4_BUILD))/src
+GX4_PATCHES := eco/eco1_rtl.patch eco/gdc_1200_lp_rtl.patch eco/gdc_1200_x4_rtl.patch eco/eco1_tb.patch
+GX4_RTL_FILES := $(addprefix $(GX4_BUILD)/src/,$(RTL_FILES))
+GX4_SRC_KEY := $(call hash_files,gdc_1200_x4,$(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(GX4_PATCHES))
+GX4_STAMPS := $(abspath $(GX4_BUILD))/stamps
+GX4_SYNTH_SCRIPT := $(or $(wildcard tools/synth_1200_x4.tcl),tools/synth_1200.tcl)
+GX4_FLOW_FILES := flow/config.mk flow/gdc_1200/config.mk flow/gdc_1200_lp/config.mk flow/gdc_1200_x4/config.mk
+GX4_EXTRA = $(filter-out %/config.mk,$(wildcard flow/gdc_1200_x4/$(1)_*))
+GX4_UTILIZATION := 59.0 64.0
+GX4_PLACED := 64.0 72.0
+GX4_VARS = GRADE=gdc_1200_x4 BUILD=$(GX4_BUILD) RTL_FILES='$(GX4_RTL_FILES)' \
+  FUNC_SDC=constraints/gdc_1200/func.sdc LAYOUT_SDC=constraints/gdc_1200/layout.sdc \
+  GDC_SYNTH_SCRIPT='tools/synth.tcl tools/synth_1200.tcl $(GX4_SYNTH_SCRIPT)' \
+  SYNTH_CMD='$(SYNTH_EXE) $(GX4_SYNTH_SCRIPT)' \
+  FLOW_CONFIG=flow/gdc_1200_x4/config.mk FLOW_CONFIG_FILES='$(GX4_FLOW_FILES)' \
+  FLOORPLAN_EXTRA='flow/gdc_1200_small/floorplan_port_region.tcl $(call GX4_EXTRA,floorplan)' \
+  PLACE_EXTRA='$(call GX4_EXTRA,place)' CTS_EXTRA='$(call GX4_EXTRA,cts)' \
+  GRT_EXTRA='$(call GX4_EXTRA,grt)' ECO_EXTRA='$(call GX4_EXTRA,eco)' \
+  SIGNOFF_CONFIG=signoff/gdc_1200_x4.toml LATENCY_DESIGN=eco/gdc_1200_x4.json PICTURE=doc/layout_4_0.png \
+  PICTURE_SCRIPT=flow/unit_image.tcl DENSITY_PICTURE=doc/density_4_0.png \
+  STALL_WRITE_GATES=8 UTILIZATION_BAND='$(GX4_UTILIZATION)' LATENCY_EXPECT=8 \
+  LATENCY_FAULT_DESIGN=eco/gdc_1200_lp.json \
+  FLOORPLAN_CHECK_ARGS='--start-band $(GX4_UTILIZATION) --placed-band $(GX4_PLACED) --spare-grid 9 6 \
+    --pin-order flow/gdc_1200/floorplan_pin_table.tcl --pin-frame flow/outline.mk' \
+  SCAN_ON_CHAIN='u_apb_regs.overflow_seen u_apb_regs.idle_last' SCAN_FAULT_NETLIST=$(ECO1_FINAL)/gdc.v
+
+.PHONY: gx4-src $(addprefix gx4-,$(G1200_TARGETS)) gx4-lef-same gx4-unit
+
+gx4-src: $(GX4_STAMPS)/src.$(GX4_SRC_KEY)
+
+$(GX4_STAMPS)/src.$(GX4_SRC_KEY):
+	rm -rf $(GX4_SRC) $(GX4_STAMPS)/src.*
+	mkdir -p $(GX4_SRC) $(GX4_STAMPS)
+	cp -r rtl tb $(GX4_SRC)/
+	for patch in $(GX4_PATCHES); do patch -p1 -s -d $(GX4_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(addprefix gx4-,$(G1200_TARGETS)): gx4-%: gx4-src
+	$(MAKE) --no-print-directory $* $(GX4_VARS)
+
+# The latency check's fault case is 2.1's two-lane RTL, whose 9 cycles are
+# not the four-lane part's 8.
+gx4-check-faults: eco1 g1200lp-src
+
+# The four-lane runs of the east and line cache unit benches, on the
+# release's patched RTL: the lists of tb/unit are read from inside the
+# patched copy, with the models and tools of the checkout beside them.
+GX4_UNIT_RUNS = $(filter east4.% cache4 cache4.%,$(UNIT_RUNS))
+
+gx4-unit: gx4-src
+	for folder in sim macros model tools; do ln -sfn $(ROOT)/$$folder $(GX4_SRC)/$$folder; done
+	$(MAKE) --no-print-directory -C $(GX4_SRC) -f $(ROOT)/tb/unit/units.mk BUILD_DIR=$(abspath $(GX4_BUILD)) \
+	  $(addprefix unit-run.,$(GX4_UNIT_RUNS))
+	failed=0; for run in $(GX4_UNIT_RUNS); do \
+	  test "$$(cat $(abspath $(GX4_BUILD))/unit/runs/$$run.result 2>/dev/null)" = passed || { echo "failed: $$run"; failed=1; }; \
+	done; echo "$(words $(GX4_UNIT_RUNS)) four-lane unit runs on $(GX4_SRC)/rtl"; test $$failed -eq 0
+
+# The part drops into the slot of 2.1: its abstract must equal 1.0's pin by pin.
+views: gx4-lef-same
+
+gx4-lef-same: $(STAMPS)/views.$(ECO_KEY) gx4-views
+	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(GX4_BUILD))/final/views/gdc.lef
+endif
+
 # Unit benches, the project's own checks and continuous integration
 include scripts/checks.mk
 include scripts/patch_mutants.mk

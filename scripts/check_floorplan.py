@@ -182,7 +182,7 @@ def hook_sources(setting, config, script):
         return re.search(r"^\s*source\s+\S*" + re.escape(script) + r"\s*$", hook.read(), re.M) is not None
 
 
-def check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root):
+def check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root, grid=SPARE_GRID):
     """Count, make-up, ties, clocks and spread of the spare groups."""
     unit = design.units
     groups = {}
@@ -236,7 +236,7 @@ def check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root):
           + (f" (not: {'; '.join(wiring[:4])})" if wiring else ""))
 
     # Spread over the grid of windows
-    columns, rows = SPARE_GRID
+    columns, rows = grid
     left, bottom, right, top = core
     width, height = (right - left) / columns, (top - bottom) / rows
     blocks = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
@@ -371,6 +371,8 @@ def main():
     parser.add_argument("--pin-order", metavar="TABLE",
                         help="pin table of an earlier release whose edge and order the pins must keep")
     parser.add_argument("--pin-frame", metavar="OUTLINE", help="the outline that the pin table was made in")
+    parser.add_argument("--spare-grid", nargs=2, type=int, metavar=("COLUMNS", "ROWS"), default=SPARE_GRID,
+                        help="windows of the spare grid, in place of 8 x 5")
     args = parser.parse_args()
 
     for path in (args.def_file, args.config, args.outline) + tuple(p for p in (args.pin_order, args.pin_frame) if p):
@@ -636,7 +638,7 @@ def main():
                   f"chain {index} ends on {chain[-1]}, no synchronizer first stage")
     check(seen == scan_flops, f"every scan flop in a chain ({len(seen)} of {len(scan_flops)})")
 
-    check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root)
+    check_spares(design, sizes, boxes, halo, core, check, pin_of, clock_root, tuple(args.spare_grid))
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")

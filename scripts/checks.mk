@@ -63,10 +63,15 @@ utilization-check: | $(CHECKS_AFTER)
 	python3 scripts/utilization_check.py --netlist $(SYNTH_NETLIST) --def $(LAYOUT_DEF) \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(if $(UTILIZATION_BAND),--band $(UTILIZATION_BAND))
 
+# The latency that the lane count gives, if the grade holds it exactly, and
+# a design of another lane count for the fault case
+LATENCY_EXPECT ?=
+LATENCY_FAULT_DESIGN ?=
+
 latency-check:
 	python3 scripts/latency_check.py --design $(LATENCY_DESIGN) --root . \
 	  --models sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v)) \
-	  --simulator '$(CHECK_SIM_RTL)' --work $(CHECKS_DIR)/latency
+	  --simulator '$(CHECK_SIM_RTL)' --work $(CHECKS_DIR)/latency $(if $(LATENCY_EXPECT),--expect $(LATENCY_EXPECT))
 
 stall-report: | $(CHECKS_AFTER)
 	PLATFORM_DIR=$(PLATFORM_DIR) GDC_FUNC_SDC=$(ROOT)/$(FUNC_SDC) python3 scripts/stall_report.py --timer '$(CHECK_TIMER)' \
@@ -104,6 +109,9 @@ check-faults: $(CELL_MODELS) | $(CHECKS_AFTER)
 	! python3 scripts/latency_check.py --design design.json \
 	  --models sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v)) \
 	  --simulator 'python3 $(ROOT)/tests/faults/latency_over.py {files} {top}' --work $(FAULTS_DIR)/latency
+	$(if $(LATENCY_FAULT_DESIGN),! python3 scripts/latency_check.py --design $(LATENCY_FAULT_DESIGN) --root . \
+	  --models sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v)) \
+	  --simulator '$(CHECK_SIM_RTL)' --work $(FAULTS_DIR)/latency_lanes --expect $(LATENCY_EXPECT))
 	python3 tests/faults/spares_west_gone.py $(PLACED_DEF) $(FAULTS_DIR)/spares_west_gone.def
 	! python3 scripts/check_floorplan.py --def $(FAULTS_DIR)/spares_west_gone.def --config $(FLOW_CONFIG) \
 	  --outline $(OUTLINE) $(FLOORPLAN_CHECK_ARGS)

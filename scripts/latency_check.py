@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--test", default="workload")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--expect", type=int,
+                        help="the longest unstalled latency that the lane count gives (8 at four lanes, 9 at two)")
     args = parser.parse_args()
 
     root = os.path.abspath(args.root) if args.root else os.path.dirname(os.path.abspath(args.design))
@@ -67,7 +69,10 @@ def main():
         fail("no output group was measured")
     if longest > LIMIT:
         fail(f"unstalled latency {longest} cycles is over the limit of {LIMIT}")
-    print(f"PASS latency: {longest} unstalled cycles at most, limit {LIMIT}")
+    if args.expect is not None and longest != args.expect:
+        fail(f"unstalled latency {longest} cycles at most, expected exactly {args.expect}")
+    print(f"PASS latency: {longest} unstalled cycles at most, limit {LIMIT}"
+          + (f", exactly {args.expect} as expected" if args.expect is not None else ""))
 
 
 if __name__ == "__main__":
