@@ -564,8 +564,8 @@ GX4_STAMPS := $(abspath $(GX4_BUILD))/stamps
 GX4_SYNTH_SCRIPT := $(or $(wildcard tools/synth_1200_x4.tcl),tools/synth_1200.tcl)
 GX4_FLOW_FILES := flow/config.mk flow/gdc_1200/config.mk flow/gdc_1200_lp/config.mk flow/gdc_1200_x4/config.mk
 GX4_EXTRA = $(filter-out %/config.mk,$(wildcard flow/gdc_1200_x4/$(1)_*))
-GX4_UTILIZATION := 59.0 64.0
-GX4_PLACED := 64.0 72.0
+GX4_UTILIZATION := 59.0 63.5
+GX4_PLACED := 66.0 71.5
 GX4_VARS = GRADE=gdc_1200_x4 BUILD=$(GX4_BUILD) RTL_FILES='$(GX4_RTL_FILES)' \
   FUNC_SDC=constraints/gdc_1200/func.sdc LAYOUT_SDC=constraints/gdc_1200/layout.sdc \
   GDC_SYNTH_SCRIPT='tools/synth.tcl tools/synth_1200.tcl $(GX4_SYNTH_SCRIPT)' \

@@ -2503,40 +2503,43 @@ Area at four lanes
 
 From the two synthesized netlists (``scripts/area_table.py`` on each
 ``synth/gdc.v``, LEF sizes), in um2; flops are the plain flops of synthesis,
-before the scan swap:
+before the scan swap, and "logic" holds the buffers of synthesis:
 
-================  ======  =======  =======  ======  =======  =======  ======
-unit              2.1     4.0      added    flops   logic    inv.     cells
-                                            added   added    added    added
-================  ======  =======  =======  ======  =======  =======  ======
-line cache        3191.8  3836.3   +644.5   +195.3  +400.5   +49.2    +4,678
-lanes             567.4   1136.8   +569.4   +125.8  +403.2   +42.8    +4,282
-top level         75.8    129.5    +53.7    0       +41.3    +10.6    +582
-evaluator         1713.7  1734.9   +21.2    0       +16.9    +3.5     +220
-tile setup        868.3   874.3    +6.0     +1.2    +8.2     -1.1     +60
-fill              539.2   544.4    +5.2     0       +4.8     +0.6     +47
-output packer     98.9    90.0     -8.9     -8.7    +0.3     -0.3     -38
-other units       2783.6  2783.5   -0.1     0       +1.4     -0.2     +17
-total             9837.7  11129.7  +1292.0  +313.5  +872.3   +104.7   +9,848
-================  ======  =======  =======  ======  =======  =======  ======
+================  ======  =======  =======  ======  ======  =======  ======  ======
+unit              2.1     4.0      added    flops   gates   logic    inv.    cells
+                                                                             added
+================  ======  =======  =======  ======  ======  =======  ======  ======
+line cache        3191.8  3836.3   +644.5   +195.3  +3.1    +396.9   +49.2   +4,678
+lanes             567.4   1136.8   +569.4   +125.8  +2.0    +399.2   +42.3   +4,282
+top level         75.8    129.5    +53.7    0       0       +42.9    +10.6   +582
+evaluator         1713.7  1734.9   +21.2    0       0       +17.6    +3.5    +220
+tile setup        868.3   874.3    +6.0     +1.2    0       +5.9     -1.1    +60
+fill              539.2   544.4    +5.2     0       0       +4.7     +0.6    +47
+output packer     98.9    90.0     -8.9     -8.7    -0.3    +0.3     -0.3    -38
+other units       2782.5  2783.6   +1.1     -0.1    0       +1.5     -0.2    +17
+total             9837.7  11129.7  +1292.0  +313.5  +5.0    +868.9   +104.7  +9,848
+================  ======  =======  =======  ======  ======  =======  ======  ======
 
-(Both totals hold the 2,969.5 um2 of the ten macros; "other units" are the
-curve check, node store, APB registers, crossing, tile scheduler, stall
-control and reset synchronizers; 2.1 has 44,353 cells and 4.0 54,201, with
-10,656 and 11,726 registers.)
+(Both totals hold the 2,969.5 um2 of the ten macros; "gates" are the clock
+gates; "other units" are the curve check, node store, APB registers,
+crossing, tile scheduler, stall control and reset synchronizers. 2.1's
+netlist has 44,353 cells and 10,656 registers, 4.0's 54,201 and 11,726.
+Rows may differ from the sum of their columns by rounding.)
 
 What the two extra lanes add:
 
 * the lanes themselves, 285 um2 and about 2,100 cells each, as the unit
   counts of 1.0's lane choice gave (run record *Lane count from the first
   full synthesis*);
-* in the line cache, the read and capture logic of two more lanes: the
-  lookup's request terms and offsets for four lanes, the luma windows that
-  compare four lanes' tags (``cache_window`` at N = 4, chroma at N = 2), up to
-  three more read passes, and the tap capture registers of two more lanes
-  (4 x 64 bits in all, +195 um2 of flops). Its logic nearly doubles;
-* at the top level, the wider side payload (``SIDE_W = 19 x LANES + 25``)
-  and its pipeline registers along the lanes, and the wider tap buses;
+* in the line cache, 666 more flops (1,456 to 2,122) and nearly twice the
+  logic: the lookup's plan and term registers and the offsets of two more
+  lanes, the luma windows that compare four lanes' tags (``cache_window`` at
+  N = 4, chroma at N = 2) with up to three more read passes, the tap capture
+  registers of two more lanes (4 x 64 bits in all), and the side payload,
+  which grows from 63 to 101 bits (``SIDE_W = 19 x LANES + 25``) in each of
+  the line cache's stages;
+* at the top level, the wider tap and side buses between the lanes and the
+  line cache (logic only);
 * tile setup's broadcast reaches four lanes instead of two: the same
   registers (+1.2 um2), with twice the loads on each;
 * the output packer at four lanes packs a whole group in one beat and needs
@@ -2545,25 +2548,36 @@ What the two extra lanes add:
   lanes' and the line cache's added clock gates, 198 against 179 gates in
   all).
 
+The specification's outline rule (54% at RTL freeze, `Size`_) and its
+plan of about 50,000 placed cells were set for the two-lane part. The
+four-lane part is defined by the SoC's slot: 2.1's outline, so it starts at
+61.5% and places some 58,000 to 61,000 cells, under the grade's planned size
+of 100,000. Both departures are the release's definition, not a change of
+the two-lane rule.
+
 Utilization and its band
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Utilization is counted as the floorplan check counts it: standard cells
-(taps, filler and decap left out) and macros by LEF size, over the core of
+(filler and decap left out) and macros by LEF size, over the core of
 170.10 x 106.38 um (18,095.2 um2). 2.1 stood at 54.4% from synthesis, 60.7%
-placed and 62.8% routed, so the scan swap, taps, spares and placement repair
-added 11.6% and the tree and routed repair 3.5% more. 4.0's netlist stands
-at 61.5% at synthesis, and at 2.1's growth at 68.6% placed and 71.0%
-routed. 3.0 routed at 72.2% in a smaller core with no overflow and no
-router violation (run *gsmall-a*), so the four-lane part fits the outline on
-that count, with 1.2 points to spare against 3.0 and 2.8 against the 74%
-beyond which nothing has been routed on this kit.
+placed and 62.8% routed. The macros do not grow, so the growth is counted
+on the 6,868 um2 of standard cells: the scan swap, taps, spares and
+placement repair added 16.7% to them, and the tree and routed repair another
+380 um2 (5.5% of the synthesized cells). 4.0 has 8,160 um2 of standard cells at synthesis, 61.5% with the
+macros, and at 2.1's growth 69.0% placed and 71.5% routed. 3.0 routed at
+72.2% in a smaller core with no overflow and no router violation (run
+*gsmall-a*), so the four-lane part fits on that count, with 0.7 points to
+spare against 3.0 and 2.5 against 74%, beyond which nothing has been routed
+on this kit. Over the 13,909 um2 free of macros and halos, 4.0 routes at
+about 71.7% against 3.0's 72.6% of 11,575 um2.
 
-The floorplan check holds the part to a starting band of 59 to 64% and a
-placed band of 64 to 72%, derived as 3.0's: above 64% from synthesis the
-routed design would pass 74%, and a netlist under 59% is not the four-lane
-part (the two-lane netlist stands at 54.4%). The placed band's top is 3.0's;
-its foot follows from the starting band's foot and 2.1's growth.
+The floorplan check holds the part to a starting band of 59 to 63.5% and a
+placed band of 66 to 71.5%, derived as 3.0's, on cell growth. A netlist
+above 63.5% from synthesis would route above 74%, and a netlist under 59% is
+not the four-lane part (the two-lane netlist stands at 54.4%). The placed
+band is the starting band at 2.1's placement growth (66.1 and 71.4%),
+widened outwards to half points.
 
 Floorplan from the data flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2582,8 +2596,9 @@ coordinates. The reason is where the area lies. West of the cache block
 the curve check, fill, tile setup, crossing and registers, about 4,300 um2
 placed in 2.1, and these do not grow. East of it (x > 110.9 um), 6,410 um2
 held the evaluator and the two lanes, about 2,900 um2 in 2.1; four lanes and
-the line cache's lane-side logic add some 1,400 um2 placed, which leaves the
-east at about 70%, as the west is. Moving the block west would crowd the
+the line cache's lane-side logic add some 1,000 to 1,400 um2 placed, which
+brings the east to 65 to 70% of its rows, against 78% in the west (4,300 um2
+in 5,484 um2 of rows beside the node macros). Moving the block west would crowd the
 unchanged west units; moving it east would push the lanes from the east
 pins. The 39.18 um corridor between the cache rows and the four 8 um channels
 (2.1's, not 3.0's 31.62 um) keep 1,741 um2 of rows inside the halos and
@@ -2597,18 +2612,23 @@ register through the address stage to a macro pin, and from a macro's read
 data to the capture registers, each in one cycle, and the middle stall
 replicas that hold them sit there too. The lane-side part (the tap capture
 of each lane and its select among the passes) should land at the corridor's
-east mouth, between the block and the lanes. On the 2.1 count the line
-cache at four lanes needs about 1,900 um2 placed against about 1,600 um2 of
-corridor and channel rows at 70%, so the lane-side part, some 300 um2, must
-stand beyond the block's east edge. In 3.0 the curve check filled the
-corridor and the line cache's own logic landed east of the block, which cost
-the stall reach 11 to 136 ps against 2.1. In 2.1's wider corridor the
-placer is expected to keep the line cache there; the first placement is
-judged on it: if more than a quarter of the line cache's cell area lies east
-of the block or more than a tenth of the curve check's lies in the corridor,
-the next run holds the line cache's cells in a region over the corridor,
-the channels and a strip east of the block, sized from those cells at 70%,
-and names this section as its reason.
+east mouth, between the block and the lanes. The channels are the macros'
+pin-side strips, held at half density for the hold buffers, so corridor and
+channels hold 1,741 x 0.7 + 538 x 0.5 = 1,488 um2 of cells. The line cache
+at four lanes needs about 1,850 um2 placed (1,589 um2 at synthesis at 2.1's
+growth), of which the bank-side part alone is 1,550 to 1,600 um2, so some
+360 to 610 um2 (19 to 33%) must stand east of the block. In 3.0 the curve
+check filled the corridor and the line cache's own logic landed east of the
+block, which cost the stall reach 11 to 136 ps against 2.1. The first run
+therefore holds the line cache's cells in a region
+(``flow/gdc_1200_x4/floorplan_line_cache_region.tcl``): the block's width
+from the south to the north core edge, which takes in the corridor and the
+channels, and a strip east of it sized so that the line cache's cells, grown
+by a fifth for scan and repair, fill the free rows at 70%. Other units may
+still use the region's rows. A placement without the region is run beside
+it for comparison, and the first placement is judged by the line cache's
+area east of the block, the curve check's area in the corridor, the pin
+strips' density (the check's 65%) and the classes below.
 
 *The lanes.* The four lanes land at the east end of the south cache row and
 east of it, towards the output packer at the east pins, each lane beside its
@@ -2625,9 +2645,14 @@ had 394 of its 486 congested edges there.
 origin, step and side payload to every lane: in 2.1 it crossed about 60 um
 under the south cache row to two lanes with +50 ps at SS over all its
 registers (own stall report, routed 2.1). At four lanes each broadcast net
-has twice the lane loads at the same distance, so its slack falls by the
-buffering of the added loads, some 10 to 20 ps (estimate); the stall report
-of the own checks gives it for 4.0.
+has twice the lane loads, the two outer lanes about 20 um farther, and lane
+3's jump target (``row_origin + 3 x row_gradient``) is a three-operand sum,
+one adder level more than lanes 1 and 2 need. That gives 50 - (10 to 20) -
+(10 to 15) - (12 to 25) = -10 to +18 ps (estimate), so the broadcast is a
+class to watch at placement; the stall report of the own checks gives it for
+4.0. If it fails, tile setup can broadcast ``3 x row_gradient`` from a
+register of its own, off the latency path, which starts at the lane's
+coordinate register.
 
 *The output packer.* At the east pins, as in 2.1. At four lanes it takes a
 whole group from the four lanes in one beat into the east output register
@@ -2647,9 +2672,12 @@ about 40 um2 of cells, which the placer kept nearly alone, since a region
 lowers the density that other cells see. 4.0's region
 (``flow/gdc_1200_x4/floorplan_port_region.tcl``) takes the same cone and the
 same centre on the two pins from 3.0's script and is sized from its cells:
-a square of the cells' area at 50% density, rounded up to rows and sites,
-at least 6 um a side. On 3.0's 40 um2 that is about 9 x 9 um, a sixth of
-3.0's region, which returns some 380 um2 of west rows to the placer.
+a square at the west core edge, centred on the pins, that holds the cells at
+half density after repair. Repair grew this group 1.39 times in 2.0 (233 to
+324 cells), so the square holds the synthesized cone at 35%, rounded up to
+rows and sites, at least 6 um a side. On 3.0's 40 um2 that is about
+10.7 x 10.7 um, a quarter of 3.0's region, which returns some 350 um2 of
+west rows to the placer.
 
 *Pins, grid and feed points.* 2.1's pins, copied by 2.0's pin script
 (``flow/gdc_1200/floorplan_pins.tcl``, from the pin table of 1.0). 2.1's
@@ -2701,14 +2729,19 @@ evaluator CORDIC steps              +15.2        28          29
 * *the broadcast.* Seven levels more at synthesis, mostly the buffering of
   the doubled loads that synthesis adds by fan-out; the layout rebuffers it.
   It had +50 ps routed in 2.1, and is the class to watch at placement;
+* *the evaluator's CORDIC steps.* Not lengthened by four lanes (the RTL is
+  unchanged), but 2.1's tightest class at +15.2 ps, and one level deeper in
+  this synthesis draw (28 to 29), which leaves about +3 ps. The evaluator may
+  also move at four lanes. It is judged at placement with the rest;
 * *the stall fan-out.* The added lane and line cache registers sit behind
   clock gates, so each stall replica drives about 10% more gate enables and
   memory enables in the same regions. 2.1's east replica reached its ends
   with more than +170 ps at SS, so the added loads are not expected to bind.
 
-Every class is expected positive after repair, the line cache's tap
-selection and the broadcast with the least margin (10 to 30 ps, estimate).
-The first placement and global route are judged by these classes.
+Every class is expected positive after repair except possibly the
+broadcast (-10 to +18 ps) and the CORDIC steps (about +3 ps); tap selection
+should keep +19 to +24 ps (estimates). The first placement and global route
+are judged by these classes.
 
 Power and supply drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2717,33 +2750,44 @@ Power and supply drop
 the memories (7.1 mW from their views, of which 1.3 mW leakage, and the
 limits' assumed 15.4 mW), 6.9 mW of logic, 4.9 mW in registers and 3.0 mW in
 the clock network. 2.1 runs the workload in 33,903 cycles and 4.0 in 18,842
-(the sign-off's bench on each), so the same reads, writes and evaluations come 1.8 times as often.
-At four-lane activity, by group (mW, estimate):
+(the sign-off's bench on each), so the same pixels, reads, writes and
+evaluations come 1.8 times as often. The 1.8 already holds the doubled lane
+count: the lanes and the line cache's read side do the same work a pixel at
+either lane count, so they scale by 1.8 and by the structure that four lanes
+add (the wider windows and side payload, about 0.9 more logic a pixel in the
+line cache). At four-lane activity, by group (mW, estimate):
 
 ========================  =====  =====  ============================================
 group                     2.1    4.0    scaling
 ========================  =====  =====  ============================================
-memories, assumed         15.4   15.4   the limits' macro powers, unchanged
-memories, views           7.1    11.8   accesses x 1.8, leakage unchanged
-line cache logic, regs    3.1    9.0    x 1.8 activity, x 1.5 to 1.9 area
-lanes                     2.5    8.9    x 2 lanes, x 1.8 activity
-evaluator                 3.1    5.6    x 1.8 activity (its data gate stays)
-other units               1.9    2.8    x 1.8 activity on the front end and packer
-repair buffers            1.6    3.3    x 1.8 activity, x 1.13 area
+memories, assumed         15.4   15.4   the limits' macro powers
+memories, views           7.1    11.7   accesses x 1.8, leakage (1.3) unchanged
+line cache logic, regs    3.1    4.7    x 1.8 a second, x 0.9 a pixel more logic
+lanes                     2.5    4.5    x 1.8 a second
+evaluator                 3.1    5.6    x 1.8 a second (its data gate stays)
+other units               1.9    2.8    front end and packer, x 1.8 on their data
+repair buffers            1.6    3.3    x 1.8, x 1.13 area
 clock tree                2.8    3.1    x 1.1 sinks, same clock
-total                     37.2   59.9
+total                     37.2   51.1
 ========================  =====  =====  ============================================
 
-(The table's groups are by unit, so its rows do not add to 2.1's split by
-kind; both total 37.23 mW.) The x 1.8 on registers is an upper bound, since
-a flop clocked every cycle draws the same clock power at any throughput. So
-we expect 55 to 60 mW against the 67.0 mW goal. The memory figures rest on
-the typical-only views and the limits' assumption and are estimates.
+(The groups are by unit and rounded, so the 2.1 column adds to 37.5 against
+the 37.23 mW of the record.) The sign-off adds the limits' macro powers
+(1.7 mW a cache macro, 0.9 mW a node macro, 15.4 mW in all) to the views'
+own figures, and the lock fixes them, so they stay at 15.4 mW. A real
+memory would draw in proportion to its accesses: at 1.8 times 2.1's rate
+the same rule gives 3.06 and 1.62 mW a macro, 27.7 mW, and the total would
+be about 63.5 mW, still under the 67.0 mW goal. We expect 50 to 55 mW on the
+sign-off's count. The memory figures rest on the typical-only views and the
+limits' assumption and are estimates.
 
 The static drop on 2.1's grid and feed points was 1.08% at 37.2 mW with the
-limits' macro powers (1.7 and 0.9 mW). Drop follows the current, so 60 mW
-gives about 1.7% and the 67 mW goal 1.95%, under the 3% limit; the grid and
-feed points stay.
+limits' macro powers (1.7 and 0.9 mW). Drop follows the current, so 51 mW
+gives about 1.5% and the 67 mW goal 1.95%, under the 3% limit. The added
+current lies in the lanes and the corridor, so a local point may rise more
+than the average; at 2.3 times 2.1's local current it would read about 2.5%.
+The grid and feed points stay, and the sign-off's drop check on the first
+routed database settles it.
 
 Clock, hold, SLVT, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2760,23 +2804,33 @@ Clock, hold, SLVT, scan and spares
   10 ps repair margin stay; the ECO stage brings every end back to 8 ps.
   The added capture registers read the macros' outputs, and their hold is a
   register's.
-* *SLVT.* 2.1 stood at 24.76%, 3.0 at 22.29%, against the 25% bar. Four
-  lanes add logic of the kinds that took SLVT in 2.1 (the line cache's read
-  logic and the lanes), so the share may rise above the bar. It is measured
-  after routing by the utilization check. The means, in order, are Vt
-  recovery on paths with slack (SLVT to LVT where the slack allows) and a
-  lower share at repair.
+* *SLVT.* 2.1 stood at 24.76% routed, 3.0 at 22.29%, against the 25% bar.
+  Synthesis gives 7.6% (4,107 of 54,191 cells) against 2.1's 6.8% (3,031 of
+  44,343); the rest comes from repair. 2.1 routed with about 55,000 cells,
+  13,600 of them SLVT, and 4.0 will have some 67,000, so 25% is about
+  16,800: the roughly 12,000 added cells may carry at most about 26% SLVT if
+  2.1's part keeps its share. They are lane and line cache logic, which took
+  SLVT in 2.1, on classes with little slack, so the share is watched at each
+  stage against 2.0's budgets (about 21% after the tree, 23% after global
+  route), and measured after routing by the utilization check. The means, in
+  order: the synthesis script's price on SLVT (which moved 2.0 from 24.2% to
+  21.1%, run record *The 1.2 GHz grade*), then Vt recovery on paths with
+  slack, whose gain is untried here.
 * *Scan.* The same nine chains: eight on ``clk`` and one on ``pclk``. The
   stitcher cuts each clock's order into equal chains, so each ``clk`` chain
   grows from about 1,250 to about 1,385 flops; the ``pclk`` chain keeps its
   650. Shift at 10 ns is not bound by the length, and the scan check
   flushes all nine.
 * *Spare groups.* `Spare cells`_ asks for about 1% of the logic cells, and
-  the floorplan check holds the share between 0.8 and 1.5%. 2.1's grid of
-  8 x 5 windows gave 53 groups, 424 cells; against 4.0's some 61,000 placed
-  logic cells that is 0.70%, under the band. 4.0 cuts the core into 9 x 6
-  windows (18.9 x 17.7 um) with 2.1's rule of a second group where the
-  control units gather: about 54 + 24 = 78 groups, 624 cells, 1.0%
+  the floorplan check holds the share between 0.8 and 1.5% of the placed
+  cells other than macros, taps, filler and spares. 2.1's grid of 8 x 5
+  windows gave 53 groups, 424 cells, 0.83% of 2.1's placed cells; scaled by
+  the synthesized count to about 58,000 to 61,000 placed cells for 4.0 that
+  is 0.70 to 0.73%, under the band. 4.0 cuts the core into 9 x 6 windows
+  (18.9 x 17.7 um). Five of them lie over the cache pairs' joint or beside
+  ``u_ram0`` with under 5% room and get no group, so 49 windows qualify,
+  and with 2.1's rule of a second group where the control units gather,
+  some 65 to 73 groups, 520 to 584 cells, 0.85 to 1.0%
   (``flow/gdc_1200_x4/place_spares.tcl`` runs 2.1's spare script with that
   grid, and the floorplan check reads the same grid).
 
@@ -2787,8 +2841,8 @@ Means if the part does not fit or close
 means                               gain                cost
 ==================================  ==================  =================================================
 a region for the line cache over    stall reach, and    the region's cells compete with the curve check
-the corridor (above)                10-30 ps on the     for the corridor; judged at placement
-                                    read paths
+the block (in the first run)        10-30 ps on the     for the corridor; judged at placement against
+                                    read paths          a placement without it
 sizing down and buffer removal on   50-150 um2          setup slack, held to +10 ps at SS; fewer SLVT
 paths with slack (repair's power                        cells with it
 recovery)
@@ -2798,12 +2852,22 @@ Vt recovery (SLVT to LVT by slack)  2-4 points of       setup slack on the swapp
 fewer hold buffers by placement     up to 150 um2       the memories' hold is in their view, so little
                                                         moves; kept in reserve
 an RTL change called for by a       the failing class   a patch after this one, with the locked bench,
-report (a pipeline stage off the                        coverage, its own mutants and equivalence, and
-latency path, or a retimed select)                      at most 9 unstalled cycles, as 2.1's had
+report (a pipeline stage off the                        coverage, its own mutants and equivalence, as
+latency path, such as a broadcast                       2.1's had
+of 3 x row_gradient)
+a register on the tap selection     a cycle on the      uses the one cycle of latency headroom (8 of 9);
+path (capture to multiply)          lane filter         the latency check's value moves to 9
+halo of 1 um off the macros' pin    +290 um2 free       pin access and taps beside the macros; 3.0's
+side, for overflow on M6                                means, untried
 ==================================  ==================  =================================================
 
+The placement density of 2.1 (``PLACE_DENSITY = 0.62``) stays. It is under
+4.0's placed utilization of the free area (about 69%), in which case global
+placement spreads to the design's own density; 3.0 placed at 69.7% with the
+same setting.
+
 The first build is the four-lane netlist in 2.1's arrangement with the
-sized port region and the finer spare grid. A run is judged at placement and
+line cache's region, the sized port region and the finer spare grid. A run is judged at placement and
 global route by overflow, the congestion picture, the timing classes above at
 SS and the unit picture, and routed only when nearly closed; the last
 violations go to the scripted ECO stage.

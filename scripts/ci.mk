@@ -5,10 +5,10 @@ CI_SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
 CI_FUNCTION_THREADS ?= $(THREADS)
 CI_LAYOUT_THREADS ?= 4
 CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence early \
-  gsmall-place gsmall-check-floorplan gsmall-equivalence gsmall-early
+  gx4-place gx4-check-floorplan gx4-equivalence gx4-early
 CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1 \
   unit-cache-ram unit-cache-ram-fault function-signoff-g1200 function-signoff-g1200lp \
-  unit-eval-gates unit-eval-gates-fault patch-mutants-g1200lp
+  unit-eval-gates unit-eval-gates-fault patch-mutants-g1200lp function-signoff-gx4 gx4-unit
 CI_STEP_COUNT = $(words $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS))
 
 # Each step runs even when an earlier one failed, and the summary counts them.
@@ -29,8 +29,9 @@ ci_step = start=$$(date +%s); \
 # The recipes run under -e and pipefail, so a count of zero must not end the
 # summary: grep -c exits 1 when it finds nothing.
 # The 2.0 and 2.1 checks share one group, which stays shorter than the layout
-# chain. Release 3.0's patched copy is its own folder, made only by the
-# layout chain, so no two makes build one copy at once.
+# chain. Release 4.0's function checks are a group of their own, and its
+# layout steps have taken the place of 3.0's. The 4.0 function group makes
+# the release's patched copy before the layout chain reaches it.
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
@@ -44,9 +45,12 @@ ci:
 	  $(call ci_step,unit-eval-gates,$(CI_FUNCTION_THREADS)); \
 	  $(call ci_step,unit-eval-gates-fault,$(CI_FUNCTION_THREADS)); \
 	  $(call ci_step,patch-mutants-g1200lp,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-g1200.out 2>&1 & \
+	{ $(call ci_step,function-signoff-gx4,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,gx4-unit,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-gx4.out 2>&1 & \
 	$(foreach step,$(CI_LAYOUT_STEPS),$(call ci_step,$(step),$(CI_LAYOUT_THREADS));) \
 	wait; \
-	cat $(CI_OUT)/function-signoff.out $(CI_OUT)/function-eco1.out $(CI_OUT)/function-g1200.out
+	cat $(CI_OUT)/function-signoff.out $(CI_OUT)/function-eco1.out $(CI_OUT)/function-g1200.out \
+	  $(CI_OUT)/function-gx4.out
 	@passed=$$(cat $(CI_OUT)/*.result | grep -cx pass || true); \
 	failed=$$(cat $(CI_OUT)/*.result | grep -cx fail || true); \
 	open=$$(cat $(CI_OUT)/*.result | grep -cx open || true); \
@@ -76,10 +80,16 @@ function-signoff-g1200lp: g1200lp-src
 	signoff run signoff/gdc_1200_lp.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_SIGNOFF_OUT)-g1200lp
 
+# The same function checks of release 4.0, at four lanes
+function-signoff-gx4: gx4-src
+	signoff run signoff/gdc_1200_x4.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_SIGNOFF_OUT)-gx4
+
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views, the
 # project's own checks on the final database, then the sign-off command, for
 # release 1.0, for ECO 1 (release 1.1) on its database, for the 1.2 GHz
-# grade (release 2.0) and for its power recovery (release 2.1).
+# grade (release 2.0), its power recovery (release 2.1), its area derivative
+# (release 3.0) and its four-lane part (release 4.0).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures, and SIGNOFF_ARGS=--release then holds a release to that record.
 SIGNOFF_ARGS ?=
@@ -87,7 +97,7 @@ ECO1_CHECK_VARS = CHECKS_AFTER=eco1 CHECKS_DIR=$(ECO1_DIR)/checks FINAL_DEF=$(EC
   FINAL_NETLIST=$(ECO1_FINAL)/gdc.v FINAL_SPEF=$(ECO1_FINAL)/gdc.spef SYNTH_NETLIST=$(ECO1_DIR)/synth/gdc.v \
   LATENCY_DESIGN=eco/design.json
 
-.PHONY: signoff signoff-eco1 signoff-g1200 signoff-g1200lp signoff-gsmall
+.PHONY: signoff signoff-eco1 signoff-g1200 signoff-g1200lp signoff-gsmall signoff-gx4
 signoff: final views
 	$(MAKE) --no-print-directory own-checks CHECKS_AFTER=final
 	signoff run signoff/gdc.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -95,6 +105,7 @@ signoff: final views
 	$(MAKE) --no-print-directory signoff-g1200
 	$(MAKE) --no-print-directory signoff-g1200lp
 	$(MAKE) --no-print-directory signoff-gsmall
+	$(MAKE) --no-print-directory signoff-gx4
 
 signoff-eco1: eco1-views eco1-synth eco1-src
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
@@ -111,3 +122,7 @@ signoff-g1200lp: g1200lp-eco g1200lp-views g1200lp-lef-same
 signoff-gsmall: gsmall-eco gsmall-views gsmall-pin-order gsmall-pin-order-fault
 	$(MAKE) --no-print-directory gsmall-own-checks CHECKS_AFTER=eco
 	signoff run signoff/gdc_1200_small.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-gx4: gx4-eco gx4-views gx4-lef-same
+	$(MAKE) --no-print-directory gx4-own-checks CHECKS_AFTER=eco
+	signoff run signoff/gdc_1200_x4.toml -j $(THREADS) $(SIGNOFF_ARGS)

@@ -5,8 +5,9 @@
 
 include $(GDC_ROOT)/flow/gdc_1200_lp/config.mk
 
-# Floorplan: the fill's port region sized from the cells that it holds
-export POST_FLOORPLAN_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/floorplan_port_region.tcl
+# Floorplan: scan flops, the fill's port region sized from the cells that it
+# holds, and the line cache's region over the cache block
+export POST_FLOORPLAN_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/floorplan_regions.tcl
 
 # Placement: spare groups on a finer grid for the larger logic count
 export POST_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/place_spares.tcl

@@ -2,7 +2,8 @@
 # 3.0's script swaps the flops, walks the cone from src_beat_valid and
 # src_req_ready to the fill's first registers and centres a 26 x 17.92 um
 # region on the two pins. That box held about 40 um2 of cells, so here it is
-# cut to a square that holds the same cells at half density.
+# cut to a square that holds them at half density after repair, which grew
+# this group by about 1.4 times in 2.0.
 source [file join $::env(GDC_ROOT) flow gdc_1200_small floorplan_port_region.tcl]
 
 set cell_area 0
@@ -11,7 +12,7 @@ foreach inst $members {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-set density 0.5
+set density 0.35
 set side [expr {max(6.0, sqrt($cell_area / $density))}]
 set row_height 0.27
 set site_width 0.054
