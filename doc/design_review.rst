@@ -312,3 +312,71 @@ R10       low       Arithmetic: 1,050 um2 of added buffers (720.3), a           
                     halo gain of 500 um2 (290), 2.1's east feed distance        23.6 um is from the core edge and stands.
                     33.2 um (34.3).
 ========  ========  ==========================================================  ==================================================  ==========================================
+
+Four-lane part (release 4.0)
+----------------------------
+
+The plan of the release (*Mousehole-GDC specification*, Four-lane part
+(release 4.0)) was reviewed before any layout of the part, by a reviewer who
+had no part in it and saw only the requirements, *Mousehole-GDC interface*
+and the plan. The reviewer worked the area table and the utilization growth,
+the corridor and channels against the line cache at four lanes, the read
+data and the broadcast to four lanes, the four-lane paths at 833 ps, the
+stall reach, the power and drop, the SLVT share, the tree, hold at the
+memory pins, the scan chains, the spare grid, the port region and the means.
+These held: the power goal (66.99 mW) and the cycle ratio (1.799), the
+corridor geometry (39.18 um, 1,741 and 538 um2), the 256 read data bits and
+the layers over the macros, the read conflict and tap selection margins
+(about +48 to +63 and +19 to +24 ps, estimates), the latency of 8 of 9
+cycles, the tree's sink count (1.10 times), the scan chains (1,384 flops on
+each ``clk`` chain) and the throughput (0.8695, 4.17 Gpixel/s). The plan was
+fixed before the first layout run.
+
+========  ========  ==========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                fix, or reason for none                             covering test or run
+========  ========  ==========================================================  ==================================================  ==========================================
+X1        medium    The limits' macro powers (15.4 mW in all) stay while the    The lock fixes the sign-off's macro powers, so the  sign-off power and drop checks of the
+                    memories are accessed 1.8 times as often; scaled as 2.0     sign-off's figure keeps 15.4 mW; the plan gives     record run
+                    scaled them they are 27.7 mW, and the plan's first table    both figures (about 51 and 63.5 mW, both under
+                    would have reached 72.2 mW.                                 67.0) and marks them as estimates.
+X2        low       The power table counted the two extra lanes twice: x 2      Lanes and the line cache scale by the pixel rate    sign-off power check of the record run
+                    lanes and x 1.8 a second is 3.6, but the 1.8 already holds  and the added structure a pixel; the total is
+                    the lane count. The 2.1 column added to 37.5.               about 51 mW, and the rounding is noted.
+X3        medium    The specification's 54% outline rule and its plan of about  The plan states both as departures that the         none needed (document)
+                    50,000 placed cells do not hold at four lanes (61.5%, some  release's definition (2.1's slot) sets, under the
+                    58,000 to 61,000 cells), and the plan did not say so.       grade's planned size of 100,000.
+X4        low       Growth was applied to the macros too, and the band limits   Growth on cells alone: 69.0% placed, 71.5% routed;  floorplan check on every placement
+                    did not follow their stated reasons (a 72% placed top       bands 59 to 63.5% from synthesis and 66 to 71.5%
+                    routes past 74%).                                           placed.
+X5        medium    The channels are pin-side strips at half density, so        The first run holds the line cache in a region      placements gx4-a and gx4-b (line cache
+                    corridor and channels hold 1,488 um2, not 1,600; the bank-  over the block and a strip east of it; a run        area by place, pin strips)
+                    side line cache alone is 1,550 to 1,600 um2 and 19 to 33%   without it is placed beside it.
+                    would spill east, at the rule's trigger.
+X6        low       The area table's sums did not close, its flop column did    The table is regenerated from the two netlists      none needed (document)
+                    not say what the line cache's 666 added flops are, and      with a clock gate column, and the text names the
+                    2.1's cell count appeared twice.                            added registers.
+X7        medium    Lane 3's jump target is a three-operand sum, and the outer  The broadcast is a class to watch; a register of 3  timing classes at placement and global
+                    lanes stand about 20 um farther, so the broadcast may       x row_gradient in tile setup is the named RTL       route; own stall report
+                    reach -10 to +18 ps, not 10 to 30.                          means.
+X8        medium    The CORDIC class was 2.1's tightest (+15.2 ps) and is one   Added to the classes judged at placement.           timing classes at placement and global
+                    level deeper in this synthesis draw, about +3 ps, but was                                                       route
+                    not watched.
+X9        medium    The SLVT share had no budget: about 12,000 added cells may  The plan gives the synthesized shares (7.6% and     utilization check after routing; stage
+                    carry at most 26% SLVT, the synthesized share was not       6.8%), stage budgets and the synthesis price as     reports
+                    given, and the synthesis price that moved 2.0 was missing.  the first means.
+X10       low       Five of the 54 windows of the 9 x 6 grid have under 5%      The plan counts 49 windows and states the basis;    floorplan check (spare share and windows)
+                    room, so 65 to 73 groups, 0.85 to 1.0%, near the foot of    the check asks for a group only where a window has
+                    the band; the cell basis was not given.                     cell area.
+X11       low       The port region was sized from the synthesized cone;        Sized at 35% of the synthesized cone, at the west   placement log of the port region;
+                    repair grew it 1.39 times in 2.0, which would fill a 9 x 9  core edge.                                          floorplan check
+                    um square to 69%.
+X12       low       The drop was scaled by total power, but the added current   None for the grid; a local 2.3 times gives about    sign-off drop check of the record run
+                    is local to the lanes and corridor.                         2.5%, under 3%.
+X13       low       Figures that depend on the lane count were not derived      The interface and the integration notes give the    none needed (document)
+                    again: ID reads 4, the 833 ps lines name only 2.0 and 2.1,  four-lane figures.
+                    the ECO 1 reconvergence margin, and each part's latency
+                    for the SoC.
+X14       low       The means left out the cycle of latency headroom (8 of 9),  All three are in the plan.                          none needed (document)
+                    3.0's halo means, and a check of the placement density
+                    against 4.0's utilization.
+========  ========  ==========================================================  ==================================================  ==========================================

@@ -2604,31 +2604,32 @@ pins. The 39.18 um corridor between the cache rows and the four 8 um channels
 (2.1's, not 3.0's 31.62 um) keep 1,741 um2 of rows inside the halos and
 538 um2 in the channels.
 
-*The line cache's logic.* The line cache's bank-side logic (lookup
-register, address stage, read enables, write data and the capture of each
-macro's read data) must land in the corridor and the channels, beside the
-macro pins that it drives and reads, because its paths run from a lookup
-register through the address stage to a macro pin, and from a macro's read
-data to the capture registers, each in one cycle, and the middle stall
-replicas that hold them sit there too. The lane-side part (the tap capture
-of each lane and its select among the passes) should land at the corridor's
-east mouth, between the block and the lanes. The channels are the macros'
-pin-side strips, held at half density for the hold buffers, so corridor and
-channels hold 1,741 x 0.7 + 538 x 0.5 = 1,488 um2 of cells. The line cache
-at four lanes needs about 1,850 um2 placed (1,589 um2 at synthesis at 2.1's
-growth), of which the bank-side part alone is 1,550 to 1,600 um2, so some
-360 to 610 um2 (19 to 33%) must stand east of the block. In 3.0 the curve
-check filled the corridor and the line cache's own logic landed east of the
-block, which cost the stall reach 11 to 136 ps against 2.1. The first run
-therefore holds the line cache's cells in a region
-(``flow/gdc_1200_x4/floorplan_line_cache_region.tcl``): the block's width
-from the south to the north core edge, which takes in the corridor and the
-channels, and a strip east of it sized so that the line cache's cells, grown
-by a fifth for scan and repair, fill the free rows at 70%. Other units may
-still use the region's rows. A placement without the region is run beside
-it for comparison, and the first placement is judged by the line cache's
-area east of the block, the curve check's area in the corridor, the pin
-strips' density (the check's 65%) and the classes below.
+*The line cache's logic.* The line cache's bank-side logic (lookup register,
+address stage, read enables, write data and the capture of each macro's read
+data) must land in the corridor and the channels, beside the macro pins that
+it drives and reads, because its paths run from a lookup register through
+the address stage to a macro pin, and from a macro's read data to the
+capture registers, each in one cycle, and the middle stall replicas that
+hold them sit there too. The lane-side part (the tap capture of each lane
+and its select among the passes) should land at the corridor's east mouth,
+between the block and the lanes. The channels are the macros' pin-side
+strips, held at half density for the hold buffers, so corridor and channels
+hold 1,741 x 0.7 + 538 x 0.5 = 1,488 um2 of cells. The line cache at four
+lanes needs about 1,850 um2 placed (1,589 um2 at synthesis at 2.1's growth),
+of which the bank-side part alone is 1,550 to 1,600 um2, so some 360 to 610
+um2 (19 to 33%) must stand east of the block. In 3.0 the curve check filled
+the corridor and the line cache's own logic landed east of the block, which
+cost the stall reach 11 to 136 ps against 2.1. The first run therefore holds
+the line cache's cells in a region
+(``flow/gdc_1200_x4/place_line_cache_region.tcl``, made once the macros
+stand and before the first placement): the block's width from the south to
+the north core edge, which takes in the corridor and the channels, and a
+strip east of it sized so that the line cache's cells, grown by a fifth for
+scan and repair, fill the free rows at 70%. Other units may still use the
+region's rows. A placement without the region is run beside it for
+comparison, and the first placement is judged by the line cache's area east
+of the block, the curve check's area in the corridor, the pin strips'
+density (the check's 65%) and the classes below.
 
 *The lanes.* The four lanes land at the east end of the south cache row and
 east of it, towards the output packer at the east pins, each lane beside its

@@ -5,9 +5,11 @@
 
 include $(GDC_ROOT)/flow/gdc_1200_lp/config.mk
 
-# Floorplan: scan flops, the fill's port region sized from the cells that it
-# holds, and the line cache's region over the cache block
-export POST_FLOORPLAN_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/floorplan_regions.tcl
+# Floorplan: scan flops and the fill's port region sized from the cells that
+# it holds
+export POST_FLOORPLAN_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/floorplan_port_region.tcl
 
-# Placement: spare groups on a finer grid for the larger logic count
+# Placement: the line cache's region over the cache block, and spare groups on
+# a finer grid for the larger logic count
+export PRE_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/place_first.tcl
 export POST_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/place_spares.tcl

@@ -24,9 +24,18 @@ set bottom [expr {max([$core yMin], $center - $half)}]
 set top [expr {min([$core yMax], $bottom + [ord::microns_to_dbu $height])}]
 set right [expr {[$core xMin] + [ord::microns_to_dbu $depth]}]
 
-foreach box [$region getBoundaries] {
-  odb::dbBox_destroy $box
+# A region's box cannot be resized, so the region is built anew
+foreach inst $members {
+  $group removeInst $inst
 }
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+set region [odb::dbRegion_create $block fill_west_ports]
+$region setRegionType INCLUSIVE
 odb::dbBox_create $region [$core xMin] $bottom $right $top
+set group [odb::dbGroup_create $region fill_west_ports]
+foreach inst $members {
+  $group addInst $inst
+}
 puts [format "port_region: %d cells, %.1f um2, in %.2f x %.2f um at the west pins from %.2f to %.2f um" \
   [llength $members] $cell_area $depth $height [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top]]
