@@ -13,7 +13,7 @@ Ports
 =================  =====  =====  ======  ==============================================
 port               dir    width  clock   function
 =================  =====  =====  ======  ==============================================
-clk                in     1              core clock, 941 ps (833 ps in 2.0 and 2.1)
+clk                in     1              core clock, 941 ps (833 ps from 2.0 on)
 rst_n              in     1              core reset, active low, asynchronous assertion
 pclk               in     1              APB clock, 10 ns, asynchronous to clk
 presetn            in     1              APB reset, active low, asynchronous assertion
@@ -119,7 +119,7 @@ offset  name        kind  fields
 0x060   THETA_MAX   RW    [23:0] unsigned Q2.22
 0x064   THRESH      RW    [15:0] unsigned 8.8
 0x068   BORDER      RW    [7:0] Y, [15:8] U, [23:16] V
-0x06C   ID          R     [7:0] lanes (2), [31:8] 0x474443
+0x06C   ID          R     [7:0] lanes (2; 4 in 4.0), [31:8] 0x474443
 ======  ==========  ====  ===================================================
 
 A frame needs the output and source sizes given in *Mousehole-GDC
@@ -259,7 +259,7 @@ reset flop). In ``pclk`` the pin sets CORE_RESET at the first edge after it
 falls and CORE_RESET clears the request at the next, and the synchronizer may
 take one more edge to see the pin, so only the third ``pclk`` edge after the
 pin falls is sure to have cleared it. The same 30 ns give the core more than
-31 ``clk`` edges (36 at the 833 ps of releases 2.0 and 2.1), where its
+31 ``clk`` edges (36 at the 833 ps of releases 2.0 to 4.0), where its
 pipelines need one.
 CORE_RESET stays high until two ``pclk`` edges after ``rst_n`` rises, which is
 after the core has left reset, so a START in the first transfer after

@@ -28,16 +28,23 @@ gui::show {
   # The GUI has eight highlight groups with fixed colours, so the small
   # units share a group. Neighbouring units are kept off the similar pairs
   # (green and dark green, magenta and dark magenta).
-  set groups {
-    0 green   {u_proj_eval}
-    1 yellow  {u_curve_check}
-    2 cyan    {u_line_cache}
-    3 magenta {u_cdc u_apb_regs}
-    4 red     {g_lane[0] g_lane[1]}
-    5 #008000 {u_fill}
-    6 #800080 {u_tile_setup}
-    7 blue    {u_out_pack u_tile_sched u_node_store}
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(g_lane\[\d+\])} [string map {\\ ""} [$inst getName]] -> lane] && [lsearch -exact $lanes $lane] < 0} {
+      lappend lanes $lane
+    }
   }
+  set lanes [lsort -dictionary $lanes]
+  set groups [list \
+    0 green   {u_proj_eval} \
+    1 yellow  {u_curve_check} \
+    2 cyan    {u_line_cache} \
+    3 magenta {u_cdc u_apb_regs} \
+    4 red     $lanes \
+    5 #008000 {u_fill} \
+    6 #800080 {u_tile_setup} \
+    7 blue    {u_out_pack u_tile_sched u_node_store} \
+  ]
   foreach {group color members} $groups {
     set group_color($group) $color
     set group_units($group) [join $members " "]
@@ -64,6 +71,27 @@ gui::show {
   }
   foreach {group color members} $groups {
     puts [format "Group %d %-8s %6d cells  %s" $group $color $count($group) $group_units($group)]
+  }
+
+  # Lane labels
+  # With more than two lanes the lanes share one colour, so each is named at
+  # the centre of its cells.
+  if {[llength $lanes] > 2} {
+    foreach lane $lanes {
+      set sum_x 0.0
+      set sum_y 0.0
+      set cells 0
+      foreach inst [$block getInsts] {
+        if {[string first "$lane." [string map {\\ ""} [$inst getName]]] != 0} continue
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr cells
+      }
+      regexp {\d+} $lane index
+      gui::add_label [expr {$sum_x / $cells / $units}] [expr {$sum_y / $cells / $units}] "lane $index" center white 16
+      puts [format "lane %d: %d cells, centre %.1f %.1f um" $index $cells [expr {$sum_x / $cells / $units}] [expr {$sum_y / $cells / $units}]]
+    }
   }
   puts [format "Grey             %6d cells" $others]
 

@@ -9,7 +9,8 @@ include $(GDC_ROOT)/flow/gdc_1200_lp/config.mk
 # it holds
 export POST_FLOORPLAN_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/floorplan_port_region.tcl
 
-# Placement: the line cache's region over the cache block, and spare groups on
-# a finer grid for the larger logic count
-export PRE_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/place_first.tcl
+# Placement: spare groups on a finer grid for the larger logic count. The
+# line cache's region (flow/gdc_1200_x4/place_first.tcl as the first
+# placement hook) was tried in run gx4-a and left out: it crowded M6 over the
+# cache rows to 1,921 congested edges at global route, against 71 without it.
 export POST_GLOBAL_PLACE_TCL = $(GDC_ROOT)/flow/gdc_1200_x4/place_spares.tcl
