@@ -45,6 +45,21 @@ gui::show {
     6 #800080 {u_tile_setup} \
     7 blue    {u_out_pack u_tile_sched u_node_store} \
   ]
+  # With four lanes each lane takes a group of its own, and the fill, tile
+  # setup and the small units share one.
+  if {[llength $lanes] == 4} {
+    set groups [list \
+      0 green   {u_proj_eval} \
+      1 yellow  {u_curve_check} \
+      2 cyan    {u_line_cache} \
+      3 magenta {u_fill u_tile_setup u_cdc u_apb_regs u_out_pack u_tile_sched u_node_store} \
+      4 red     [lindex $lanes 0] \
+      5 #008000 [lindex $lanes 1] \
+      6 #800080 [lindex $lanes 2] \
+      7 blue    [lindex $lanes 3] \
+    ]
+    set legend_text(3) "u_fill u_tile_setup, control units"
+  }
   foreach {group color members} $groups {
     set group_color($group) $color
     set group_units($group) [join $members " "]
@@ -72,28 +87,6 @@ gui::show {
   foreach {group color members} $groups {
     puts [format "Group %d %-8s %6d cells  %s" $group $color $count($group) $group_units($group)]
   }
-
-  # Lane labels
-  # With more than two lanes the lanes share one colour, so each is named at
-  # the centre of its cells.
-  if {[llength $lanes] > 2} {
-    foreach lane $lanes {
-      set sum_x 0.0
-      set sum_y 0.0
-      set cells 0
-      foreach inst [$block getInsts] {
-        if {[string first "$lane." [string map {\\ ""} [$inst getName]]] != 0} continue
-        set box [$inst getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr cells
-      }
-      regexp {\d+} $lane index
-      gui::add_label [expr {$sum_x / $cells / $units}] [expr {$sum_y / $cells / $units}] "lane $index" center white 16
-      puts [format "lane %d: %d cells, centre %.1f %.1f um" $index $cells [expr {$sum_x / $cells / $units}] [expr {$sum_y / $cells / $units}]]
-    }
-  }
-  puts [format "Grey             %6d cells" $others]
 
   # Macros by bank name
   foreach inst [$block getInsts] {
@@ -125,6 +118,9 @@ gui::show {
       set color #a0a0a0
     } else {
       set text $group_units($group)
+      if {[info exists legend_text($group)]} {
+        set text $legend_text($group)
+      }
       set color $group_color($group)
     }
     set x [lindex $columns [expr {$index % 3}]]
