@@ -67,6 +67,23 @@ gdc_1200_small,setup_slack_ns,0.021586
 gdc_1200_small,synth_cells,44343
 gdc_1200_small,timed_endpoints,44769
 gdc_1200_small,wire_length_um,415520
+gdc_1200_x4,bench_curve_pixels_per_lane_cycle,0.5756
+gdc_1200_x4,bench_cycles,18842
+gdc_1200_x4,bench_minify_pixels_per_lane_cycle,0.4539
+gdc_1200_x4,bench_pixels_per_lane_cycle,0.8695
+gdc_1200_x4,cell_area_um2,9799.25
+gdc_1200_x4,core_area_um2,18095.2
+gdc_1200_x4,die_area_um2,18697.1
+gdc_1200_x4,excepted_endpoints,2393
+gdc_1200_x4,exceptions,17
+gdc_1200_x4,hold_slack_ns,0.011545
+gdc_1200_x4,max_delays_ns,10.833
+gdc_1200_x4,period_ns,0.833
+gdc_1200_x4,power_mw,48.9639
+gdc_1200_x4,setup_slack_ns,0.014252
+gdc_1200_x4,synth_cells,54191
+gdc_1200_x4,timed_endpoints,49075
+gdc_1200_x4,wire_length_um,477252
 gdc_eco1,bench_curve_pixels_per_lane_cycle,0.767
 gdc_eco1,bench_cycles,33903
 gdc_eco1,bench_minify_pixels_per_lane_cycle,0.889
