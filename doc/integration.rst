@@ -192,6 +192,42 @@ rules are 2.1's. The supply feed points of the sign-off stay on the same
 43.2 um array from the core's origin, 12 a rail, so the upper grid lands as
 for 2.1 and the static drop is 1.01%.
 
+Release 4.0, the four-lane part of the 1.2 GHz grade
+-----------------------------------------------------
+
+Release 4.0 (``gdc_1200_x4``) is release 2.1's function with four lanes at
+833 ps, as a drop-in for 2.1: the outline (172.26 x 108.54 um), every pin
+coordinate, the supply grid and its feed points, the port budgets and the
+constraints are 2.1's, and ``make views`` checks that its abstract equals
+1.0's pin by pin. Its views are built into ``build/gdc_1200_x4/final/views``
+by ``make gx4-views``, with the same names as 2.1's. What changes for the
+SoC:
+
+=====================================  ==============================  ==============================
+figure                                 release 2.1                     release 4.0
+=====================================  ==============================  ==============================
+ID, bits [7:0]                         2                               4
+output rate on the workload            0.9665 pixels a lane a cycle,   0.8695 pixels a lane a cycle,
+                                       2.32 Gpixel/s at 1.2 GHz        4.17 Gpixel/s at 1.2 GHz
+unstalled latency, coordinate to       9 cycles                        8 cycles
+east output register
+power on the workload, TT              37.2 mW                         49.0 mW
+supply current at 0.7 V                53 mA                           70 mA
+mean ``clk`` arrival at SS             260 ps                          263 ps
+flops on each ``clk`` scan chain       1,250 (1,251 on chain 7)        1,384
+timing models                          ``gdc_1200_lp/final/views/``    ``gdc_1200_x4/final/views/``
+=====================================  ==============================  ==============================
+
+(4.0 figures from its record run, ``signoff run signoff/gdc_1200_x4.toml
+--record``; the latency from the own latency check on the RTL.) The output
+groups keep their format: at four lanes one group of four pixels leaves in
+every beat that ``pix_ready`` takes, where two lanes need two beats, so a
+consumer that aligns views by cycle count must allow for the one cycle less
+of latency. The static drop at the sign-off's feed points is 1.40% (2.1:
+1.08%). The memory power, and with it the power and current, rests on the
+memories' typical-only views and the limits' macro powers, so these figures
+are estimates.
+
 Clocks and resets
 -----------------
 

@@ -35,3 +35,6 @@ lp-b,eco (833 ps; lp-a and the evaluator's data gate; sign-off power 39.56 mW),1
 lp-c,eco (833 ps; lp-b and tree cells sized by load; sign-off power 39.44 mW),14.0,0.0,9.7,99,0,11450
 lp-d,eco (833 ps; lp-c and the evaluator's operand copies; release build of 2.1; sign-off power 37.23 mW),15.2,0.0,8.8,71,0,11464
 gsmall-a,eco (833 ps; 2.1's netlist in the 3.0 outline of 16,315 um2; release build of 3.0; sign-off power 36.77 mW),12.6,0.0,8.8,486,0,11372
+gx4-a,global route (833 ps; 4.0 with the line cache region over the cache block; set aside for 1921 congested edges),3.9,0.0,10.0,1921,,13097
+gx4-b,global route (833 ps; 4.0 without the line cache region),7.6,0.0,10.0,71,,12834
+gx4-c,eco (833 ps; release build of 4.0; sign-off setup +14.3 and power 48.96 mW),12.1,0.0,11.6,71,0,12868
