@@ -191,8 +191,10 @@ CHECKS_AFTER=eco`` saw every check fail on its broken input, among them the
 latency check's ``--expect 8`` on 2.1's two-lane RTL (9 cycles), the spare
 share on the 9 x 6 grid with the west spares removed (0.79%), and the pin
 order with two west pins swapped. ``make gx4-equivalence`` proved the placed
-netlist equal to the four-lane RTL (EQUIVALENT, exit 0), and the sign-off's
-equivalence group proved the routed netlist. ``make gx4-lef-same`` found the
+netlist equal to the four-lane RTL (EQUIVALENT, exit 0), the same proof run
+by hand on the routed netlist (``final/gdc.v``) gave EQUIVALENT too, and the
+sign-off's equivalence group proved the routed netlist equal to the
+synthesized one. ``make gx4-lef-same`` found the
 abstract equal to 1.0's, 358 pins.
 
 Not run or left open
