@@ -2629,7 +2629,11 @@ scan and repair, fill the free rows at 70%. Other units may still use the
 region's rows. A placement without the region is run beside it for
 comparison, and the first placement is judged by the line cache's area east
 of the block, the curve check's area in the corridor, the pin strips'
-density (the check's 65%) and the classes below.
+density (the check's 65%) and the classes below. The layout answered it:
+with the region (run *gx4-a*) M6 over the cache rows took 1,921 congested
+edges at global route, against 71 without it (run *gx4-b*), and without it
+every stall replica still reaches its ends with +129 ps or more at SS, so
+the release goes without the region (run record *Four-lane part*).
 
 *The lanes.* The four lanes land at the east end of the south cache row and
 east of it, towards the output packer at the east pins, each lane beside its
