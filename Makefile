@@ -605,6 +605,9 @@ gx4-check-faults: eco1 g1200lp-src
 # patched copy, with the models and tools of the checkout beside them.
 GX4_UNIT_RUNS = $(filter east4.% cache4 cache4.%,$(UNIT_RUNS))
 
+# The survivors of the sign-off's mutant check on 4.0, against the unit benches
+gx4-survivors: gx4-src
+
 gx4-unit: gx4-src
 	for folder in sim macros model tools; do ln -sfn $(ROOT)/$$folder $(GX4_SRC)/$$folder; done
 	$(MAKE) --no-print-directory -C $(GX4_SRC) -f $(ROOT)/tb/unit/units.mk BUILD_DIR=$(abspath $(GX4_BUILD)) \
@@ -623,4 +626,5 @@ endif
 # Unit benches, the project's own checks and continuous integration
 include scripts/checks.mk
 include scripts/patch_mutants.mk
+include tests/mutants/gx4_survivors.mk
 include scripts/ci.mk

@@ -8,7 +8,8 @@ CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence ear
   gx4-place gx4-check-floorplan gx4-equivalence gx4-early
 CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1 \
   unit-cache-ram unit-cache-ram-fault function-signoff-g1200 function-signoff-g1200lp \
-  unit-eval-gates unit-eval-gates-fault patch-mutants-g1200lp function-signoff-gx4 gx4-unit
+  unit-eval-gates unit-eval-gates-fault patch-mutants-g1200lp function-signoff-gx4 gx4-unit \
+  gx4-survivors
 CI_STEP_COUNT = $(words $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS))
 
 # Each step runs even when an earlier one failed, and the summary counts them.
@@ -46,7 +47,8 @@ ci:
 	  $(call ci_step,unit-eval-gates-fault,$(CI_FUNCTION_THREADS)); \
 	  $(call ci_step,patch-mutants-g1200lp,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-g1200.out 2>&1 & \
 	{ $(call ci_step,function-signoff-gx4,$(CI_FUNCTION_THREADS)); \
-	  $(call ci_step,gx4-unit,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-gx4.out 2>&1 & \
+	  $(call ci_step,gx4-unit,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,gx4-survivors,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-gx4.out 2>&1 & \
 	$(foreach step,$(CI_LAYOUT_STEPS),$(call ci_step,$(step),$(CI_LAYOUT_THREADS));) \
 	wait; \
 	cat $(CI_OUT)/function-signoff.out $(CI_OUT)/function-eco1.out $(CI_OUT)/function-g1200.out \
