@@ -197,6 +197,13 @@ sign-off's equivalence group proved the routed netlist equal to the
 synthesized one. ``make gx4-lef-same`` found the
 abstract equal to 1.0's, 358 pins.
 
+The sign-off's mutant check left three survivors at four lanes (28 of 30
+and 19 of 20 caught, both above its bars). ``make gx4-survivors`` catches
+all three with the unit benches: the two in bank 1's luma read window with
+the four-lane line cache runs, and the leaf queue's fine gate with a clock
+check bound into the front bench, since that mutant changes no output
+(``tb/README.rst``, Mutant survivors).
+
 Not run or left open
 --------------------
 
