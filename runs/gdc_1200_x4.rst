@@ -154,6 +154,13 @@ the typical-only views and the limits' macro powers and are estimates; with
 macro powers that followed the access rate the total would be about 61 mW,
 still under the goal.
 
+The release run ``signoff run signoff/gdc_1200_x4.toml --release`` on the
+files of commit 34e1ffc, with the record rows, ended ``SIGNOFF PASS
+gdc_1200_x4: 29 passed``. A clean clone of 789dfd3 ran ``make signoff`` with
+an empty ``build/`` in 97 minutes, rebuilt 4.0 bit for bit (DEF md5
+ebc62e40) beside 1.0 to 3.0, and ended SIGNOFF PASS at all six levels
+(``gdc_1200_x4``: 28 passed).
+
 Own checks
 ----------
 
@@ -202,7 +209,7 @@ and 19 of 20 caught, both above its bars). ``make gx4-survivors`` catches
 all three with the unit benches: the two in bank 1's luma read window with
 the four-lane line cache runs, and the leaf queue's fine gate with a clock
 check bound into the front bench, since that mutant changes no output
-(``tb/README.rst``, Mutant survivors).
+(``tests/mutants/README.rst``).
 
 Not run or left open
 --------------------
