@@ -190,3 +190,23 @@ the same item open. The layout chain took 813 s (``gsmall-place`` 163 s,
 ``gsmall-equivalence`` 57 s, ``gsmall-early`` 102 s), and the longest
 function group (2.0's and 2.1's checks) 644 s, beside a release sign-off
 run on the same machine.
+
+With release 4.0, CI runs 4.0's function checks, its four-lane unit runs and
+the runs that catch its mutant survivors as a group of its own, and 4.0's
+placement, floorplan check, equivalence and early checks in place of 3.0's;
+every level's function checks stay. The first clean clone with the survivors'
+notes (commit 6f33344) failed 13 steps in 176 s: those notes had been added
+to ``tb/README.rst``, which ECO 1's locked testbench patch edits, so the patch
+no longer applied and every patched copy failed. The notes moved to
+``tests/mutants/README.rst``. ``.ci/run`` in a clean clone of commit 4079333
+with an empty HOME then passed in 447 s, 22 passed and the same item open::
+
+    pass  gx4-place (74 s)
+    pass  gx4-check-floorplan (2 s)
+    pass  gx4-equivalence (37 s)
+    pass  gx4-early (83 s)
+    pass  function-signoff-gx4 (188 s)
+    pass  gx4-unit (7 s)
+    pass  gx4-survivors (6 s)
+    open items, listed in signoff/pending: 1
+    22 passed, 0 failed
