@@ -210,3 +210,18 @@ with an empty HOME then passed in 447 s, 22 passed and the same item open::
     pass  gx4-survivors (6 s)
     open items, listed in signoff/pending: 1
     22 passed, 0 failed
+
+On a new machine with nothing cached, ``.ci/run`` in a clean clone of commit
+f5b9b6f with an empty HOME passed in 784 s, 22 passed and the same item
+open; a clean-clone ``make signoff`` shared the machine for the whole run,
+which is why it took longer than the 447 s above::
+
+    pass  gx4-place (136 s)
+    pass  gx4-check-floorplan (3 s)
+    pass  gx4-equivalence (54 s)
+    pass  gx4-early (137 s)
+    pass  function-signoff-gx4 (337 s)
+    pass  gx4-unit (10 s)
+    pass  gx4-survivors (10 s)
+    open items, listed in signoff/pending: 1
+    22 passed, 0 failed

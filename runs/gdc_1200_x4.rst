@@ -161,6 +161,15 @@ an empty ``build/`` in 97 minutes, rebuilt 4.0 bit for bit (DEF md5
 ebc62e40) beside 1.0 to 3.0, and ended SIGNOFF PASS at all six levels
 (``gdc_1200_x4``: 28 passed).
 
+On a new machine with nothing cached, a clean clone of f5b9b6f ran ``make
+signoff`` with an empty ``build/`` in 111 minutes (6,664 s; a CI run shared
+the machine for the first 13), rebuilt 4.0 bit for bit again (ebc62e40)
+beside 1.0 to 3.0 (2ceec137, 5c578ebf, ca096101, cd5e5f4e, cc5851bf), and
+ended SIGNOFF PASS at all six levels (``gdc_1200_x4``: 28 passed). The
+release run ``signoff run signoff/gdc_1200_x4.toml --release`` on that
+build with the files of f5b9b6f ended ``SIGNOFF PASS gdc_1200_x4: 29
+passed`` in 914 s, lock and record included.
+
 Own checks
 ----------
 
