@@ -16,7 +16,7 @@ ir_drop_pct = 3
 top_layer = "M7"
 
 # static drop assumes the macro powers of gdc scaled by 1.2 / 1.0625 and
-# rounded up
+# rounded to 0.1 mW (1.694 to 1.7, 0.904 to 0.9)
 [power]
 macro_mw = { fakeregfile_128x64 = 1.7, fakeram7_128x64 = 0.9 }
 
