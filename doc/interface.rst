@@ -39,6 +39,8 @@ apb_pwdata         in     32     pclk
 apb_prdata         out    32     pclk
 apb_pready         out    1      pclk
 apb_pslverr        out    1      pclk
+irq                out    1      pclk    interrupt request, level, active high
+                                         (release 5.0)
 scan_en            in     1              scan shift enable
 test_mode          in     1              test mode
 scan_in            in     9              chain inputs, 0 to 7 on clk, 8 on pclk
@@ -93,6 +95,7 @@ offset  name        kind  fields
                           (release 1.1); reads 0
 0x004   STATUS      R     [0] BUSY, [1] START_PENDING, [2] OVERFLOW,
                           [3] CORE_RESET, [4] OVERFLOW_SEEN (release 1.1),
+                          [5] START_QUEUED (release 5.0),
                           [23:16] FRAME_COUNT
 0x008   OUT_SIZE    RW    [11:0] width, [27:16] height, output pixels
 0x00C   SRC_SIZE    RW    [12:0] width, [28:16] height, source pixels
@@ -119,7 +122,12 @@ offset  name        kind  fields
 0x060   THETA_MAX   RW    [23:0] unsigned Q2.22
 0x064   THRESH      RW    [15:0] unsigned 8.8
 0x068   BORDER      RW    [7:0] Y, [15:8] U, [23:16] V
-0x06C   ID          R     [7:0] lanes (2; 4 in 4.0), [31:8] 0x474443
+0x06C   ID          R     [7:0] lanes (2; 4 in 4.0 and 5.0), [31:8] 0x474443
+0x070   IRQ_STATUS  RW1C  [0] FRAME_END, [1] START_TAKEN, [2] FRAME_TRUNCATED
+                          (release 5.0)
+0x074   IRQ_ENABLE  RW    [2:0] one enable for each IRQ_STATUS bit
+                          (release 5.0)
+0x078   VERSION     R     0x00000500 (release 5.0)
 ======  ==========  ====  ===================================================
 
 A frame needs the output and source sizes given in *Mousehole-GDC
@@ -139,10 +147,14 @@ taken in the setup phase and presented in the access phase, so ``apb_prdata`` an
 straight from flops. ``apb_pslverr`` is high in the access phase of these
 transfers, which then have no effect, and a read among them returns 0:
 
-* an address above 0x06C, or with ``apb_paddr[1:0]`` not zero,
-* a write to STATUS or ID,
+* an address above 0x06C (above 0x078 from release 5.0), or with
+  ``apb_paddr[1:0]`` not zero,
+* a write to STATUS or ID, and from release 5.0 to VERSION,
 * a write of CTRL with START set while STATUS shows BUSY, START_PENDING or
-  CORE_RESET in the setup phase,
+  CORE_RESET in the setup phase; from release 5.0 BUSY no longer refuses a
+  START (see `Start queue (release 5.0)`_),
+* from release 5.0, a write of a configuration register (OUT_SIZE to BORDER)
+  while STATUS shows START_QUEUED in the setup phase,
 * a write of CTRL with START set while the size registers give no tile or no
   source pixel: OUT_SIZE width or height below 32, SRC_SIZE width below 2, or
   SRC_SIZE height 0.
@@ -165,6 +177,8 @@ OVERFLOW        an 8 x 8 leaf of the running frame, or of the last one if
 CORE_RESET      the core reset is active
 OVERFLOW_SEEN   a frame with a truncated 8 x 8 leaf has ended since the
                 flag was last cleared (release 1.1)
+START_QUEUED    a START written while BUSY was set waits for the running
+                frame to end (release 5.0)
 FRAME_COUNT     frames finished since the core reset, modulo 256
 ==============  ==========================================================
 
@@ -231,6 +245,81 @@ too, and reads return the written value, but a write that completes after the
 START goes to the next frame. A frame can be started as soon as STATUS shows
 BUSY and START_PENDING clear.
 
+Start queue (release 5.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 5.0 a START may be written while a frame runs. It is accepted
+when START_PENDING and CORE_RESET are clear and the sizes are valid. If BUSY
+is set at the ``pclk`` edge that completes it, the START waits: STATUS shows
+START_PENDING and START_QUEUED, and the core starts its frame three ``clk``
+cycles after the running frame's last group is taken, with BUSY held high
+between the two frames. START_QUEUED clears when the core has taken the
+START, and START_PENDING when the start handshake ends, as for any START. A
+START written while one waits is refused with ``apb_pslverr``.
+
+While START_QUEUED is set, writes of OUT_SIZE to BORDER are refused with
+``apb_pslverr`` and change nothing, so the waiting frame runs on exactly the
+writes that completed before its START. The driver writes the next view's
+configuration after the waiting START has been taken (START_TAKEN). Every
+other register, CTRL's CLEAR_SEEN, IRQ_STATUS and IRQ_ENABLE among them, can
+be written at any time. A START written with no frame running starts as in
+earlier releases, and the writes after it go to the next frame.
+
+A driver for releases 1.0 to 4.0 never writes START while BUSY and never
+enables the interrupt, so on 5.0 it sees the same registers, refusals and
+status. VERSION reads 0x00000500 on 5.0, and on earlier parts the same read
+returns 0 with ``apb_pslverr``.
+
+Interrupt (release 5.0)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``irq`` is high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is
+set. It is driven straight from a flop in ``pclk`` and follows the two
+registers at the same ``pclk`` edge, so it falls at the edge that completes
+the write that clears the last enabled bit.
+
+================  =============================================================
+IRQ_STATUS bit    sets
+================  =============================================================
+FRAME_END         a frame has ended (its last group was taken), at the second
+                  or third ``pclk`` edge after ``frame_done``, one edge after
+                  FRAME_COUNT shows the new count
+START_TAKEN       the start handshake of an accepted START has ended, at the
+                  ``pclk`` edge after STATUS shows START_PENDING low, unless
+                  either reset is active then; a START written in the next
+                  transfer is accepted
+FRAME_TRUNCATED   a frame with a truncated 8 x 8 leaf has ended, at the same
+                  edge as FRAME_END or one edge apart
+================  =============================================================
+
+Each bit is cleared by a write of IRQ_STATUS with that bit set; bits written 0
+are kept. OVERFLOW_SEEN sets with FRAME_TRUNCATED from release 5.0, whether
+or not the interrupt is enabled, and where the rows of `Overflow report held
+for software`_ name the edge where BUSY falls, they read the edge where
+FRAME_TRUNCATED sets.
+
+==========================================  =============================================
+case                                        outcome
+==========================================  =============================================
+event and a clear of its bit at one edge    the bit stays set, so no event is lost
+clear of a bit that is 0                    no effect
+IRQ_ENABLE bit set while its status bit is  ``irq`` rises at the edge that completes the
+set                                         write
+IRQ_STATUS read at the edge where a bit     the read shows the value before the edge
+sets
+core reset and a frame end                  IRQ_STATUS, IRQ_ENABLE and ``irq`` are kept.
+                                            An aborted frame sets nothing. A frame whose
+                                            last group was taken before ``rst_n`` fell
+                                            sets FRAME_END (and FRAME_TRUNCATED) only if
+                                            its event reached ``pclk`` before CORE_RESET
+                                            was set, at the first ``pclk`` edge after the
+                                            fall
+APB reset and an event                      IRQ_STATUS, IRQ_ENABLE and ``irq`` are 0 at
+                                            every ``pclk`` edge while ``apb_pready`` is
+                                            low. An event in that time is lost, and one
+                                            after it sets its bit
+==========================================  =============================================
+
 Resets
 ------
 
@@ -244,11 +333,14 @@ pin          minimum   what it clears
 ``rst_n``    30 ns     the whole core: the frame, every request, beat count and cache
                        half. In ``pclk`` it clears the start request, BUSY,
                        START_PENDING, OVERFLOW, OVERFLOW_SEEN and FRAME_COUNT, and sets
-                       CORE_RESET. The configuration registers are kept.
+                       CORE_RESET. The configuration registers are kept. From
+                       release 5.0 it also clears START_QUEUED, so a waiting START
+                       never runs, and keeps IRQ_STATUS, IRQ_ENABLE and ``irq``.
 ``presetn``  10 ns     the configuration registers (to 0), OVERFLOW_SEEN and the start
                        request. A frame that has started runs to its end on its
                        captured configuration, and BUSY, OVERFLOW and FRAME_COUNT are
-                       kept.
+                       kept. From release 5.0 it also clears START_QUEUED,
+                       IRQ_STATUS, IRQ_ENABLE and ``irq``.
 ===========  ========  ==============================================================
 
 The core reset must be low for three ``pclk`` periods. The start request in
@@ -259,15 +351,20 @@ reset flop). In ``pclk`` the pin sets CORE_RESET at the first edge after it
 falls and CORE_RESET clears the request at the next, and the synchronizer may
 take one more edge to see the pin, so only the third ``pclk`` edge after the
 pin falls is sure to have cleared it. The same 30 ns give the core more than
-31 ``clk`` edges (36 at the 833 ps of releases 2.0 to 4.0), where its
-pipelines need one.
+31 ``clk`` edges (36 at the 833 ps of releases 2.0 to 5.0), where its
+pipelines need one. In release 5.0 START_QUEUED and the synchronizers of the
+core's interrupt events clear with the request, and the core cannot raise an
+event again before a new START, so the same 30 ns hold.
 CORE_RESET stays high until two ``pclk`` edges after ``rst_n`` rises, which is
 after the core has left reset, so a START in the first transfer after
 CORE_RESET reads 0 is taken.
 
 The APB reset must be low for one ``pclk`` period. The registers and the start
 request need one ``pclk`` edge of reset, and the synchronizer holds the reset
-for two more edges after the pin rises. A transfer may start in the cycle after
+for two more edges after the pin rises. From release 5.0 the configuration
+registers clear only at reset edges where the start request is already low,
+which is every reset edge from the second on, so the reset needs two edges,
+and the same 10 ns give three. A transfer may start in the cycle after
 ``presetn`` rises. Its access phase waits until ``apb_pready`` rises and then
 completes normally. Decode and read data are taken again at every edge of the
 wait, so such a transfer returns the state before its last edge, not before
@@ -307,6 +404,25 @@ start request               START and an APB reset                      a START 
                                                                         frame on the registers written before it. A START
                                                                         whose access phase meets the reset does not
                                                                         complete during the reset (see `Resets`_)
+start request (5.0)         START while a frame runs and none waits     accepted and waits (START_QUEUED); its frame starts
+                                                                        three ``clk`` cycles after the running frame's
+                                                                        last group is taken
+start request (5.0)         START while a START waits or its            refused with ``apb_pslverr``, no effect
+                            handshake runs
+start request (5.0)         START in the ``pclk`` cycles around the     exactly one frame starts for it, on the registers
+                            running frame's end                         written before it. If BUSY is still set at its
+                                                                        completing edge it is queued and taken at once;
+                                                                        otherwise it starts as with no frame running
+configuration register      write while a START waits                   refused with ``apb_pslverr``, no effect; the
+(5.0)                                                                   waiting frame runs on the writes before its START
+start request (5.0)         waiting START and a core reset              the START is dropped and no frame runs after the
+                                                                        reset; START_TAKEN does not set
+start request (5.0)         waiting START and an APB reset              the START is dropped, unless the running frame
+                                                                        ends within two ``clk`` edges of the first
+                                                                        ``pclk`` edge of the reset; then its frame runs
+                                                                        on the registers written before it
+IRQ_STATUS bit (5.0)        its event and a write that clears it at     the bit stays set
+                            one edge
 west port                   accepted requests and a core reset          the source drops them (see `Source`_)
 east port                   a group on the port and a core reset        ``pix_valid`` falls at once and the group is lost
 node macro (single port)    evaluator write and corner read in one      the write goes first and the read waits one
