@@ -380,3 +380,71 @@ X14       low       The means left out the cycle of latency headroom (8 of 9),  
                     3.0's halo means, and a check of the placement density
                     against 4.0's utilization.
 ========  ========  ==========================================================  ==================================================  ==========================================
+
+Interrupt and start queue (release 5.0)
+---------------------------------------
+
+The specification of release 5.0 (*Mousehole-GDC specification*, Interrupt
+and start queue (release 5.0), and the rows marked 5.0 in *Mousehole-GDC
+interface*) was reviewed before its RTL, by a reviewer who had no part in it
+and saw only the requirements, the interface and the new specification text.
+The reviewer worked a START queued in each ``pclk`` cycle around the running
+frame's end, a set and a clear of one status bit at one edge, each reset in
+each cycle of each crossing with a START waiting and an interrupt pending,
+the configuration writes around a queued START, a driver of 4.0, and the
+area, timing and throughput figures. These held: one frame for each accepted
+START in every phase, the set winning over a clear, ``irq`` at the completing
+edge of an enable or a clear, the writes before, between and after a queued
+START, the toggles' margin against the shortest frame, both minimum reset
+lengths with the new state, both resets together, and the figures of 18,842
+cycles, 15.7 us, 2,400 cycles, 36 ``clk`` edges in 30 ns and the 5 ns budget
+of ``irq``. The specification was fixed before the RTL was written.
+
+========  ========  ==========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                fix, or reason for none                             covering test or run
+========  ========  ==========================================================  ==================================================  ==========================================
+Q1        medium    A START that completes while BUSY still reads 1 in          Both outcomes are stated: the three cycles hold     testbench run ``queue``: a START swept
+                    ``pclk`` but after the core's frame ended is queued, yet    for a START that completes four ``clk`` edges       over every ``pclk`` cycle around the
+                    taken as from idle some 30 cycles after the last group,     before the end, a later one is taken as from        frame end
+                    and STATUS can show BUSY 0 with START_QUEUED 1.             idle within four edges, and BUSY may read 0 with
+                                                                                START_QUEUED 1 in up to two reads.
+Q2        medium    Statements of earlier releases contradicted 5.0: a second   Each is marked "up to release 4.0" or "with no      testbench runs ``queue`` and ``apb`` on
+                    START always refused, the BUSY refusal row, the APB reset   frame running", and OVERFLOW's clearing with a      5.0 and on 4.0 (the checks follow the
+                    row, the capture within four edges, and OVERFLOW with       queue is stated, with FRAME_TRUNCATED and           part's VERSION)
+                    back-to-back frames.                                        OVERFLOW_SEEN as its keepers.
+Q3        medium    A waiting START whose frame ended 15 ns before the APB      The rule is stated by the request synchronizer:     testbench run ``queue_resets``: APB reset
+                    reset's first edge was said to be dropped, but the core     the START runs if the core's frame ended before     swept across the take of a waiting START
+                    had already taken it.                                       the synchronizer sees the request fall, else it
+                                                                                is dropped.
+Q4        medium    The assertion "end changes at the same edge or the next     The assertion is symmetric (each change within      every testbench run (assertion in
+                    when truncated changes" fires when the truncated toggle's   one edge of the other) and rests while CORE_RESET   ``cdc``); ``queue_resets`` with a core
+                    synchronizer resolves first, and at a core reset either     is high; after a core reset either bit may set      reset at the frame end
+                    event can be seen alone.                                    alone, as the interface now says.
+Q5        medium    The claim that every unit is empty at ``start`` named       A table gives every unit's idle condition and an    every testbench run (assertion in ``gdc``
+                    only the fill, the line cache and the packer, against a     assertion checks them at each ``start``.            at each ``start``); runs ``sequence`` and
+                    gap that shrinks from tens of cycles to three.                                                                  ``queue``
+Q6        low       FRAME_END was said to set at the second or third ``pclk``   The window is the third or fourth edge after the    testbench run ``queue``: event edges
+                    edge and one edge after FRAME_COUNT, which two              toggle flips, FRAME_COUNT shows the new count no    against FRAME_COUNT and START_PENDING
+                    synchronizers cannot promise; the read's sampling edge      later, the read is sampled at the end of its
+                    and the resets' signals were not named.                     setup phase, and CORE_RESET and ``prst`` gate.
+Q7        low       The reset of each new flop was not stated, so an            A table gives each flop's synchronous reset; the    testbench run ``queue_resets``
+                    asynchronous clear of the registers, or a toggle reset by   toggle crossings take no APB reset, and ``irq``
+                    the APB reset, would have broken the arguments.             falls at the second edge after ``presetn`` falls.
+Q8        low       A 4.0 driver that takes a refused START as "busy" would     The claim names its precondition, and the probe     testbench run ``apb`` (VERSION on each
+                    queue a frame on 5.0, and the VERSION probe ends with a     is said to meet a bus error on earlier parts.       part)
+                    bus error on earlier parts.
+Q9        low       The figures without the queue disagreed (0.77 and 0.75),    One set, each said to be the four-view figure       ``sequence`` run and the figures of the
+                    the four-view run has three gaps, not four, the usable      (0.774) or the steady state (0.75); about 15 us     other drivers in the run record
+                    latency is about 15 us, and the writes were miscounted.     of latency; 27 writes named.
+Q10       low       The new ``pclk`` flops add to 14 without START_PENDING's    15 with that flop; 582 bits; the second copy's      none needed (document); the synthesis
+                    last value, ``cfg_t`` has 582 bits, and the second copy's   area as scan flops, about 230 um2.                  of 5.0 gives the cell count
+                    area counted plain flops.
+Q11       low       An event at R3 would set OVERFLOW_SEEN at the edge where    Each reset wins, so such an event is lost for       testbench run ``queue_resets``
+                    the APB reset clears it.                                    IRQ_STATUS and OVERFLOW_SEEN alike, as the
+                                                                                interface's row says.
+Q12       low       A reset drops a waiting START with no event, so a handler   The interface gives the recovery: bound the wait    none needed (document)
+                    waiting for START_TAKEN after a core reset it did not       by a view and read STATUS.
+                    issue waits for ever.
+Q13       low       The bench's twelve runs and whether 5.0 is a change of      4.0 lists twelve runs and 5.0 pairs three; 5.0 is   the level's run list in its design file
+                    4.0's database were not stated.                             a new layout with the RTL as a patch.
+========  ========  ==========================================================  ==================================================  ==========================================

@@ -184,8 +184,9 @@ FRAME_COUNT     frames finished since the core reset, modulo 256
 
 BUSY, START_PENDING, OVERFLOW and FRAME_COUNT reach ``pclk`` through
 two-flop synchronizers, so they follow the core by two to three ``pclk``
-cycles. BUSY rises before START_PENDING falls, so a second START is always
-refused while a frame runs. CORE_RESET follows the pin at the first ``pclk``
+cycles. BUSY rises before START_PENDING falls, so up to release 4.0 a second
+START is always refused while a frame runs (from 5.0 it is queued, see
+`Start queue (release 5.0)`_). CORE_RESET follows the pin at the first ``pclk``
 edge after it falls, one flop after its reset synchronizer.
 
 Overflow report held for software
@@ -193,6 +194,10 @@ Overflow report held for software
 
 OVERFLOW clears when the next START is accepted, so a driver that starts the
 next frame before it reads the status of the last one would lose it. From
+release 5.0 it clears when the next frame starts in the core, which for a
+queued START is three ``clk`` cycles after the last group, so STATUS may never
+show a truncation that a queued frame follows; FRAME_TRUNCATED and
+OVERFLOW_SEEN keep it. From
 release 1.1, OVERFLOW_SEEN keeps that report until software clears it. It sets
 one ``pclk`` cycle after BUSY falls with OVERFLOW set, and holds through later
 frames, truncated or not. A CTRL write with CLEAR_SEEN set that completes
@@ -233,9 +238,9 @@ Starting a frame
 
 Software writes the configuration registers, then CTRL with START set. The
 accepted START raises a request that the core takes through a four-phase
-handshake. The core captures every configuration register within four
-``clk`` edges of the ``pclk`` edge that completes the START write, and runs
-the frame on that copy. START_PENDING reads 1 from the START until the
+handshake. With no frame running, the core captures every configuration
+register within four ``clk`` edges of the ``pclk`` edge that completes the
+START write, and runs the frame on that copy. START_PENDING reads 1 from the START until the
 handshake ends, and BUSY from shortly after the START until the frame's last
 group is taken. FRAME_COUNT then counts up by one.
 
@@ -243,7 +248,8 @@ The frame uses exactly the register values written by transfers that
 completed before the START's. Writes are accepted at any time, during a frame
 too, and reads return the written value, but a write that completes after the
 START goes to the next frame. A frame can be started as soon as STATUS shows
-BUSY and START_PENDING clear.
+BUSY and START_PENDING clear, and from release 5.0 while BUSY is set, as
+`Start queue (release 5.0)`_ describes.
 
 Start queue (release 5.0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,11 +257,16 @@ Start queue (release 5.0)
 From release 5.0 a START may be written while a frame runs. It is accepted
 when START_PENDING and CORE_RESET are clear and the sizes are valid. If BUSY
 is set at the ``pclk`` edge that completes it, the START waits: STATUS shows
-START_PENDING and START_QUEUED, and the core starts its frame three ``clk``
-cycles after the running frame's last group is taken, with BUSY held high
-between the two frames. START_QUEUED clears when the core has taken the
-START, and START_PENDING when the start handshake ends, as for any START. A
-START written while one waits is refused with ``apb_pslverr``.
+START_PENDING and START_QUEUED. If it completes at least four ``clk`` edges
+before the core's frame ends, the core starts its frame three ``clk`` cycles
+after the running frame's last group is taken, with BUSY held high between
+the two frames. A START that completes later, while BUSY still reads 1 in
+``pclk`` after the core's frame has ended, is queued all the same and taken
+as with no frame running, within four ``clk`` edges; STATUS can then show
+BUSY 0 with START_QUEUED 1 in up to two reads. START_QUEUED clears when the
+core has taken the START, and START_PENDING when the start handshake ends,
+as for any START. A START written while one waits is refused with
+``apb_pslverr``.
 
 While START_QUEUED is set, writes of OUT_SIZE to BORDER are refused with
 ``apb_pslverr`` and change nothing, so the waiting frame runs on exactly the
@@ -265,10 +276,16 @@ other register, CTRL's CLEAR_SEEN, IRQ_STATUS and IRQ_ENABLE among them, can
 be written at any time. A START written with no frame running starts as in
 earlier releases, and the writes after it go to the next frame.
 
-A driver for releases 1.0 to 4.0 never writes START while BUSY and never
-enables the interrupt, so on 5.0 it sees the same registers, refusals and
-status. VERSION reads 0x00000500 on 5.0, and on earlier parts the same read
-returns 0 with ``apb_pslverr``.
+A driver for releases 1.0 to 4.0 that never writes START while BUSY and
+never enables the interrupt sees the same registers, refusals and status on
+5.0. A driver that writes START while BUSY and takes ``apb_pslverr`` as "busy"
+would queue a frame on 5.0. VERSION reads 0x00000500 on 5.0, and on earlier
+parts the same read returns 0 with ``apb_pslverr``, which the probe must
+tolerate as a bus error.
+
+A reset drops a waiting START without an event. A driver that waits for
+START_TAKEN or FRAME_END bounds the wait by a view's length and then reads
+STATUS, where CORE_RESET, START_PENDING and FRAME_COUNT tell what happened.
 
 Interrupt (release 5.0)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,20 +293,22 @@ Interrupt (release 5.0)
 ``irq`` is high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is
 set. It is driven straight from a flop in ``pclk`` and follows the two
 registers at the same ``pclk`` edge, so it falls at the edge that completes
-the write that clears the last enabled bit.
+the write that clears the last enabled bit. The APB reset clears it at the
+second ``pclk`` edge after ``presetn`` falls, with the registers.
 
 ================  =============================================================
 IRQ_STATUS bit    sets
 ================  =============================================================
-FRAME_END         a frame has ended (its last group was taken), at the second
-                  or third ``pclk`` edge after ``frame_done``, one edge after
-                  FRAME_COUNT shows the new count
+FRAME_END         a frame has ended (its last group was taken), at the third
+                  or fourth ``pclk`` edge after the ``clk`` edge that follows
+                  the last group's handshake; FRAME_COUNT shows the new count
+                  no later than that edge
 START_TAKEN       the start handshake of an accepted START has ended, at the
                   ``pclk`` edge after STATUS shows START_PENDING low, unless
-                  either reset is active then; a START written in the next
-                  transfer is accepted
+                  CORE_RESET or the APB reset is active at that edge; a START
+                  written in the next transfer is accepted
 FRAME_TRUNCATED   a frame with a truncated 8 x 8 leaf has ended, at the same
-                  edge as FRAME_END or one edge apart
+                  edge as FRAME_END or one edge before or after it
 ================  =============================================================
 
 Each bit is cleared by a write of IRQ_STATUS with that bit set; bits written 0
@@ -305,19 +324,23 @@ event and a clear of its bit at one edge    the bit stays set, so no event is lo
 clear of a bit that is 0                    no effect
 IRQ_ENABLE bit set while its status bit is  ``irq`` rises at the edge that completes the
 set                                         write
-IRQ_STATUS read at the edge where a bit     the read shows the value before the edge
-sets
+IRQ_STATUS read whose setup phase ends at   the read shows the value before the edge
+the edge where a bit sets
 core reset and a frame end                  IRQ_STATUS, IRQ_ENABLE and ``irq`` are kept.
                                             An aborted frame sets nothing. A frame whose
                                             last group was taken before ``rst_n`` fell
-                                            sets FRAME_END (and FRAME_TRUNCATED) only if
-                                            its event reached ``pclk`` before CORE_RESET
-                                            was set, at the first ``pclk`` edge after the
-                                            fall
-APB reset and an event                      IRQ_STATUS, IRQ_ENABLE and ``irq`` are 0 at
-                                            every ``pclk`` edge while ``apb_pready`` is
-                                            low. An event in that time is lost, and one
-                                            after it sets its bit
+                                            sets FRAME_END, and FRAME_TRUNCATED if it was
+                                            truncated, only where its event reached
+                                            ``pclk`` before CORE_RESET was set, at the
+                                            first ``pclk`` edge after the fall. The two
+                                            synchronizers decide apart, so either bit can
+                                            then set without the other
+APB reset and an event                      IRQ_STATUS, IRQ_ENABLE, ``irq`` and
+                                            OVERFLOW_SEEN are cleared at every ``pclk``
+                                            edge from the second after ``presetn`` falls
+                                            to the third after it rises (R3). An event
+                                            at one of these edges is lost for all of
+                                            them, and one at a later edge sets its bits
 ==========================================  =============================================
 
 Resets
@@ -391,17 +414,17 @@ configuration register      APB write during a frame                    written 
                                                                         next START
 configuration registers     writes before and after a START             the frame uses the writes that completed before
                                                                         the START, later writes the next frame
-start request               START while BUSY, START_PENDING or          refused with ``apb_pslverr``, no effect
-                            CORE_RESET, or with sizes that give no
-                            tile or no source pixel
+start request               START while BUSY (up to release 4.0),       refused with ``apb_pslverr``, no effect
+                            START_PENDING or CORE_RESET, or with
+                            sizes that give no tile or no source pixel
 start request               START and a core reset                      no frame runs after the reset: a START in the
                                                                         handshake is cancelled and a started frame is
                                                                         aborted. A START whose setup phase is sampled
                                                                         before CORE_RESET is set (the first ``pclk`` edge
                                                                         after the reset asserts) completes without an
                                                                         error and is dropped
-start request               START and an APB reset                      a START whose access phase completed starts its
-                                                                        frame on the registers written before it. A START
+start request               START with no frame running and an APB      a START whose access phase completed starts its
+                            reset                                       frame on the registers written before it. A START
                                                                         whose access phase meets the reset does not
                                                                         complete during the reset (see `Resets`_)
 start request (5.0)         START while a frame runs and none waits     accepted and waits (START_QUEUED); its frame starts
@@ -417,10 +440,14 @@ configuration register      write while a START waits                   refused 
 (5.0)                                                                   waiting frame runs on the writes before its START
 start request (5.0)         waiting START and a core reset              the START is dropped and no frame runs after the
                                                                         reset; START_TAKEN does not set
-start request (5.0)         waiting START and an APB reset              the START is dropped, unless the running frame
-                                                                        ends within two ``clk`` edges of the first
-                                                                        ``pclk`` edge of the reset; then its frame runs
-                                                                        on the registers written before it
+start request (5.0)         waiting START and an APB reset              the START runs on the registers written before it
+                                                                        if the core's frame ended before the request's
+                                                                        synchronizer sees the reset clear it, at the
+                                                                        second or third ``clk`` edge after the first
+                                                                        ``pclk`` edge of the reset; this includes every
+                                                                        frame that ended before the reset. Otherwise the
+                                                                        START is dropped. START_TAKEN may set in the
+                                                                        first case and never in the second
 IRQ_STATUS bit (5.0)        its event and a write that clears it at     the bit stays set
                             one edge
 west port                   accepted requests and a core reset          the source drops them (see `Source`_)
