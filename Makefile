@@ -444,7 +444,7 @@ G1200LP_BUILD ?= build/gdc_1200_lp
 G1200LP_SRC := $(abspath $(G1200LP_BUILD))/src
 G1200LP_PATCHES := eco/eco1_rtl.patch eco/gdc_1200_lp_rtl.patch eco/eco1_tb.patch
 G1200LP_RTL_FILES := $(addprefix $(G1200LP_BUILD)/src/,$(RTL_FILES))
-G1200LP_SRC_KEY := $(call hash_files,gdc_1200_lp,$(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(G1200LP_PATCHES))
+G1200LP_SRC_KEY := $(call hash_files,gdc_1200_lp,$(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.svh)) $(G1200LP_PATCHES))
 G1200LP_STAMPS := $(abspath $(G1200LP_BUILD))/stamps
 G1200LP_SYNTH_SCRIPT := $(wildcard tools/synth_1200_lp.tcl)
 G1200LP_FLOW_FILES := flow/config.mk flow/gdc_1200/config.mk flow/gdc_1200_lp/config.mk
@@ -492,7 +492,7 @@ GSMALL_BUILD ?= build/gdc_1200_small
 GSMALL_SRC := $(abspath $(GSMALL_BUILD))/src
 GSMALL_PATCHES := eco/eco1_rtl.patch eco/gdc_1200_lp_rtl.patch $(wildcard eco/gdc_1200_small_rtl.patch) eco/eco1_tb.patch
 GSMALL_RTL_FILES := $(addprefix $(GSMALL_BUILD)/src/,$(RTL_FILES))
-GSMALL_SRC_KEY := $(call hash_files,gdc_1200_small,$(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(GSMALL_PATCHES))
+GSMALL_SRC_KEY := $(call hash_files,gdc_1200_small,$(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.svh)) $(GSMALL_PATCHES))
 GSMALL_STAMPS := $(abspath $(GSMALL_BUILD))/stamps
 GSMALL_SYNTH_SCRIPT := $(or $(wildcard tools/synth_1200_small.tcl),tools/synth_1200.tcl)
 GSMALL_FLOW_FILES := flow/config.mk flow/gdc_1200/config.mk flow/gdc_1200_lp/config.mk flow/gdc_1200_small/config.mk
@@ -559,7 +559,7 @@ GX4_BUILD ?= build/gdc_1200_x4
 GX4_SRC := $(abspath $(GX4_BUILD))/src
 GX4_PATCHES := eco/eco1_rtl.patch eco/gdc_1200_lp_rtl.patch eco/gdc_1200_x4_rtl.patch eco/eco1_tb.patch
 GX4_RTL_FILES := $(addprefix $(GX4_BUILD)/src/,$(RTL_FILES))
-GX4_SRC_KEY := $(call hash_files,gdc_1200_x4,$(RTL_FILES) $(sort $(wildcard tb/*.sv)) $(GX4_PATCHES))
+GX4_SRC_KEY := $(call hash_files,gdc_1200_x4,$(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.svh)) $(GX4_PATCHES))
 GX4_STAMPS := $(abspath $(GX4_BUILD))/stamps
 GX4_SYNTH_SCRIPT := $(or $(wildcard tools/synth_1200_x4.tcl),tools/synth_1200.tcl)
 GX4_FLOW_FILES := flow/config.mk flow/gdc_1200/config.mk flow/gdc_1200_lp/config.mk flow/gdc_1200_x4/config.mk
@@ -626,5 +626,7 @@ endif
 # Unit benches, the project's own checks and continuous integration
 include scripts/checks.mk
 include scripts/patch_mutants.mk
+include scripts/bench_checks.mk
+include scripts/gx5.mk
 include tests/mutants/gx4_survivors.mk
 include scripts/ci.mk

@@ -1,7 +1,7 @@
 diff --git a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -39,7 +39,12 @@
+@@ -42,7 +42,12 @@
  with the group that has ``pix_last`` set. At that point every request must have
  been made and every beat delivered. STATUS is then polled until BUSY and
  START_PENDING are clear, and FRAME_COUNT must have counted up by one, with
@@ -15,7 +15,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  
  These rules hold in every run, from the first reset on:
  
-@@ -83,7 +88,12 @@
+@@ -90,7 +95,12 @@
  ``rot90``          the 90 degree case, with random ready on both sides           R2, S2, S3
  ``minify``         the minified case, steady; prints                             R9
                     ``FIGURE minify_pixels_per_lane_cycle``
@@ -29,7 +29,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  ``border``         positions outside the lens field and the source, empty and    border colour,
                     truncated units, with random ready: ``border``, then          THETA_MAX,
                     ``theta_edge`` and ``outside`` (see below)                    empty footprints
-@@ -108,7 +118,11 @@
+@@ -115,7 +125,12 @@
                     ``pclk`` cycle of the first 110 ns, each at a random phase;
                     eight more at random points of a frame; FRAME_COUNT after
                     every frame that an APB reset alone lets finish (eleven in
@@ -37,12 +37,13 @@ diff --git a/tb/README.rst b/tb/README.rst
 +                   a row count it up from 0 to 11); then OVERFLOW_SEEN on        OVERFLOW_SEEN
 +                   ``theta_edge``: ``rst_n`` for 30 ns with the last group
 +                   held, ``presetn`` for 10 ns a third into the frame, a
-+                   transfer in the first cycle after each, and the APB reset
-+                   swept over the frame end (see below)
++                   transfer in the first cycle after each, the APB reset
++                   swept over the frame end, a core reset swept over it,
++                   and a read that waits out an APB reset (see below)
  ``apb``            every error response, every RW field read back with unused    register access
                     bits at 0, CTRL without START, a START refused with every
                     size at 0 and with each size field just below its limit,
-@@ -146,6 +160,44 @@
+@@ -236,6 +251,67 @@
  cycles, ``tiny`` runs again with FRAME_COUNT counting from 0, and
  ``test_mode`` falls.
  
@@ -67,6 +68,12 @@ diff --git a/tb/README.rst b/tb/README.rst
 +APB reset  ``presetn`` is low for 10 ns and rises between edges k - 2 and
 +           k - 1, and the bench takes the edge at which ``apb_pready`` rises
 +           from the port
++core       ``rst_n`` is low for 30 ns from between edges k - 1 and k, so
++reset      CORE_RESET is set at edge k, and a STATUS read is sampled at edge
++           k + 1, the first read that shows CORE_RESET, or at edge k + 2
++read in    the APB reset above, and a STATUS read that starts at the next
++APB reset  ``pclk`` edge and waits for ``apb_pready``. The bench takes its
++           setup edge and the edge at which it completes from the port
 +=========  ==================================================================
 +
 +Seven read trials, at edges 1 to 7, each starting its frame with START and
@@ -84,10 +91,27 @@ diff --git a/tb/README.rst b/tb/README.rst
 +first transfer after it, with the flag clear, and the frame must set the flag
 +again when it ends.
 +
++The interface's row on a core reset and a frame end (review finding E2) is
++checked with the core reset at edges 0 to one past the set edge. At edge 0
++the reset comes before the last group, aborts the frame, and the first read
++with CORE_RESET must show the flag clear. With the reset at the set edge or
++later the flag had set, and that read must show it. Between the two the
++interface allows either, and the bench prints what it saw (in every seed
++tried, clear up to the edge before the set edge). The read one ``pclk`` cycle
++later must show the flag clear in every trial.
++
++A read that starts in the cycle after an APB reset (review finding F2) waits
++for ``apb_pready``, and its decode and read data are taken again at every edge
++of the wait. It must show BUSY as a read sampled at its last edge of wait, the
++one before the edge that completes it, and not as at its setup edge. The
++reset is placed so that the setup edge is the one before, at and after the
++BUSY fall, and the trial whose two edges lie either side of the fall must be
++among them.
++
  Cases of the border run
  -----------------------
  
-@@ -199,6 +251,11 @@
+@@ -302,6 +378,11 @@
  the bit within a frame is not checked. A reset is applied only while both
  clocks run.
  
@@ -99,7 +123,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  Mutant survivors
  ----------------
  
-@@ -221,3 +278,32 @@
+@@ -324,3 +405,32 @@
  
  The mutant check's own proof that a mutant changes no output gave up on both
  after about a minute, which is why they are counted as survivors.
@@ -135,16 +159,16 @@ diff --git a/tb/README.rst b/tb/README.rst
 diff --git a/tb/apb_master.sv b/tb/apb_master.sv
 --- a/tb/apb_master.sv
 +++ b/tb/apb_master.sv
-@@ -51,7 +51,7 @@
+@@ -53,7 +53,7 @@
      penable = 0;
      pwrite = write;
      paddr = address;
 -    pwdata = write ? data : 32'h0;
 +    pwdata = data;
      @(posedge pclk);
+     setup_time = $realtime;
      #(DRIVE_NS);
-     penable = 1;
-@@ -125,6 +125,7 @@
+@@ -130,6 +130,7 @@
      wait (!requested);
    endtask
  
@@ -155,9 +179,9 @@ diff --git a/tb/apb_master.sv b/tb/apb_master.sv
 diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 --- a/tb/gdc_tb.sv
 +++ b/tb/gdc_tb.sv
-@@ -139,6 +139,19 @@
-   always @(posedge clk)
-     cycle <= cycle + 1;
+@@ -155,6 +155,19 @@
+   always @(posedge irq)
+     irq_rise_time = $realtime;
  
 +  // Last rising edges, for placing an action on a given pclk edge
 +  realtime clk_rise = 0;
@@ -175,7 +199,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
    // Run settings
    string test = "";
    int unsigned seed = 0;
-@@ -185,6 +198,9 @@
+@@ -202,6 +215,9 @@
      repeat (count) @(posedge clk);
    endtask
  
@@ -185,7 +209,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
    // Register programs of the cases
    string program_case = "";
    logic [11:0] program_address[$];
-@@ -237,12 +253,15 @@
+@@ -254,12 +270,15 @@
        apb.write(program_address[i], program_data[i]);
    endtask
  
@@ -204,16 +228,16 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
      start_cycle = apb.accept_cycle;
    endtask
  
-@@ -263,7 +282,7 @@
+@@ -280,7 +299,7 @@
  
    task automatic read_status(output logic [31:0] status);
+     logic [31:0] unused;
+-    unused = version == VERSION_5_0 ? 32'hFF00_FFC0 : 32'hFF00_FFF0;
++    unused = version == VERSION_5_0 ? 32'hFF00_FFC0 : 32'hFF00_FFE0;
      apb.read(STATUS, status);
--    if (status[31:24] != 0 || status[15:4] != 0)
-+    if (status[31:24] != 0 || status[15:5] != 0)
+     if ((status & unused) != 0)
        fail($sformatf("STATUS 0x%08h has unused bits set", status));
-   endtask
- 
-@@ -307,14 +326,29 @@
+@@ -326,6 +345,21 @@
      expect_overflow = case_overflow(name);
      if (status[OVERFLOW] != expect_overflow[0])
        fail($sformatf("%s: STATUS.OVERFLOW is %0d, expected %0d", name, status[OVERFLOW], expect_overflow));
@@ -235,6 +259,9 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
      $display("frame %s: %0d groups in %0d cycles, %0d beats, %0d cycles with pix_valid held", name,
               sink.expected.size(), cycles, source.beats, sink.stalled_cycles);
    endtask
+@@ -345,10 +379,10 @@
+     source.check_frame_complete(number);
+   endtask
  
 -  // Sequence requests. The tasks wait_idle, configure, start_frame and
 -  // run_frame hand their arguments to a process of their own, so that the
@@ -247,7 +274,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
  
    // Idle poll
    bit idle_requested = 0;
-@@ -353,17 +387,19 @@
+@@ -387,17 +421,19 @@
    // START write
    bit start_requested = 0;
    string start_request_name = "";
@@ -269,7 +296,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
      start_requested = 1;
      wait (!start_requested);
      start_cycle = start_response_cycle;
-@@ -388,6 +424,33 @@
+@@ -422,6 +458,33 @@
      cycles = frame_response_cycles;
    endtask
  
@@ -303,7 +330,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
    function automatic real lane_rate(longint cycles);
      return 4.0 * real'(sink.expected.size()) / (real'(lanes) * real'(cycles));
    endfunction
-@@ -405,6 +468,7 @@
+@@ -441,6 +504,7 @@
      #(random_ns(0.0, 10.0));
      off_edges();
      rst_n = 1;
@@ -311,7 +338,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
  
      apb.read(ID, id);
      if (id[31:8] != ID_CODE || (id[7:0] != 2 && id[7:0] != 4))
-@@ -418,6 +482,7 @@
+@@ -459,6 +523,7 @@
    // Resets by kind: 0 core, 1 APB, 2 both
    task automatic assert_resets(input int kind);
      off_edges();
@@ -319,7 +346,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
      if (kind != 1) begin
        rst_n = 0;
        source.abort();
-@@ -466,6 +531,130 @@
+@@ -507,6 +572,182 @@
      wait_cycles(count);
    endtask
  
@@ -339,11 +366,21 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 +  // One frame whose last group is taken at a clk edge 0.2 ns to one clk
 +  // period after a pclk edge, edge 0, so that the core's frame end meets the
 +  // same pclk edges every time. An action is then placed on edge k after it:
-+  // 0 a STATUS read whose setup phase is sampled there (returned as read),
-+  // 1 a CLEAR_SEEN write that completes there, or 2 a 10 ns APB reset that
-+  // ends between edges k - 2 and k - 1. Actions 1 and 2 return STATUS once
-+  // the frame has ended, and action 2 the edge at which apb_pready rose. A
-+  // read trial starts with CLEAR_SEEN set in the START write.
++  //   0  a STATUS read whose setup phase is sampled there
++  //   1  a CLEAR_SEEN write that completes there
++  //   2  a 10 ns APB reset that ends between edges k - 2 and k - 1
++  //   3  a 30 ns core reset that falls between edges k - 1 and k, so that
++  //      CORE_RESET is set at edge k, and a STATUS read sampled at edge k + 1
++  //   4  the same core reset and a STATUS read sampled at edge k + 2
++  //   5  the APB reset of action 2 and a STATUS read that starts at the first
++  //      pclk edge after it and waits for apb_pready
++  // Actions 1 and 2 return STATUS once the frame has ended, the others what
++  // their read returned. Action 2 returns the edge at which apb_pready rose,
++  // action 5 the edge at which the read completed, with its setup edge in
++  // trial_setup_edge. Actions 0, 3 and 4 start with CLEAR_SEEN set in the
++  // START write.
++  int trial_setup_edge = 0;
++
 +  task automatic trial_sequence(input string name, input int action, input int k, output logic [31:0] observed,
 +                                output int ready_edge);
 +    logic [31:0] previous;
@@ -352,24 +389,29 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 +    realtime edge0;
 +    realtime handshake;
 +    realtime action_time;
++    realtime read_time;
 +    real edges;
 +    bit error;
++    bit core_reset;
 +
 +    wait_idle(previous);
 +    ready_edge = k;
++    core_reset = action == 3 || action == 4;
 +    sink.hold_final = 1;
-+    start_frame(name, start_cycle, action == 0 ? CTRL_START | CTRL_CLEAR_SEEN : CTRL_START);
++    start_frame(name, start_cycle, action == 0 || core_reset ? CTRL_START | CTRL_CLEAR_SEEN : CTRL_START);
 +    hold_final_group(name);
 +
-+    // The read is set up one edge before k and the write two
++    // The read is set up one edge before it is sampled and the write two
 +    edge0 = pclk_rise + 10.0 * $ceil(($realtime + 40.0 - pclk_rise) / 10.0);
 +    handshake = clk_rise + clk_period * $ceil((edge0 + 0.2 - clk_rise) / clk_period - 0.0001);
 +    case (action)
 +      0: action_time = edge0 + 10.0 * (k - 2) + 2.0;
 +      1: action_time = edge0 + 10.0 * (k - 3) + 2.0;
++      3, 4: action_time = edge0 + 10.0 * (k - 1) + 5.0;
 +      default: action_time = edge0 + 10.0 * (k - 3) + 5.0;
 +    endcase
-+    if (action_time < $realtime + 1.0)
++    read_time = edge0 + 10.0 * (action == 3 ? k - 1 : k) + 2.0;
++    if (action_time < $realtime + 1.0 || (core_reset && read_time < $realtime + 1.0))
 +      fail($sformatf("%s: edge %0d is too early for action %0d", name, k, action));
 +
 +    fork
@@ -377,6 +419,14 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 +        #(handshake - 0.3 - $realtime);
 +        sink.hold_final = 0;
 +        sink.set_ready_now(1);
++      end
++      begin
++        if (core_reset) begin
++          #(read_time - $realtime);
++          apb.access(0, STATUS, 32'h0, observed, error);
++          if (error)
++            fail($sformatf("%s: STATUS read with apb_pslverr in a core reset", name));
++        end
 +      end
 +      begin
 +        #(action_time - $realtime);
@@ -387,6 +437,23 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 +              fail($sformatf("%s: STATUS read with apb_pslverr", name));
 +          end
 +          1: apb.write(CTRL, CTRL_CLEAR_SEEN);
++          3, 4: begin
++            assert_resets(0);
++            #(CORE_RESET_NS);
++            release_resets(0);
++          end
++          5: begin
++            assert_resets(1);
++            #(APB_RESET_NS);
++            release_resets(1);
++            apb.access(0, STATUS, 32'h0, observed, error);
++            if (error)
++              fail($sformatf("%s: STATUS read after an APB reset with apb_pslverr", name));
++            edges = (apb.accept_time - edge0) / 10.0;
++            ready_edge = int'(edges);
++            edges = (apb.setup_time - edge0) / 10.0;
++            trial_setup_edge = int'(edges);
++          end
 +          default: begin
 +            assert_resets(1);
 +            #(APB_RESET_NS);
@@ -401,6 +468,18 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 +      end
 +    join
 +
++    // A core reset before the last group aborts the frame
++    if (core_reset) begin
++      if (k > 0) begin
++        if (!sink.done || sink.last_time > handshake + 0.001 || sink.last_time < handshake - 0.001)
++          fail($sformatf("%s: last group taken at %t, expected at %t", name, sink.last_time, handshake));
++        source.check_complete();
++      end
++      expect_quiet(300);
++      expect_reset_status();
++      return;
++    end
++
 +    if (!sink.done || sink.last_time > handshake + 0.001 || sink.last_time < handshake - 0.001)
 +      fail($sformatf("%s: last group taken at %t, expected at %t", name, sink.last_time, handshake));
 +    source.check_complete();
@@ -410,10 +489,10 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 +      fail($sformatf("%s: STATUS reads 0x%08h after the frame, 0x%08h before", name, status, previous));
 +    if (action == 0 && !status[OVERFLOW_SEEN])
 +      fail($sformatf("%s: STATUS reads 0x%08h after a truncated frame, no OVERFLOW_SEEN", name, status));
-+    if (action != 0)
++    if (action == 1 || action == 2)
 +      observed = status;
 +    seen_expected = status[OVERFLOW_SEEN];
-+    if (action == 2)
++    if (action == 2 || action == 5)
 +      configure(name);
 +  endtask
 +
@@ -450,7 +529,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
    //--------------------------------------------------------------------------
    // Runs
  
-@@ -518,6 +707,97 @@
+@@ -559,6 +800,102 @@
      run_frame("outside", cycles);
    endtask
  
@@ -479,11 +558,16 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 +    configure("tiny");
 +    wait_idle(previous);
 +    start_frame("tiny", start_cycle);
++
++    // Release 5.0 would queue a START once START_PENDING clears, so there
++    // the size refuses both
++    if (version == VERSION_5_0)
++      apb.write(OUT_SIZE, 32'h0);
 +    apb.write(CTRL, CTRL_START | CTRL_CLEAR_SEEN, 1);
 +    apb.write(CTRL, CTRL_START | CTRL_CLEAR_SEEN, 1);
 +    apb.write(CTRL, 32'h0);
-+    bad_address = '{12'h001, 12'h002, 12'h003, 12'h070, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFFC,
-+                    STATUS, ID};
++    bad_address = '{12'h001, 12'h002, 12'h003, version == VERSION_5_0 ? 12'h07C : 12'h070, 12'h080, 12'h100, 12'h200,
++                    12'h400, 12'h800, 12'hFFC, STATUS, ID};
 +    for (int i = 0; i < 12; i++)
 +      apb.write(bad_address[i], 32'hFFFF_FFFF, 1);
 +    apb.write(CTRL, 32'hFFFF_FFFC);
@@ -548,7 +632,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
    task automatic test_view(input string name, input int ready_percent);
      longint cycles;
      sink.ready_percent = ready_percent;
-@@ -805,6 +1085,83 @@
+@@ -846,6 +1183,136 @@
  
      run_frame("tiny", cycles);
      $display("START with a core reset: %0d refused, %0d dropped", starts_refused, starts_dropped);
@@ -629,10 +713,72 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 +      fail($sformatf("theta_edge: no APB reset with apb_pready rising at pclk edge %0d and at %0d", set_edge - 1, set_edge));
 +    $display("theta_edge: with apb_pready rising at pclk edge %0d OVERFLOW_SEEN sets, at edge %0d it stays clear",
 +             set_edge - 1, set_edge);
++    test_reset_readings(busy_edge, set_edge);
++  endtask
++
++  // Readings that the interface tells apart, on theta_edge against the
++  // frame end measured by sweep_reads.
++  //
++  // Core reset and a frame end: CORE_RESET is set at edge k, so the first
++  // read that shows it is sampled at edge k + 1 and shows the flag as it was
++  // before the reset. A frame that the reset aborts (k = 0) leaves it clear,
++  // and a flag that had set by edge k shows, while from k = 1 to the set edge
++  // the interface allows either. A read one pclk cycle later shows it clear.
++  //
++  // A read that starts in the cycle after an APB reset waits for apb_pready,
++  // and its decode and read data are taken again at every edge of the wait,
++  // so it shows BUSY as a read sampled at its last edge of wait would, and not
++  // as at its setup edge. The trial at the BUSY fall tells the two apart.
++  task automatic test_reset_readings(input int busy_edge, input int set_edge);
++    logic [31:0] status;
++    int done_edge;
++    int unused;
++    string first_reads;
++    string waited_reads;
++    bit apart;
++
++    first_reads = "";
++    for (int k = 0; k <= set_edge + 1; k++) begin
++      frame_end_trial("theta_edge", 3, k, status, unused);
++      first_reads = {first_reads, $sformatf(" %0d", status[OVERFLOW_SEEN])};
++      if (!status[CORE_RESET] || (k == 0 && status[OVERFLOW_SEEN]) || (k >= set_edge && !status[OVERFLOW_SEEN]))
++        fail($sformatf("theta_edge: STATUS reads 0x%08h in the first read with CORE_RESET, the reset at pclk edge %0d, the flag sets at %0d",
++                       status, k, set_edge));
++      frame_end_trial("theta_edge", 4, k, status, unused);
++      if (!status[CORE_RESET] || status[OVERFLOW_SEEN])
++        fail($sformatf("theta_edge: STATUS reads 0x%08h one pclk cycle after the first read with CORE_RESET, the reset at pclk edge %0d",
++                       status, k));
++    end
++    $display("theta_edge: OVERFLOW_SEEN in the first read with CORE_RESET, the reset at pclk edges 0 to %0d:%s; clear one cycle later",
++             set_edge + 1, first_reads);
++
++    apart = 0;
++    waited_reads = "";
++    for (int k = busy_edge - 1; k <= busy_edge + 1; k++) begin
++      frame_end_trial("theta_edge", 5, k, status, done_edge);
++      waited_reads = {waited_reads, $sformatf(" %0d-%0d:%0d", trial_setup_edge, done_edge, status[BUSY])};
++      if (status[BUSY] != (done_edge - 1 <= busy_edge) || !status[OVERFLOW])
++        fail($sformatf("theta_edge: a read set up at pclk edge %0d after an APB reset and completed at %0d reads STATUS 0x%08h, BUSY falls at %0d",
++                       trial_setup_edge, done_edge, status, busy_edge));
++      apart |= trial_setup_edge <= busy_edge && done_edge - 1 > busy_edge;
++    end
++    if (!apart)
++      fail("theta_edge: no read after an APB reset whose setup edge and last edge of wait lie either side of the BUSY fall");
++    $display("theta_edge: reads after an APB reset (setup edge-completing edge:BUSY):%s; BUSY as at the last edge of wait",
++             waited_reads);
    endtask
  
    // Register access rules, and programming while a frame runs
-@@ -932,7 +1289,7 @@
+@@ -1098,6 +1565,8 @@
+ 
+   // Tests of the START queue and the interrupt, which only the bench of
+   // release 1.1 on includes. Without them each fails when called.
++  `include "gdc_tb_queue.svh"
++
+ `ifndef GDC_TB_QUEUE_TESTS
+   task automatic test_queue();
+     fail("queue: not written");
+@@ -1126,7 +1595,7 @@
        "slope20": test_view("slope20", 100);
        "rot90": test_view("rot90", 60);
        "minify": test_view("minify", 100);
@@ -641,21 +787,31 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
        "border": test_border();
        "curve": test_view("curve", 100);
        "core_reset": test_core_reset();
+@@ -1156,6 +1625,7 @@
+     sink.ready_percent = 100;
+     sink.hold_last = 0;
+     sink.forced_low = 0;
++    sink.hold_final = 0;
+     source.ready_percent = 100;
+     source.gap_percent = 0;
+     source.paused = 0;
 diff --git a/tb/gdc_tb_pkg.sv b/tb/gdc_tb_pkg.sv
 --- a/tb/gdc_tb_pkg.sv
 +++ b/tb/gdc_tb_pkg.sv
-@@ -14,6 +14,11 @@
+@@ -17,8 +17,13 @@
    localparam int START_PENDING = 1;
    localparam int OVERFLOW = 2;
    localparam int CORE_RESET = 3;
 +  localparam int OVERFLOW_SEEN = 4;
-+
+   localparam int START_QUEUED = 5;
+ 
 +  // CTRL bits
 +  localparam logic [31:0] CTRL_START = 32'h1;
 +  localparam logic [31:0] CTRL_CLEAR_SEEN = 32'h2;
- 
-   localparam logic [23:0] ID_CODE = 24'h474443;
- 
++
+   // IRQ_STATUS and IRQ_ENABLE bits
+   localparam int FRAME_END = 0;
+   localparam int START_TAKEN = 1;
 diff --git a/tb/output_checker.sv b/tb/output_checker.sv
 --- a/tb/output_checker.sv
 +++ b/tb/output_checker.sv
@@ -667,23 +823,23 @@ diff --git a/tb/output_checker.sv b/tb/output_checker.sv
    int unsigned random_state = 32'h9E37_79B9;
  
    // Expected groups of the running frame
-@@ -33,6 +34,7 @@
-   int count = 0;
+@@ -34,6 +35,7 @@
+   int frames_done = 0;
    longint first_cycle = 0;
    longint last_cycle = 0;
 +  realtime last_time = 0;
    longint last_activity = 0;
    longint stalled_cycles = 0;
  
-@@ -109,6 +111,7 @@
+@@ -128,6 +130,7 @@
        done = 1;
        active = 0;
        last_cycle = cycle;
 +      last_time = $realtime;
-     end
-   endfunction
- 
-@@ -116,6 +119,8 @@
+       frames_done++;
+       if (pending.size() > 0) begin
+         case_name = pending.pop_front();
+@@ -143,6 +146,8 @@
    function automatic bit next_ready();
      if (forced_low)
        return 0;

@@ -48,25 +48,31 @@ def check_cfg(cfg):
 
 
 # Test source image
-
-def source_y(x, y):
-    return (37 * x + 91 * y + ((x * y) >> 5)) & 255
-
-
-def source_u(m, y):
-    return (53 * m + 17 * y + 128) & 255
+# Each view of a sequence reads its own copy of the image: image n adds
+# IMAGE_STEP * n to every byte, so a frame that reads another view's source
+# shows in its groups.
+IMAGE_STEP = 41
 
 
-def source_v(m, y):
-    return (23 * m + 61 * y + 64) & 255
+def source_y(x, y, image=0):
+    return (37 * x + 91 * y + ((x * y) >> 5) + IMAGE_STEP * image) & 255
 
 
-def source_beat(row, word):
+def source_u(m, y, image=0):
+    return (53 * m + 17 * y + 128 + IMAGE_STEP * image) & 255
+
+
+def source_v(m, y, image=0):
+    return (23 * m + 61 * y + 64 + IMAGE_STEP * image) & 255
+
+
+def source_beat(row, word, image=0):
     """128-bit beat of eight YUYV pixels, byte 0 in bits 7:0."""
     data = 0
     for p in range(4):
         x = 8 * word + 2 * p
-        pair = [source_y(x, row), source_u(x >> 1, row), source_y(x + 1, row), source_v(x >> 1, row)]
+        pair = [source_y(x, row, image), source_u(x >> 1, row, image), source_y(x + 1, row, image),
+                source_v(x >> 1, row, image)]
         for b, value in enumerate(pair):
             data |= value << (8 * (4 * p + b))
     return data
@@ -345,6 +351,7 @@ def clamp(value, low, high):
 def filter_leaf(leaf, unit, cfg, trace):
     """Output groups of one leaf, with each pixel's clamped taps when traced."""
     width, height = cfg["src_width"], cfg["src_height"]
+    image = cfg.get("image", 0)
     box = unit.box
     if box.empty:
         x_min = x_max = m_min = m_max = r_min = r_max = 0
@@ -374,8 +381,8 @@ def filter_leaf(leaf, unit, cfg, trace):
                     borders += 1
                     luma.append(cfg["border_y"])
                 else:
-                    luma.append(bilinear(source_y(xa, ya), source_y(xb, ya),
-                                         source_y(xa, yb), source_y(xb, yb), wx, wy))
+                    luma.append(bilinear(source_y(xa, ya, image), source_y(xb, ya, image),
+                                         source_y(xa, yb, image), source_y(xb, yb, image), wx, wy))
                 if k % 2 == 0:
                     # chroma of the pair at the even pixel's position
                     cm = (px + 4096) >> 13
@@ -385,7 +392,7 @@ def filter_leaf(leaf, unit, cfg, trace):
                         chroma.append((cfg["border_u"], cfg["border_v"]))
                     else:
                         chroma.append(tuple(
-                            bilinear(f(ma, ya), f(mb, ya), f(ma, yb), f(mb, yb), wm, wy)
+                            bilinear(f(ma, ya, image), f(mb, ya, image), f(ma, yb, image), f(mb, yb, image), wm, wy)
                             for f in (source_u, source_v)))
                 if trace and not box.empty:
                     if k % 2 == 0:

@@ -77,6 +77,18 @@ def outside_view():
                       src_center=(-2.0, 66.0), src_size=(1280, 64), scale=3.9, thresh=128.0)
 
 
+def sequence_views(workload):
+    """Four views of the workload's geometry for one run back to back.
+
+    Each has its own source image, BORDER, and lens center a few pixels from
+    the others, so a frame that runs on another view's registers or source
+    fails its groups.
+    """
+    return {f"sequence{n}": replace(workload, src_center=(views.LENS_CENTER[0] + 3 * n, views.LENS_CENTER[1] - 2 * n),
+                                    border=(16 + 40 * n, 128 - 24 * n, 128 + 24 * n), image=n + 1)
+            for n in range(4)}
+
+
 def case_views():
     workload = views.workload(views.WORKLOAD_SHIFT)
     half_size = views.workload(0.0, size=128)
@@ -93,6 +105,7 @@ def case_views():
         "small": replace(views.workload(0.0, size=64), out_height=32, cv=16),
         "theta_edge": theta_edge_view(),
         "outside": outside_view(),
+        **sequence_views(workload),
     }
 
 
@@ -131,6 +144,7 @@ def summary(name, view, cfg, frame, estimate):
         f"requests: {len(frame.requests)}",
         f"beats: {beats}",
         f"distinct positions evaluated: {len(frame.positions)}",
+        *([f"image: {cfg['image']}"] if cfg.get("image") else []),
         f"estimated cycles at 4 lanes: {estimate['cycles']}",
         f"estimated pixels per lane cycle: {estimate['pixels_per_lane_cycle']:.3f}",
     ]

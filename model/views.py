@@ -28,6 +28,7 @@ class View:
     theta_max: float = 95.0     # degrees
     thresh: float = 0.5         # source pixels
     border: tuple = (16, 128, 128)
+    image: int = 0              # source image of a sequence view (gdc_model.source_y)
 
 
 def rotation(view):
@@ -67,6 +68,8 @@ def registers(view, rounded=True):
     cfg["theta_max"] = fixed(math.radians(view.theta_max), 22)
     cfg["thresh"] = fixed(view.thresh, 8)
     cfg["border_y"], cfg["border_u"], cfg["border_v"] = view.border
+    if view.image:
+        cfg["image"] = view.image
     if rounded:
         gdc_model.check_cfg(cfg)
     return cfg

@@ -25,6 +25,7 @@ module apb_master (
   bit armed = 0;
   int wait_limit = 100;
   longint accept_cycle = 0;
+  realtime setup_time = 0;
   realtime accept_time = 0;
   bit last_error = 0;
   int transfers = 0;
@@ -37,10 +38,11 @@ module apb_master (
   always @(negedge presetn)
     armed = 1;
 
-  // No transfer is accepted while the APB side is in reset
+  // No transfer is accepted while the APB side is in reset, and apb_pready is
+  // never unknown once it has been reset
   always @(posedge pclk)
-    if (armed && !presetn && pready)
-      fail("apb_pready is high while presetn is asserted");
+    if (armed && (presetn ? $isunknown(pready) : pready !== 1'b0))
+      fail($sformatf("apb_pready is %b with presetn %b", pready, presetn));
 
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output bit error);
@@ -53,6 +55,7 @@ module apb_master (
     paddr = address;
     pwdata = write ? data : 32'h0;
     @(posedge pclk);
+    setup_time = $realtime;
     #(DRIVE_NS);
     penable = 1;
 
@@ -68,6 +71,8 @@ module apb_master (
         fail($sformatf("no apb_pready within %0d cycles for the access to 0x%03h", wait_limit, address));
     end
 
+    if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
+      fail($sformatf("access to 0x%03h completes with apb_prdata %h, apb_pslverr %b", address, prdata, pslverr));
     read_data = prdata;
     error = pslverr;
     accept_cycle = cycle;

@@ -42,6 +42,7 @@ module gdc_tb;
   logic         test_mode = 0;
   logic [8:0]   scan_in = '0;
   logic [8:0]   scan_out;
+  logic         irq;
 
   gdc dut (
     .clk            (clk),
@@ -74,7 +75,17 @@ module gdc_tb;
     .test_mode      (test_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
+`ifdef GDC_IRQ_PORT
+    ,
+    .irq            (irq)
+`endif
   );
+
+  // Parts before release 5.0 have no irq port. The bench of 5.0 is built
+  // with GDC_IRQ_PORT defined.
+`ifndef GDC_IRQ_PORT
+  assign irq = 1'b0;
+`endif
 
   apb_master apb (
     .pclk    (pclk),
@@ -139,11 +150,17 @@ module gdc_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  realtime irq_rise_time = 0;
+
+  always @(posedge irq)
+    irq_rise_time = $realtime;
+
   // Run settings
   string test = "";
   int unsigned seed = 0;
   int unsigned random_state = 1;
   int lanes = 0;
+  logic [31:0] version = 0;
   real watchdog_us = 0.0;
 
   function automatic int unsigned random_value();
@@ -262,8 +279,10 @@ module gdc_tb;
   endtask
 
   task automatic read_status(output logic [31:0] status);
+    logic [31:0] unused;
+    unused = version == VERSION_5_0 ? 32'hFF00_FFC0 : 32'hFF00_FFF0;
     apb.read(STATUS, status);
-    if (status[31:24] != 0 || status[15:4] != 0)
+    if ((status & unused) != 0)
       fail($sformatf("STATUS 0x%08h has unused bits set", status));
   endtask
 
@@ -309,6 +328,21 @@ module gdc_tb;
       fail($sformatf("%s: STATUS.OVERFLOW is %0d, expected %0d", name, status[OVERFLOW], expect_overflow));
     $display("frame %s: %0d groups in %0d cycles, %0d beats, %0d cycles with pix_valid held", name,
              sink.expected.size(), cycles, source.beats, sink.stalled_cycles);
+  endtask
+
+  // Waits for the last group of a run of frames back to back, then checks
+  // the source for the frame of that number
+  task automatic wait_frames_done(input string name, input int frames, input int number);
+    longint waited;
+    waited = 0;
+    while (sink.frames_done < frames) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 64 * longint'(sink.expected.size()) + 20000)
+        fail($sformatf("%s: frame not finished after %0d cycles, %0d of %0d groups out", name, waited, sink.count,
+                       sink.expected.size()));
+    end
+    source.check_frame_complete(number);
   endtask
 
   // Sequence requests. The tasks wait_idle, configure, start_frame and
@@ -396,7 +430,9 @@ module gdc_tb;
   task automatic power_up();
     logic [31:0] id;
     logic [31:0] status;
+    bit error;
     #0.2;
+    off_edges();
     rst_n = 0;
     presetn = 0;
     #(5.0 * CORE_RESET_NS + random_ns(0.0, 10.0));
@@ -410,6 +446,11 @@ module gdc_tb;
     if (id[31:8] != ID_CODE || (id[7:0] != 2 && id[7:0] != 4))
       fail($sformatf("ID reads 0x%08h", id));
     lanes = id[7:0];
+
+    // VERSION is unmapped before release 5.0
+    apb.access(0, VERSION, 32'h0, version, error);
+    if (error ? version != 0 : version != VERSION_5_0)
+      fail($sformatf("VERSION reads 0x%08h with apb_pslverr %0d", version, error));
     wait_idle(status);
     if (status != 0)
       fail($sformatf("STATUS reads 0x%08h after reset, expected 0", status));
@@ -658,13 +699,13 @@ module gdc_tb;
     read_status(status);
     assert_resets(1);
     #0.005;
-    if (apb_pready)
+    if (apb_pready !== 1'b0)
       fail("test mode: apb_pready high while presetn is asserted");
     #(APB_RESET_NS);
     release_resets(1);
     @(posedge pclk);
     #0.005;
-    if (!apb_pready)
+    if (apb_pready !== 1'b1)
       fail("test mode: apb_pready low after the first pclk edge once presetn is released");
     for (logic [11:0] address = 12'h008; address <= BORDER; address += 4) begin
       apb.read(address, data);
@@ -816,10 +857,19 @@ module gdc_tb;
     logic [31:0] kept[4];
     longint start_cycle;
     longint cycles;
+    logic [11:0] unmapped;
+    int first_done;
+    int first_frame;
 
-    // Error responses
-    apb.read(12'h070, data, 1);
-    apb.write(12'h070, 32'h1, 1);
+    // Error responses. Release 5.0 maps 0x070 to 0x078.
+    unmapped = version == VERSION_5_0 ? 12'h07C : 12'h070;
+    apb.read(unmapped, data, 1);
+    apb.write(unmapped, 32'h1, 1);
+    if (version != VERSION_5_0) begin
+      apb.read(IRQ_ENABLE, data, 1);
+      apb.write(IRQ_ENABLE, 32'h1, 1);
+      apb.write(VERSION, 32'h1, 1);
+    end
     apb.read(12'hFFC, data, 1);
     apb.write(12'h00A, 32'h1, 1);
     apb.read(12'h009, data, 1);
@@ -881,52 +931,196 @@ module gdc_tb;
     sink.ready_percent = 80;
     configure("random");
     wait_idle(status);
+    first_done = sink.frames_done;
     start_frame("random", start_cycle);
+    first_frame = source.frame_number;
     configure("tiny");
-    apb.write(CTRL, 32'h1, 1);
+
+    // Release 5.0 queues a START written while a frame runs. It then refuses
+    // another START and every configuration write until the queued frame
+    // starts, as the running frame's last group is taken.
+    if (version == VERSION_5_0) begin
+      sink.next_frame("tiny");
+      source.next_frame("tiny");
+      apb.write(CTRL, 32'h1);
+      read_status(status);
+      if (!status[START_QUEUED] || !status[START_PENDING] || !status[BUSY])
+        fail($sformatf("apb: STATUS reads 0x%08h after a START while the frame runs", status));
+      apb.write(CTRL, 32'h1, 1);
+      apb.write(OUT_SIZE, 32'h0, 1);
+    end else begin
+      apb.write(CTRL, 32'h1, 1);
+    end
     apb.read(program_address[program_address.size() - 2], data);
     if (data != (program_data[program_data.size() - 2] & writable_mask(program_address[program_address.size() - 2])))
       fail($sformatf("register 0x%03h reads 0x%08h while the frame runs", program_address[program_address.size() - 2], data));
     read_status(status);
-    if (sink.done || !status[BUSY])
+    if (sink.frames_done != first_done || !status[BUSY])
       fail("apb: the frame ended before its programming was done; the case is too short for this run");
-    wait_frame("random");
-    wait_idle(status);
-    if (status[23:16] != 1)
-      fail($sformatf("FRAME_COUNT is %0d after one frame", status[23:16]));
+    if (version == VERSION_5_0) begin
+      apb.read(OUT_SIZE, data);
+      if (data != program_data[0])
+        fail($sformatf("apb: OUT_SIZE reads 0x%08h after a write refused while a START waits", data));
+      wait_frames_done("random", first_done + 1, first_frame);
+      wait_frames_done("tiny", first_done + 2, first_frame + 1);
+      wait_idle(status);
+      if (status[23:16] != 2)
+        fail($sformatf("FRAME_COUNT is %0d after a frame and the one queued behind it", status[23:16]));
+    end else begin
+      wait_frame("random");
+      wait_idle(status);
+      if (status[23:16] != 1)
+        fail($sformatf("FRAME_COUNT is %0d after one frame", status[23:16]));
+    end
     expect_quiet(300);
     run_frame("tiny", cycles);
   endtask
 
+  // Source check at each frame end of a run of frames back to back
+  bit sequence_watch = 0;
+  int sequence_done = 0;
+  int sequence_frame = 0;
+
+  always @(posedge clk)
+    if (sequence_watch && sink.frames_done != sequence_done) begin
+      source.check_frame_complete(sequence_frame);
+      sequence_done++;
+      sequence_frame++;
+    end
+
+  // Waits for the interrupt, then for the driver's latency from its rise,
+  // and clears the enabled bits that are set
+  task automatic wait_interrupt(input real latency_ns, input logic [31:0] enable);
+    logic [31:0] pending;
+    longint waited;
+    waited = 0;
+    while (irq !== 1'b1) begin
+      @(posedge pclk);
+      waited++;
+      if (waited > 10000)
+        fail("sequence: no interrupt within 100 us");
+    end
+    if (irq_rise_time + latency_ns > $realtime)
+      #(irq_rise_time + latency_ns - $realtime);
+    apb.read(IRQ_STATUS, pending);
+    if ((pending & enable) == 0)
+      fail($sformatf("sequence: irq is high with IRQ_STATUS 0x%08h and IRQ_ENABLE 0x%08h", pending, enable));
+    apb.write(IRQ_STATUS, pending & enable);
+  endtask
+
+  // Four views of the workload's geometry back to back, each on its own
+  // source image and registers, under one driver model:
+  //   queue      the next view written and its START queued from the
+  //              START_TAKEN interrupt, 2 us after irq rises
+  //   frame_end  each view started from the FRAME_END interrupt, 2 us after
+  //   slow       as queue, with 20 us, longer than a view
+  //   poll       STATUS polled, no interrupt, on any part
+  // The checkers take each view's groups and requests after the last
+  // group of the view before it.
+  task automatic test_sequence();
+    string driver;
+    string views[4];
+    real latency_ns;
+    logic [31:0] enable;
+    logic [31:0] previous;
+    logic [31:0] status;
+    longint start_cycle;
+    longint cycles;
+    longint groups;
+    int first_done;
+    int first_frame;
+
+    views = '{"sequence0", "sequence1", "sequence2", "sequence3"};
+    driver = "queue";
+    void'($value$plusargs("driver=%s", driver));
+    case (driver)
+      "queue": begin latency_ns = 2000.0; enable = 1 << START_TAKEN; end
+      "frame_end": begin latency_ns = 2000.0; enable = 1 << FRAME_END; end
+      "slow": begin latency_ns = 20000.0; enable = 1 << START_TAKEN; end
+      "poll": begin latency_ns = 0.0; enable = 0; end
+      default: fail({"sequence: unknown driver ", driver});
+    endcase
+    if (enable != 0 && version != VERSION_5_0)
+      fail($sformatf("sequence: driver %s needs the START queue and irq of VERSION 0x%08h, the part reads 0x%08h",
+                     driver, VERSION_5_0, version));
+`ifndef GDC_IRQ_PORT
+    if (enable != 0)
+      fail("sequence: the bench was built without GDC_IRQ_PORT, so irq is not connected");
+`endif
+
+    groups = 0;
+    for (int view = 0; view < 4; view++)
+      groups += case_info(views[view], "groups", 0);
+    wait_idle(previous);
+    if (enable != 0) begin
+      apb.write(IRQ_STATUS, 32'h7);
+      apb.write(IRQ_ENABLE, enable);
+    end
+    first_done = sink.frames_done;
+    configure(views[0]);
+    start_frame(views[0], start_cycle);
+    first_frame = source.frame_number;
+    sequence_done = first_done;
+    sequence_frame = first_frame;
+    sequence_watch = 1;
+
+    // The poll driver arms the checkers for the next view while the view
+    // before runs, so that they switch at its last group as for a queued START
+    for (int view = 1; view < 4; view++) begin
+      if (enable == 0) begin
+        sink.next_frame(views[view]);
+        source.next_frame(views[view]);
+        wait_frames_done(views[view - 1], first_done + view, first_frame + view - 1);
+        wait_idle(status);
+        configure(views[view]);
+      end else begin
+        wait_interrupt(latency_ns, enable);
+        configure(views[view]);
+        sink.next_frame(views[view]);
+        source.next_frame(views[view]);
+      end
+      apb.write(CTRL, 32'h1);
+    end
+
+    wait_frames_done(views[3], first_done + 4, first_frame + 3);
+    cycles = sink.last_cycle + 1 - start_cycle;
+    sequence_watch = 0;
+    wait_idle(status);
+    if (status[23:16] != 8'(previous[23:16] + 4) || status[OVERFLOW])
+      fail($sformatf("sequence: STATUS reads 0x%08h after four views, 0x%08h before", status, previous));
+    if (enable != 0) begin
+      apb.write(IRQ_ENABLE, 32'h0);
+      apb.write(IRQ_STATUS, 32'h7);
+    end
+    $display("sequence: driver %s, %0d groups in %0d cycles", driver, groups, cycles);
+    $display("FIGURE sequence_pixels_per_lane_cycle %0.4f", 4.0 * real'(groups) / (real'(lanes) * real'(cycles)));
+  endtask
+
+  // Tests of the START queue and the interrupt, which only the bench of
+  // release 1.1 on includes. Without them each fails when called.
+`ifndef GDC_TB_QUEUE_TESTS
+  task automatic test_queue();
+    fail("queue: not written");
+  endtask
+
+  task automatic test_queue_resets();
+    fail("queue_resets: not written");
+  endtask
+`endif
+
   //--------------------------------------------------------------------------
 
-  initial begin
-    if (!$value$plusargs("test=%s", test))
-      fail("no +test given");
-    void'($value$plusargs("period_ns=%f", period_ns));
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 0;
-      for (int i = 0; i < test.len(); i++)
-        seed = seed * 31 + test[i];
-    end
-    random_state = seed_state(seed, 32'h0BE5_C0DE);
-    source.random_state = seed_state(seed, 32'h5A17_0E11);
-    sink.random_state = seed_state(seed, 32'h0E57_F00D);
-
-    clk_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    clk_low = period_ns - clk_high;
-    pclk_origin = random_ns(1.0, 9.0);
-    case (test)
-      "workload": watchdog_us = 200.0;
-      "reset_lengths": watchdog_us = 400.0;
-      default: watchdog_us = 150.0;
+  function automatic real test_watchdog_us(input string name);
+    case (name)
+      "workload": return 200.0;
+      "reset_lengths": return 400.0;
+      "sequence": return 400.0;
+      default: return 150.0;
     endcase
-    $timeformat(-9, 3, " ns", 0);
-    $display("test %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", test, seed, period_ns, pclk_origin);
-    clocks_running = 1;
+  endfunction
 
-    power_up();
-    case (test)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "backpressure": test_backpressure();
       "slope20": test_view("slope20", 100);
@@ -939,8 +1133,77 @@ module gdc_tb;
       "apb_reset": test_apb_reset();
       "reset_lengths": test_reset_lengths();
       "apb": test_apb();
-      default: fail({"unknown test ", test});
+      "sequence": test_sequence();
+      "queue": test_queue();
+      "queue_resets": test_queue_resets();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  function automatic int unsigned name_seed(input string name);
+    int unsigned value;
+    value = 0;
+    for (int i = 0; i < name.len(); i++)
+      value = value * 31 + name[i];
+    return value;
+  endfunction
+
+  // Each test of a list starts from both resets with the settings of a run
+  // of its own, seeded from its own name unless +seed is given
+  task automatic next_test(input string name);
+    source.abort();
+    sink.abort();
+    sink.ready_percent = 100;
+    sink.hold_last = 0;
+    sink.forced_low = 0;
+    source.ready_percent = 100;
+    source.gap_percent = 0;
+    source.paused = 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = name_seed(name);
+    random_state = seed_state(seed, 32'h0BE5_C0DE);
+    source.random_state = seed_state(seed, 32'h5A17_0E11);
+    sink.random_state = seed_state(seed, 32'h0E57_F00D);
+    $display("test %s, seed %0d", name, seed);
+    power_up();
+  endtask
+
+  string tests[$];
+
+  initial begin
+    int first;
+    if (!$value$plusargs("test=%s", test))
+      fail("no +test given");
+    first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        if (i == first)
+          fail({"empty test name in +test=", test});
+        tests.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("seed=%d", seed))
+      seed = name_seed(tests[0]);
+    random_state = seed_state(seed, 32'h0BE5_C0DE);
+    source.random_state = seed_state(seed, 32'h5A17_0E11);
+    sink.random_state = seed_state(seed, 32'h0E57_F00D);
+
+    clk_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low = period_ns - clk_high;
+    pclk_origin = random_ns(1.0, 9.0);
+    foreach (tests[i])
+      watchdog_us += test_watchdog_us(tests[i]);
+    $timeformat(-9, 3, " ns", 0);
+    $display("test %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", tests[0], seed, period_ns, pclk_origin);
+    clocks_running = 1;
+
+    power_up();
+    foreach (tests[i]) begin
+      if (i > 0)
+        next_test(tests[i]);
+      run_test(tests[i]);
+    end
 
     if (!failed)
       $display("BENCH PASS");

@@ -8,14 +8,27 @@ package gdc_tb_pkg;
   localparam logic [11:0] SRC_SIZE = 12'h00C;
   localparam logic [11:0] BORDER = 12'h068;
   localparam logic [11:0] ID = 12'h06C;
+  localparam logic [11:0] IRQ_STATUS = 12'h070;
+  localparam logic [11:0] IRQ_ENABLE = 12'h074;
+  localparam logic [11:0] VERSION = 12'h078;
 
   // STATUS fields
   localparam int BUSY = 0;
   localparam int START_PENDING = 1;
   localparam int OVERFLOW = 2;
   localparam int CORE_RESET = 3;
+  localparam int START_QUEUED = 5;
+
+  // IRQ_STATUS and IRQ_ENABLE bits
+  localparam int FRAME_END = 0;
+  localparam int START_TAKEN = 1;
+  localparam int FRAME_TRUNCATED = 2;
 
   localparam logic [23:0] ID_CODE = 24'h474443;
+
+  // VERSION of release 5.0, the first part that maps it. Older parts answer
+  // its address with apb_pslverr and 0.
+  localparam logic [31:0] VERSION_5_0 = 32'h0000_0500;
 
   // Minimum reset lengths
   localparam real CORE_RESET_NS = 30.0;
@@ -62,27 +75,30 @@ package gdc_tb_pkg;
     return writable_mask(address) != 0;
   endfunction
 
-  // Test source image
-  function automatic logic [7:0] source_y(int x, int y);
-    return 8'((37 * x + 91 * y + ((x * y) >> 5)) & 255);
+  // Test source image. Image n, the source of one view of a sequence, adds
+  // 41 * n to every byte.
+  localparam int IMAGE_STEP = 41;
+
+  function automatic logic [7:0] source_y(int x, int y, int image = 0);
+    return 8'((37 * x + 91 * y + ((x * y) >> 5) + IMAGE_STEP * image) & 255);
   endfunction
 
-  function automatic logic [7:0] source_u(int m, int y);
-    return 8'((53 * m + 17 * y + 128) & 255);
+  function automatic logic [7:0] source_u(int m, int y, int image = 0);
+    return 8'((53 * m + 17 * y + 128 + IMAGE_STEP * image) & 255);
   endfunction
 
-  function automatic logic [7:0] source_v(int m, int y);
-    return 8'((23 * m + 61 * y + 64) & 255);
+  function automatic logic [7:0] source_v(int m, int y, int image = 0);
+    return 8'((23 * m + 61 * y + 64 + IMAGE_STEP * image) & 255);
   endfunction
 
   // Eight pixels of row, starting at pixel 8 word, in YUYV order
-  function automatic logic [127:0] source_beat(int row, int word);
+  function automatic logic [127:0] source_beat(int row, int word, int image = 0);
     logic [127:0] beat;
     for (int i = 0; i < 8; i++)
-      beat[16 * i +: 8] = source_y(8 * word + i, row);
+      beat[16 * i +: 8] = source_y(8 * word + i, row, image);
     for (int p = 0; p < 4; p++) begin
-      beat[32 * p + 8 +: 8] = source_u(4 * word + p, row);
-      beat[32 * p + 24 +: 8] = source_v(4 * word + p, row);
+      beat[32 * p + 8 +: 8] = source_u(4 * word + p, row, image);
+      beat[32 * p + 24 +: 8] = source_v(4 * word + p, row, image);
     end
     return beat;
   endfunction
@@ -115,6 +131,21 @@ package gdc_tb_pkg;
     if (fd == 0)
       fail({"cannot open ", path});
     return fd;
+  endfunction
+
+  // A numeric line "key: value" of a case's info.txt, or the default
+  function automatic int case_info(string case_name, string key, int default_value);
+    int fd;
+    string line;
+    int value;
+    value = default_value;
+    fd = open_case(case_name, "info.txt");
+    while (next_data_line(fd, line))
+      if (line.len() > key.len() + 1 && line.substr(0, key.len()) == {key, ":"}
+          && $sscanf(line.substr(key.len() + 1, line.len() - 1), "%d", value) == 1)
+        break;
+    $fclose(fd);
+    return value;
   endfunction
 
   function automatic void skip_line(int fd);

@@ -31,6 +31,7 @@ module output_checker (
   bit active = 0;
   bit done = 0;
   int count = 0;
+  int frames_done = 0;
   longint first_cycle = 0;
   longint last_cycle = 0;
   longint last_activity = 0;
@@ -45,31 +46,39 @@ module output_checker (
   initial
     pix_ready = 1;
 
+  // Frames that follow the running one without a gap, in order
+  string pending[$];
+
   always @(negedge rst_n)
     armed = 1;
 
-  task automatic begin_frame(input string name);
+  function automatic void load_groups(input string name, output group_t groups[$]);
     int fd;
     string line;
     int y;
     int x;
     int last;
     logic [63:0] data;
-    case_name = name;
-    expected.delete();
+    groups.delete();
     fd = open_case(name, "expected.hex");
     skip_line(fd);
     while (next_data_line(fd, line)) begin
       if ($sscanf(line, "%h %h %h %h", y, x, last, data) != 4)
         fail({"unparsed line in ", name, "/expected.hex: ", line});
-      expected.push_back({12'(y), 12'(x), last != 0, data});
+      groups.push_back({12'(y), 12'(x), last != 0, data});
     end
     $fclose(fd);
-    if (expected.size() == 0 || !expected[expected.size() - 1].last)
+    if (groups.size() == 0 || !groups[groups.size() - 1].last)
       fail({name, "/expected.hex does not end with the last group"});
-    for (int i = 0; i < expected.size() - 1; i++)
-      if (expected[i].last)
+    for (int i = 0; i < groups.size() - 1; i++)
+      if (groups[i].last)
         fail($sformatf("%s/expected.hex marks group %0d as last", name, i));
+  endfunction
+
+  task automatic begin_frame(input string name);
+    case_name = name;
+    load_groups(name, expected);
+    pending.delete();
     count = 0;
     stalled_cycles = 0;
     done = 0;
@@ -77,8 +86,18 @@ module output_checker (
     active = 1;
   endtask
 
+  // The next frame's groups follow the running frame's last group, or begin
+  // now when no frame runs
+  task automatic next_frame(input string name);
+    if (!active)
+      begin_frame(name);
+    else
+      pending.push_back(name);
+  endtask
+
   task automatic abort();
     active = 0;
+    pending.delete();
   endtask
 
   // Drives pix_ready at once, between edges
@@ -100,7 +119,7 @@ module output_checker (
       fail({"group while no frame runs: ", describe(seen)});
     else if (count >= expected.size())
       fail($sformatf("%s: group beyond the %0d expected: %s", case_name, expected.size(), describe(seen)));
-    else if (seen != expected[count])
+    else if (seen !== expected[count])
       fail($sformatf("%s: group %0d is %s, expected %s", case_name, count, describe(seen), describe(expected[count])));
     if (count == 0)
       first_cycle = cycle;
@@ -109,6 +128,14 @@ module output_checker (
       done = 1;
       active = 0;
       last_cycle = cycle;
+      frames_done++;
+      if (pending.size() > 0) begin
+        case_name = pending.pop_front();
+        load_groups(case_name, expected);
+        count = 0;
+        done = 0;
+        active = 1;
+      end
     end
   endfunction
 
@@ -135,16 +162,17 @@ module output_checker (
     return roll(ready_percent);
   endfunction
 
-  // No group is offered while the core is in reset
+  // No group is offered while the core is in reset, and pix_valid is never
+  // unknown once the core has been reset
   always @(posedge clk)
-    if (armed && !rst_n && pix_valid)
-      fail("pix_valid is high while rst_n is asserted");
+    if (armed && (rst_n ? $isunknown(pix_valid) : pix_valid !== 1'b0))
+      fail($sformatf("pix_valid is %b with rst_n %b", pix_valid, rst_n));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting = 0;
     end else begin
-      if (waiting && !(pix_valid && {pix_y, pix_x, pix_last, pix_data} == held))
+      if (waiting && !(pix_valid && {pix_y, pix_x, pix_last, pix_data} === held))
         fail({"an output group changed or was withdrawn before it was taken, held ", describe(held)});
       if (pix_valid && pix_ready) begin
         check_group({pix_y, pix_x, pix_last, pix_data});
