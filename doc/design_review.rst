@@ -122,9 +122,11 @@ E1        medium    The two new flops are outside the scan chains, so a defect  
                     plan also claimed that the flops hold their value in        the coverage lost and that the flag is arbitrary
                     shift, which they do not.                                   after a scan test, and the integration note tells
                                                                                 the test program.
-E2        low       A truncated frame that ends just before ``rst_n`` falls     The interface's row now says that such a frame can  no testbench run; the reset_lengths run
-                    sets the flag, and the first read with CORE_RESET 1 shows   set the flag and that the first read with           holds a core reset with the last group
-                    OVERFLOW_SEEN 1, against the interface's "does not set".    CORE_RESET 1 can show it.                           waiting, not after it
+E2        low       A truncated frame that ends just before ``rst_n`` falls     The interface's row now says that such a frame can  testbench run ``reset_lengths`` from 1.1
+                    sets the flag, and the first read with CORE_RESET 1 shows   set the flag and that the first read with           on: a core reset swept over the pclk
+                    OVERFLOW_SEEN 1, against the interface's "does not set".    CORE_RESET 1 can show it.                           edges around a truncated frame's end; the
+                                                                                                                                    flag reads 0 before the end, 1 from its
+                                                                                                                                    set edge, and 0 one pclk cycle later
 E3        low       The interface put the rise of ``apb_pready`` at the second  The interface gives the third edge, and the APB     testbench run reset_lengths: the APB reset
                     edge after ``presetn`` rises, the design at the third, so   reset row gives the boundary in edges (a BUSY fall  swept across the frame end
                     a frame whose BUSY falls at that edge had no clear          at R2 or earlier is not recorded).
@@ -144,8 +146,10 @@ F1        low       ``apb_regs`` refuses a START whose sizes give no tile or    
                     no source pixel, but the interface did not list it and      held START after an APB reset is refused.           size are refused with ``apb_pslverr``
                     said that a START held through an APB reset starts a frame
                     on the cleared registers.
-F2        low       A read that waits for ``apb_pready`` after an APB reset     The interface says that decode and read data are    no testbench run tells the two readings
-                    returns the state before its last edge, not before its      taken again at every edge of the wait.              apart
+F2        low       A read that waits for ``apb_pready`` after an APB reset     The interface says that decode and read data are    testbench run ``reset_lengths`` from 1.1
+                    returns the state before its last edge, not before its      taken again at every edge of the wait.              on: a STATUS read whose setup and last
+                    setup phase as the interface said.                                                                              wait edges straddle the fall of BUSY
+                                                                                                                                    returns BUSY as before its last edge
                     setup phase as the interface said.
 ========  ========  ==========================================================  ==================================================  ==========================================
 

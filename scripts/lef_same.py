@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Compare two abstracts: the same text, with the PIN blocks taken in any order."""
+"""Compare two abstracts: the same text, with the PIN blocks taken in any order.
+
+Pins named with --added must be in the second abstract alone.
+"""
+import argparse
 import re
 import sys
 
@@ -31,11 +35,21 @@ def split(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: lef_same.py FIRST.lef SECOND.lef")
-    first_outside, first_pins = split(sys.argv[1])
-    second_outside, second_pins = split(sys.argv[2])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("first")
+    parser.add_argument("second")
+    parser.add_argument("--added", nargs="*", default=[], help="pins that only the second abstract has")
+    args = parser.parse_args()
+    first_outside, first_pins = split(args.first)
+    second_outside, second_pins = split(args.second)
     faults = []
+    for name in args.added:
+        if name in first_pins:
+            faults.append(f"pin {name} is in the first abstract as well")
+        if name not in second_pins:
+            faults.append(f"pin {name} is missing from the second abstract")
+        second_pins.pop(name, None)
+        second_outside = [line for line in second_outside if line != f"PIN {name}\n"]
     if sorted(first_pins) != sorted(second_pins):
         faults.append("the pins differ: " + " ".join(sorted(set(first_pins) ^ set(second_pins))))
     for name in sorted(set(first_pins) & set(second_pins)):
@@ -48,7 +62,8 @@ def main():
         for fault in faults[:20]:
             print(f"FAIL {fault}")
         sys.exit(1)
-    print(f"PASS the abstracts are the same, {len(first_pins)} pins")
+    added = f", and {' '.join(args.added)} added" if args.added else ""
+    print(f"PASS the abstracts are the same, {len(first_pins)} pins{added}")
 
 
 if __name__ == "__main__":
