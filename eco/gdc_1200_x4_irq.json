@@ -1,0 +1,110 @@
+{
+  "top": "gdc",
+  "files": [
+    "build/gdc_1200_x4_irq/src/rtl/gdc_pkg.sv",
+    "build/gdc_1200_x4_irq/src/rtl/apb_regs.sv",
+    "build/gdc_1200_x4_irq/src/rtl/cache_ram.sv",
+    "build/gdc_1200_x4_irq/src/rtl/cache_window.sv",
+    "build/gdc_1200_x4_irq/src/rtl/cdc.sv",
+    "build/gdc_1200_x4_irq/src/rtl/clock_gate.sv",
+    "build/gdc_1200_x4_irq/src/rtl/curve_check.sv",
+    "build/gdc_1200_x4_irq/src/rtl/fill.sv",
+    "build/gdc_1200_x4_irq/src/rtl/footprint.sv",
+    "build/gdc_1200_x4_irq/src/rtl/gdc.sv",
+    "build/gdc_1200_x4_irq/src/rtl/lane.sv",
+    "build/gdc_1200_x4_irq/src/rtl/leaf_queue.sv",
+    "build/gdc_1200_x4_irq/src/rtl/line_cache.sv",
+    "build/gdc_1200_x4_irq/src/rtl/node_ram.sv",
+    "build/gdc_1200_x4_irq/src/rtl/node_store.sv",
+    "build/gdc_1200_x4_irq/src/rtl/out_pack.sv",
+    "build/gdc_1200_x4_irq/src/rtl/proj_cordic.sv",
+    "build/gdc_1200_x4_irq/src/rtl/proj_eval.sv",
+    "build/gdc_1200_x4_irq/src/rtl/proj_mul.sv",
+    "build/gdc_1200_x4_irq/src/rtl/reset_sync.sv",
+    "build/gdc_1200_x4_irq/src/rtl/stall_ctrl.sv",
+    "build/gdc_1200_x4_irq/src/rtl/sync_bit.sv",
+    "build/gdc_1200_x4_irq/src/rtl/tile_sched.sv",
+    "build/gdc_1200_x4_irq/src/rtl/tile_setup.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gdc_tb",
+    "files": [
+      "build/gdc_1200_x4_irq/src/tb/gdc_tb_pkg.sv",
+      "build/gdc_1200_x4_irq/src/tb/apb_master.sv",
+      "build/gdc_1200_x4_irq/src/tb/source_model.sv",
+      "build/gdc_1200_x4_irq/src/tb/output_checker.sv",
+      "build/gdc_1200_x4_irq/src/tb/gdc_tb.sv"
+    ],
+    "inc": [
+      "build/gdc_1200_x4_irq/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=slope20,rot90",
+      "+test=minify",
+      "+test=overflow8",
+      "+test=border,curve",
+      "+test=core_reset,apb_reset",
+      "+test=reset_lengths",
+      "+test=apb",
+      "+test=sequence",
+      "+test=queue",
+      "+test=queue_resets"
+    ],
+    "defines": [
+      "GDC_IRQ_PORT"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/gdc_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gdc_1200_x4_irq/config.mk",
+    "sdc": [
+      "constraints/gdc_1200_x4_irq/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
