@@ -23,7 +23,7 @@ GX5_UTILIZATION := $(GX4_UTILIZATION)
 GX5_PLACED := $(GX4_PLACED)
 
 GX5_VARS = GRADE=gdc_1200_x4_irq BUILD=$(GX5_BUILD) RTL_FILES='$(GX5_RTL_FILES)' \
-  FUNC_SDC=constraints/gdc_1200_x4_irq/func.sdc LAYOUT_SDC=constraints/gdc_1200_x4_irq/layout.sdc \
+  FUNC_SDC=constraints/gdc_1200/func.sdc LAYOUT_SDC=constraints/gdc_1200/layout.sdc \
   GDC_SYNTH_SCRIPT='tools/synth.tcl tools/synth_1200.tcl $(GX5_SYNTH_SCRIPT)' \
   SYNTH_CMD='$(SYNTH_EXE) $(GX5_SYNTH_SCRIPT)' \
   FLOW_CONFIG=$(GX5_FLOW_CONFIG) FLOW_CONFIG_FILES='$(GX5_FLOW_FILES)' \
