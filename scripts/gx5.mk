@@ -23,7 +23,7 @@ GX5_UTILIZATION := $(GX4_UTILIZATION)
 GX5_PLACED := $(GX4_PLACED)
 
 GX5_VARS = GRADE=gdc_1200_x4_irq BUILD=$(GX5_BUILD) RTL_FILES='$(GX5_RTL_FILES)' \
-  FUNC_SDC=constraints/gdc_1200/func.sdc LAYOUT_SDC=constraints/gdc_1200/layout.sdc \
+  FUNC_SDC=constraints/gdc_1200_x4_irq/func.sdc LAYOUT_SDC=constraints/gdc_1200_x4_irq/layout.sdc \
   GDC_SYNTH_SCRIPT='tools/synth.tcl tools/synth_1200.tcl $(GX5_SYNTH_SCRIPT)' \
   SYNTH_CMD='$(SYNTH_EXE) $(GX5_SYNTH_SCRIPT)' \
   FLOW_CONFIG=$(GX5_FLOW_CONFIG) FLOW_CONFIG_FILES='$(GX5_FLOW_FILES)' \
@@ -37,7 +37,8 @@ GX5_VARS = GRADE=gdc_1200_x4_irq BUILD=$(GX5_BUILD) RTL_FILES='$(GX5_RTL_FILES)'
   LATENCY_FAULT_DESIGN=eco/gdc_1200_lp.json \
   FLOORPLAN_CHECK_ARGS='--start-band $(GX5_UTILIZATION) --placed-band $(GX5_PLACED) --spare-grid 9 6 \
     --pin-order $(GX5_PIN_TABLE) --pin-frame flow/outline.mk' \
-  SCAN_ON_CHAIN='u_apb_regs.overflow_seen u_apb_regs.idle_last' SCAN_FAULT_NETLIST=$(ECO1_FINAL)/gdc.v
+  SCAN_ON_CHAIN='u_apb_regs.overflow_seen u_apb_regs.irq u_apb_regs.irq_status[0] u_apb_regs.irq_status[1] u_apb_regs.irq_status[2] u_apb_regs.irq_enable[0] u_apb_regs.irq_enable[1] u_apb_regs.irq_enable[2] u_cdc.status_start_queued u_cdc.ended u_cdc.end_toggle u_cdc.truncated_toggle u_cdc.end_last u_cdc.truncated_last u_cdc.start_pending_last u_cdc.u_sync_end.meta u_cdc.u_sync_end.q u_cdc.u_sync_truncated.meta u_cdc.u_sync_truncated.q' \
+  SCAN_FAULT_NETLIST=$(ECO1_FINAL)/gdc.v
 
 .PHONY: gx5-src $(addprefix gx5-,$(G1200_TARGETS)) gx5-lef-same gx5-unit gx5-stall-report gx5-unit-picture \
   gx5-pin-table
@@ -64,7 +65,7 @@ gx5-stall-report: gx5-place
 
 # The pin order that the floorplan check holds: 1.0's table, and irq where
 # the netlist has the port
-GX5_PIN_TABLE = $(abspath $(GX5_BUILD))/floorplan/pin_table.tcl
+GX5_PIN_TABLE = $(abspath $(GX5_BUILD))/synth/pin_table.tcl
 
 gx5-pin-table: gx5-synth
 	mkdir -p $(dir $(GX5_PIN_TABLE))
