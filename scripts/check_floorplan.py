@@ -35,7 +35,7 @@ CONTROL_UNITS = ("u_apb_regs.", "u_cdc.", "u_stall_ctrl.", "u_out_pack.", "u_fil
 SIDES = {
     "west": ["src_"],
     "east": ["pix_"],
-    "south": ["apb_", "pclk", "presetn", "scan_", "test_mode", "clk", "rst_n"],
+    "south": ["apb_", "irq", "pclk", "presetn", "scan_", "test_mode", "clk", "rst_n"],
 }
 
 
