@@ -1,6 +1,6 @@
 # Testbench checks that the sign-off command does not make
 
-BENCH_DIR ?= build/tba
+BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_MODELS = sim/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v))
 

@@ -5,11 +5,11 @@ CI_SIGNOFF_OUT = $(BUILD_DIR)/signoff-ci
 CI_FUNCTION_THREADS ?= $(THREADS)
 CI_LAYOUT_THREADS ?= 4
 CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence early \
-  gx4-place gx4-check-floorplan gx4-equivalence gx4-early
+  gx5-place gx5-check-floorplan gx5-equivalence gx5-early
 CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1 \
   unit-cache-ram unit-cache-ram-fault function-signoff-g1200 function-signoff-g1200lp \
   unit-eval-gates unit-eval-gates-fault patch-mutants-g1200lp function-signoff-gx4 gx4-unit \
-  gx4-survivors
+  gx4-survivors function-signoff-gx5 patch-mutants-gx5 gx5-survivors bench-unknown-fault sequence-figures
 CI_STEP_COUNT = $(words $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS))
 
 # Each step runs even when an earlier one failed, and the summary counts them.
@@ -30,9 +30,9 @@ ci_step = start=$$(date +%s); \
 # The recipes run under -e and pipefail, so a count of zero must not end the
 # summary: grep -c exits 1 when it finds nothing.
 # The 2.0 and 2.1 checks share one group, which stays shorter than the layout
-# chain. Release 4.0's function checks are a group of their own, and its
-# layout steps have taken the place of 3.0's. The 4.0 function group makes
-# the release's patched copy before the layout chain reaches it.
+# chain. Releases 4.0 and 5.0 have a function group each, and 5.0's layout
+# steps have taken the place of 4.0's. The 5.0 function group makes the
+# release's patched copy before the layout chain reaches it.
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
@@ -49,10 +49,15 @@ ci:
 	{ $(call ci_step,function-signoff-gx4,$(CI_FUNCTION_THREADS)); \
 	  $(call ci_step,gx4-unit,$(CI_FUNCTION_THREADS)); \
 	  $(call ci_step,gx4-survivors,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-gx4.out 2>&1 & \
+	{ $(call ci_step,function-signoff-gx5,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,patch-mutants-gx5,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,gx5-survivors,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,bench-unknown-fault,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,sequence-figures,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-gx5.out 2>&1 & \
 	$(foreach step,$(CI_LAYOUT_STEPS),$(call ci_step,$(step),$(CI_LAYOUT_THREADS));) \
 	wait; \
 	cat $(CI_OUT)/function-signoff.out $(CI_OUT)/function-eco1.out $(CI_OUT)/function-g1200.out \
-	  $(CI_OUT)/function-gx4.out
+	  $(CI_OUT)/function-gx4.out $(CI_OUT)/function-gx5.out
 	@passed=$$(cat $(CI_OUT)/*.result | grep -cx pass || true); \
 	failed=$$(cat $(CI_OUT)/*.result | grep -cx fail || true); \
 	open=$$(cat $(CI_OUT)/*.result | grep -cx open || true); \
@@ -87,11 +92,18 @@ function-signoff-gx4: gx4-src
 	signoff run signoff/gdc_1200_x4.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_SIGNOFF_OUT)-gx4
 
+# The same function checks of release 5.0, with the sequence run and the
+# queue runs
+function-signoff-gx5: gx5-src
+	signoff run signoff/gdc_1200_x4_irq.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_SIGNOFF_OUT)-gx5
+
 # The whole sign-off from a clean checkout: layout to GDS, hand-off views, the
 # project's own checks on the final database, then the sign-off command, for
 # release 1.0, for ECO 1 (release 1.1) on its database, for the 1.2 GHz
 # grade (release 2.0), its power recovery (release 2.1), its area derivative
-# (release 3.0) and its four-lane part (release 4.0).
+# (release 3.0), its four-lane part (release 4.0) and that part with the
+# interrupt (release 5.0).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures, and SIGNOFF_ARGS=--release then holds a release to that record.
 SIGNOFF_ARGS ?=
@@ -99,7 +111,7 @@ ECO1_CHECK_VARS = CHECKS_AFTER=eco1 CHECKS_DIR=$(ECO1_DIR)/checks FINAL_DEF=$(EC
   FINAL_NETLIST=$(ECO1_FINAL)/gdc.v FINAL_SPEF=$(ECO1_FINAL)/gdc.spef SYNTH_NETLIST=$(ECO1_DIR)/synth/gdc.v \
   LATENCY_DESIGN=eco/design.json
 
-.PHONY: signoff signoff-eco1 signoff-g1200 signoff-g1200lp signoff-gsmall signoff-gx4
+.PHONY: signoff signoff-eco1 signoff-g1200 signoff-g1200lp signoff-gsmall signoff-gx4 signoff-gx5
 signoff: final views
 	$(MAKE) --no-print-directory own-checks CHECKS_AFTER=final
 	signoff run signoff/gdc.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -108,6 +120,7 @@ signoff: final views
 	$(MAKE) --no-print-directory signoff-g1200lp
 	$(MAKE) --no-print-directory signoff-gsmall
 	$(MAKE) --no-print-directory signoff-gx4
+	$(MAKE) --no-print-directory signoff-gx5
 
 signoff-eco1: eco1-views eco1-synth eco1-src
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
@@ -128,3 +141,7 @@ signoff-gsmall: gsmall-eco gsmall-views gsmall-pin-order gsmall-pin-order-fault
 signoff-gx4: gx4-eco gx4-views gx4-lef-same
 	$(MAKE) --no-print-directory gx4-own-checks CHECKS_AFTER=eco
 	signoff run signoff/gdc_1200_x4.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-gx5: gx5-eco gx5-views gx5-lef-same
+	$(MAKE) --no-print-directory gx5-own-checks CHECKS_AFTER=eco
+	signoff run signoff/gdc_1200_x4_irq.toml -j $(THREADS) $(SIGNOFF_ARGS)

@@ -100,4 +100,22 @@ gx5-unit: gx5-src
 # interrupt patch gives the netlist that port.
 gx5-lef-same: $(STAMPS)/views.$(ECO_KEY) gx5-views
 	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(GX5_BUILD))/final/views/gdc.lef --added irq
+
+# The patch's own mutants against the runs that exercise the queue, the
+# interrupt, STATUS and the resets, in the order they are tried
+GX5_MUTANT_RUNS = queue queue_resets apb overflow8 reset_lengths core_reset,apb_reset sequence
+
+.PHONY: patch-mutants-gx5 gx5-survivors
+patch-mutants-gx5: gx5-src
+	$(MAKE) --no-print-directory patch-mutants PATCH=eco/gdc_1200_x4_irq_rtl.patch PATCHED_RTL=$(GX5_SRC)/rtl \
+	  PATCH_MUTANTS_DESIGN=eco/gdc_1200_x4_irq.json PATCH_MUTANTS_WORK=$(abspath $(GX5_BUILD))/patch_mutants \
+	  PATCH_MUTANTS_RUNS='$(GX5_MUTANT_RUNS)' PATCH_MUTANTS_JOBS=$(THREADS)
+
+# 4.0's three survivors stand in 5.0's draw too, in modules that the patch
+# leaves alone, so the same unit runs are aimed at them in 5.0's copy.
+gx5-survivors: gx5-src
+	$(MAKE) --no-print-directory gx4-survivors GX4_SURVIVORS_SRC=$(GX5_SRC) GX4_SURVIVORS=$(abspath build/gx5_survivors)
+
+# The sequence figures run on the patched copy
+sequence-figures: gx5-src
 endif

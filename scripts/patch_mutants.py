@@ -581,7 +581,7 @@ def prepare(settings, folder, mutated_file=None, mutated_text=None):
         sources.append(copy)
     file_list = os.path.join(folder, "files.f")
     with open(file_list, "w") as listing:
-        listing.write("\n".join(settings["models"] + sources + settings["bench_files"]) + "\n")
+        listing.write("\n".join(settings["options"] + settings["models"] + sources + settings["bench_files"]) + "\n")
     settings = dict(settings)
     settings["command"] = shlex.split(settings["template"].format(files=file_list, top=settings["top"]))
 
@@ -647,6 +647,8 @@ def main():
             raise ScriptError(f"cannot read the design description {args.design}: {error}")
         rtl_files = [os.path.join(os.path.abspath(args.rtl), name) for name in rtl_names]
         bench_files = [os.path.join(root, path) for path in bench["files"]]
+        options = [f"-I{os.path.join(root, path)}" for path in bench.get("inc", [])] \
+            + [f"-D{name}" for name in bench.get("defines", [])]
         models = [os.path.abspath(path) for path in args.models]
         for path in rtl_files + bench_files + models:
             if not os.path.isfile(path):
@@ -710,7 +712,7 @@ def main():
             os.symlink(os.path.join(root, "tests"), cases)
         settings = {"template": args.simulator, "top": bench["top"], "runs": args.runs, "timeout": args.timeout,
                     "period_ns": period_ns, "rtl_files": rtl_files, "bench_files": bench_files, "models": models,
-                    "work": work, "run_dir": work, "units": units, "root": root}
+                    "work": work, "run_dir": work, "units": units, "root": root, "options": options}
 
         # With no mutant on, every run must pass
         folder = os.path.join(work, "unmutated")
