@@ -443,8 +443,9 @@ start request (5.0)         waiting START and a core reset              the STAR
 start request (5.0)         waiting START and an APB reset              the START runs on the registers written before it
                                                                         if the core's frame ended before the request's
                                                                         synchronizer sees the reset clear it, at the
-                                                                        second or third ``clk`` edge after the first
-                                                                        ``pclk`` edge of the reset; this includes every
+                                                                        second or third ``clk`` edge after the second
+                                                                        ``pclk`` edge after ``presetn`` falls (the first
+                                                                        edge of the registered reset); this includes every
                                                                         frame that ended before the reset. Otherwise the
                                                                         START is dropped. START_TAKEN may set in the
                                                                         first case and never in the second

@@ -1115,6 +1115,8 @@ module gdc_tb;
       "workload": return 200.0;
       "reset_lengths": return 400.0;
       "sequence": return 400.0;
+      "queue": return 200.0;
+      "queue_resets": return 250.0;
       default: return 150.0;
     endcase
   endfunction
