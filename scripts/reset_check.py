@@ -95,6 +95,9 @@ def main():
     for name in CONTROLS + ["rst_n", "presetn", "clk", "pclk"]:
         if name not in module.directions:
             fail(f"gdc has no port {name}")
+    # The interrupt output of release 5.0 is a control output where it exists
+    if "irq" in module.directions:
+        CONTROLS.append("irq")
 
     bench = os.path.join(args.work, "reset_tb.sv")
     write_bench(bench, module, args.core_reset_ns, args.apb_reset_ns, args.cycles)
@@ -139,7 +142,8 @@ def main():
         for fault in faults:
             print(f"fault: {fault}")
         fail(f"reset {args.label}: {len(faults)} control outputs unknown after reset")
-    print(f"PASS reset {args.label}: every control output known for {args.cycles} core cycles after reset")
+    print(f"PASS reset {args.label}: every control output known for {args.cycles} core cycles after reset"
+          f" ({', '.join(CONTROLS)})")
 
 
 if __name__ == "__main__":
