@@ -142,6 +142,6 @@ signoff-gx4: gx4-eco gx4-views gx4-lef-same
 	$(MAKE) --no-print-directory gx4-own-checks CHECKS_AFTER=eco
 	signoff run signoff/gdc_1200_x4.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
-signoff-gx5: gx5-eco gx5-views gx5-lef-same
+signoff-gx5: gx5-eco gx5-views gx5-lef-same gx5-lef-same-fault
 	$(MAKE) --no-print-directory gx5-own-checks CHECKS_AFTER=eco
 	signoff run signoff/gdc_1200_x4_irq.toml -j $(THREADS) $(SIGNOFF_ARGS)

@@ -101,6 +101,18 @@ gx5-unit: gx5-src
 gx5-lef-same: $(STAMPS)/views.$(ECO_KEY) gx5-views
 	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(GX5_BUILD))/final/views/gdc.lef --added irq
 
+# The same comparison, once on a copy of 5.0's abstract with a pin moved by a
+# track and once on 4.0's, which has no irq: both must fail.
+.PHONY: gx5-lef-same-fault
+gx5-lef-same-fault: $(STAMPS)/views.$(ECO_KEY) gx5-views gx4-views
+	mkdir -p $(abspath $(GX5_BUILD))/checks/faults
+	python3 tests/faults/lef_pin_moved.py $(abspath $(GX5_BUILD))/final/views/gdc.lef \
+	  $(abspath $(GX5_BUILD))/checks/faults/pin_moved.lef
+	! python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(GX5_BUILD))/checks/faults/pin_moved.lef \
+	  --added irq
+	! python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(GX4_BUILD))/final/views/gdc.lef --added irq
+	@echo "the abstract comparison failed on a pin moved and on an abstract without irq"
+
 # The patch's own mutants against the runs that exercise the queue, the
 # interrupt, STATUS and the resets, in the order they are tried
 GX5_MUTANT_RUNS = queue queue_resets apb overflow8 reset_lengths core_reset,apb_reset sequence
