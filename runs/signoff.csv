@@ -84,6 +84,24 @@ gdc_1200_x4,setup_slack_ns,0.014252
 gdc_1200_x4,synth_cells,54191
 gdc_1200_x4,timed_endpoints,49075
 gdc_1200_x4,wire_length_um,477252
+gdc_1200_x4_irq,bench_curve_pixels_per_lane_cycle,0.5772
+gdc_1200_x4_irq,bench_cycles,18846
+gdc_1200_x4_irq,bench_minify_pixels_per_lane_cycle,0.4537
+gdc_1200_x4_irq,bench_pixels_per_lane_cycle,0.8694
+gdc_1200_x4_irq,bench_sequence_pixels_per_lane_cycle,0.8844
+gdc_1200_x4_irq,cell_area_um2,9732.88
+gdc_1200_x4_irq,core_area_um2,18095.2
+gdc_1200_x4_irq,die_area_um2,18697.1
+gdc_1200_x4_irq,excepted_endpoints,2401
+gdc_1200_x4_irq,exceptions,17
+gdc_1200_x4_irq,hold_slack_ns,0.00872
+gdc_1200_x4_irq,max_delays_ns,10.833
+gdc_1200_x4_irq,period_ns,0.833
+gdc_1200_x4_irq,power_mw,48.7002
+gdc_1200_x4_irq,setup_slack_ns,0.019611
+gdc_1200_x4_irq,synth_cells,54319
+gdc_1200_x4_irq,timed_endpoints,49147
+gdc_1200_x4_irq,wire_length_um,462922
 gdc_eco1,bench_curve_pixels_per_lane_cycle,0.767
 gdc_eco1,bench_cycles,33903
 gdc_eco1,bench_minify_pixels_per_lane_cycle,0.889
