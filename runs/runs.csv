@@ -38,3 +38,9 @@ gsmall-a,eco (833 ps; 2.1's netlist in the 3.0 outline of 16,315 um2; release bu
 gx4-a,global route (833 ps; 4.0 with the line cache region over the cache block; set aside for 1921 congested edges),3.9,0.0,10.0,1921,,13097
 gx4-b,global route (833 ps; 4.0 without the line cache region),7.6,0.0,10.0,71,,12834
 gx4-c,eco (833 ps; release build of 4.0; sign-off setup +14.3 and power 48.96 mW),12.1,0.0,11.6,71,0,12868
+gx5-a,global route (833 ps; 4.0's RTL; split lanes as 4.0, port region from occupancy; no skew limit),10.0,0.0,10.1,61,,
+gx5-b,global route (833 ps; 4.0's RTL; split lanes; tree skew limit 40 ps),8.4,0.0,10.1,56,,
+gx5-c,global route (833 ps; 4.0's RTL; split lanes; tree skew limit 25 ps),10.8,0.0,10.0,100,,
+gx5-d,global route (833 ps; 4.0's RTL; each lane held whole in a band between the cache block and the east pins),6.0,0.0,10.0,136,,
+gx5-e,global route (833 ps; 4.0's RTL; lanes whole with the logic between the lanes in their bands; set aside),-0.7,,10.0,102,,
+gx5-r,eco (833 ps; release build of 5.0 with split lanes and the 40 ps skew limit; sign-off setup +19.6 and power 48.70 mW),13.1,0.0,8.7,141,0,12702
