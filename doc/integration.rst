@@ -228,6 +228,80 @@ of latency. The static drop at the sign-off's feed points is 1.40% (2.1:
 memories' typical-only views and the limits' macro powers, so these figures
 are estimates.
 
+Release 5.0, the interrupt and start queue
+------------------------------------------
+
+Release 5.0 (``gdc_1200_x4_irq``) is release 4.0's four-lane part at 833 ps
+with an interrupt output and a START queue one deep, so that views can run
+back to back from an interrupt-driven driver. The outline (172.26 x 108.54
+um), the supply grid and its feed points, the port budgets and every pin of
+4.0 stay at the same coordinates, and ``make signoff`` checks that its
+abstract equals 1.0's pin by pin with ``irq`` the one pin added. Its views
+are built into ``build/gdc_1200_x4_irq/final/views`` by ``make gx5-views``,
+with the same names as 4.0's, and its constraints are in
+``constraints/gdc_1200_x4_irq/``.
+
+The added pin ``irq`` is on the south edge on M5 at x = 53.580 um, between
+``apb_prdata[31]`` and ``apb_prdata[25]``. It is the output of a ``pclk``
+flop, with a budget of 5 ns after ``pclk``, half the ``pclk`` period.
+
+``irq`` is level-sensitive and active high. The interrupt controller should
+take it on ``pclk`` or through its own synchronizer, and share ``presetn``
+with the block, because the APB reset clears ``irq`` only at the second
+``pclk`` edge after ``presetn`` falls.
+
+The registers are in *Mousehole-GDC interface*: STATUS bit 5
+(START_QUEUED), IRQ_STATUS at 0x070, IRQ_ENABLE at 0x074 and VERSION at
+0x078, which reads 0x00000500. On 1.0 to 4.0 a read of 0x078 ends with
+``apb_pslverr`` and returns 0, so a driver that probes VERSION must take a
+bus error on the older parts.
+
+A driver for back-to-back views runs like this:
+
+1. At start-up it writes IRQ_ENABLE with START_TAKEN (bit 1), and FRAME_END
+   (bit 0) if it counts frames by interrupt.
+2. It writes the first view's configuration and CTRL with START.
+3. On each interrupt it reads IRQ_STATUS and clears the bits it has seen by
+   writing them back. On START_TAKEN it writes the next view's configuration
+   and CTRL with START, which waits behind the running frame.
+4. It bounds every wait by a view's length (15.7 us at four lanes) and then
+   reads STATUS, because a reset drops a waiting START without an event.
+
+While a START waits, configuration writes are refused with
+``apb_pslverr``, so the driver must not write the next-but-one view early.
+The handler has about 15 us from START_TAKEN to write 27 registers. With a
+2 us interrupt latency the sequence run of the testbench gives 0.8844
+pixels a lane a cycle over four views with the queue, 0.7763 when each view
+is started from FRAME_END, and 0.6985 with a latency longer than a view
+(``make sequence-figures``).
+
+A driver written for 4.0 runs unchanged, as long as it never writes START
+while BUSY is set and never enables the interrupt: it sees the same
+registers, refusals and status. What changes for the SoC, from the record
+run of 5.0 (``signoff run signoff/gdc_1200_x4_irq.toml --record``, run
+*gx5-r*):
+
+=====================================  ==============================  ==============================
+figure                                 release 4.0                     release 5.0
+=====================================  ==============================  ==============================
+pins                                   358                             359 (``irq`` added)
+output rate on the workload            0.8695 pixels a lane a cycle    0.8694 pixels a lane a cycle
+output rate over four views from the   0.774 (each START after the     0.8844 (the START queued)
+interrupt, 2 us latency                frame ends, by the plan)
+power on the workload, TT              49.0 mW                         48.7 mW
+mean ``clk`` arrival at SS             263 ps                          261 ps
+mean ``pclk`` arrival at SS            not recorded                    208 ps
+unstalled latency                      8 cycles                        8 cycles
+flops on the scan chains               11,720                          11,737
+timing models                          ``gdc_1200_x4/final/views/``    ``gdc_1200_x4_irq/final/views/``
+=====================================  ==============================  ==============================
+
+The workload's cycle count moved from 18,842 to 18,846 because the
+testbench now reads VERSION before the frame, which shifts the START's
+phase against the evaluator's round. The memory power, and with it the
+power, rests on the memories' typical-only views and the limits' macro
+powers, so it is an estimate.
+
 Clocks and resets
 -----------------
 

@@ -26,6 +26,7 @@ design_query = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); s
   q = sys.argv[2]; \
   print("\n".join(move(p) for p in d["files"] + d["bench"]["files"]) if q == "files" else \
         d["clocks"][0]["period_ns"] if q == "period" else \
+        " ".join("-D" + name for name in d["bench"].get("defines", [])) if q == "defines" else \
         " ".join(a.replace(" ", ",") for a in d["bench"]["plusargs"]))' $(BENCH_DESIGN) $(1) '$(if $(BENCH_SRC),$(BENCH_SRC)/)'
 
 .PHONY: bench-build bench-runs bench-check
@@ -38,7 +39,7 @@ bench-build:
 	mkdir -p $(BENCH_OUT)
 	$(call design_query,files) > $(BENCH_OUT)/files.f
 	$(BENCH_VERILATOR) $(BENCH_VERILATOR_OPTIONS) --Mdir $(BENCH_OUT)/obj \
-	  $(addprefix -I,$(sort $(dir $(shell $(call design_query,files))))) \
+	  $(addprefix -I,$(sort $(dir $(shell $(call design_query,files))))) $(shell $(call design_query,defines)) \
 	  $(BENCH_MODELS) -f $(BENCH_OUT)/files.f > $(BENCH_OUT)/build.log 2>&1 || { tail -30 $(BENCH_OUT)/build.log; exit 1; }
 	$(MAKE) -s -C $(BENCH_OUT)/obj -f Vgdc_tb.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
 	  > $(BENCH_OUT)/compile.log 2>&1 || { tail -30 $(BENCH_OUT)/compile.log; exit 1; }

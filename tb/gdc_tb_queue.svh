@@ -74,6 +74,25 @@
       fail($sformatf("irq is %b after pclk edge %0d of the APB reset", irq, edges_since_fall));
   end
 
+  // No IRQ_STATUS bit sets while CORE_RESET is active: from the second pclk
+  // edge after rst_n falls to the second after it rises, irq never rises
+  int core_edges_since_fall = 100;
+  int core_edges_since_rise = 100;
+
+  always @(negedge rst_n) begin
+    core_edges_since_fall = 0;
+    core_edges_since_rise = 0;
+  end
+
+  always @(posedge pclk) begin
+    core_edges_since_fall++;
+    if (rst_n)
+      core_edges_since_rise++;
+    #0.01;
+    if (irq_watch && irq_up > $realtime - 0.02 && core_edges_since_fall >= 2 && core_edges_since_rise <= 2)
+      fail($sformatf("irq rose at pclk edge %0d of the core reset", core_edges_since_fall));
+  end
+
   // Time of the last group's handshake
   realtime last_group_time = 0;
 
@@ -329,6 +348,121 @@
     read_status(data);
     if (data != 0)
       fail($sformatf("queue: STATUS reads 0x%08h after reset", data));
+  endtask
+
+  // A read with apb_pwdata driven, which APB leaves free during a read
+  task automatic read_with_data(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    @(posedge pclk);
+    #1.0;
+    apb.psel = 1;
+    apb.penable = 0;
+    apb.pwrite = 0;
+    apb.paddr = address;
+    apb.pwdata = data;
+    @(posedge pclk);
+    #1.0;
+    apb.penable = 1;
+    @(posedge pclk);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+      fail($sformatf("queue: read of 0x%03h with apb_pwdata 0x%08h: apb_pready %b, apb_pslverr %b", address, data,
+                     apb_pready, apb_pslverr));
+    read_data = apb_prdata;
+    #1.0;
+    apb.psel = 0;
+    apb.penable = 0;
+    apb.pwdata = 0;
+  endtask
+
+  // Refused and foreign accesses with IRQ_STATUS bits pending and a valid
+  // configuration: no clear, no irq, no frame
+  task automatic queue_decode();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [11:0] foreign[6];
+    logic [11:0] control[5];
+    longint start_cycle;
+    realtime now;
+    int done;
+    foreign = '{12'h0F0, 12'h071, 12'h873, 12'h06C, 12'h078, 12'h004};
+    control = '{12'h080, 12'h001, 12'h002, 12'h003, 12'hF80};
+
+    // One frame leaves FRAME_END and START_TAKEN pending
+    configure("tiny");
+    apb.write(CTRL, 32'h2);
+    apb.write(IRQ_ENABLE, 32'h0);
+    apb.write(IRQ_STATUS, ALL_EVENTS);
+    sink.hold_final = 0;
+    done = sink.frames_done;
+    start_frame("tiny", start_cycle);
+    running_number = source.frame_number;
+    while (sink.frames_done == done)
+      @(posedge clk);
+    source.check_frame_complete(running_number);
+    finished++;
+    wait_idle(status);
+    expect_interrupt(32'h3, 0, "queue: after a frame with every event disabled");
+
+    // Enables that leave the pending bits masked
+    now = $realtime;
+    apb.write(IRQ_ENABLE, 32'h4);
+    apb.write(IRQ_ENABLE, 32'h0);
+    apb.write(IRQ_ENABLE, 32'hFFFF_FFF8);
+    if (irq_up > now)
+      fail($sformatf("queue: irq rose at %t on IRQ_ENABLE writes that enable no pending bit", irq_up));
+    expect_interrupt(32'h3, 0, "queue: IRQ_ENABLE written with no pending bit enabled");
+
+    // Reads with data on the bus
+    read_with_data(IRQ_STATUS, 32'hFFFF_FFFF, data);
+    if (data != 32'h3)
+      fail($sformatf("queue: IRQ_STATUS reads 0x%08h with apb_pwdata all ones", data));
+    read_with_data(IRQ_STATUS, ALL_EVENTS, data);
+    expect_interrupt(32'h3, 0, "queue: IRQ_STATUS read with apb_pwdata set");
+
+    // Writes of the clearing data to other and unmapped addresses
+    foreach (foreign[i])
+      apb.write(foreign[i], ALL_EVENTS, 1);
+    expect_interrupt(32'h3, 0, "queue: clearing data written to addresses other than IRQ_STATUS");
+
+    // START and CLEAR_SEEN at unmapped addresses whose word is CTRL's
+    foreach (control[i])
+      apb.write(control[i], 32'h3, 1);
+    repeat (20)
+      @(posedge pclk);
+    read_status(status);
+    if (status != {8'b0, 8'(finished), 16'b0})
+      fail($sformatf("queue: STATUS reads 0x%08h after START written to unmapped addresses", status));
+    expect_quiet(200);
+    read_status(status);
+    if (status != {8'b0, 8'(finished), 16'b0})
+      fail($sformatf("queue: STATUS reads 0x%08h 200 cycles after START written to unmapped addresses", status));
+    apb.write(IRQ_STATUS, ALL_EVENTS);
+    expect_interrupt(0, 0, "queue: after the refused accesses");
+  endtask
+
+  // BUSY held from frame to frame for a waiting START, with the last group
+  // taken at four phases around the clk edges that precede pclk edge 1
+  task automatic queue_busy_held();
+    logic [31:0] status;
+    configure("tiny");
+    start_held("tiny");
+    for (int k = 0; k < 4; k++) begin
+      wait_last_held();
+      trial_queued = "tiny";
+      trial_queue_edge = -6;
+      trial_action = ACTION_READ;
+      trial_address = STATUS;
+      trial_action_edge = 3;
+      trial_release_ns = 10.0 - 3.0 * period_ns + k * period_ns / 4.0;
+      queue_trial();
+      if (!trial_read[BUSY])
+        fail($sformatf("queue: STATUS reads 0x%08h at pclk edge 3 of a frame end with a START waiting, last group %0.3f ns after edge 0",
+                       trial_read, release_time - pclk_edge_time(trial_edge0)));
+    end
+    wait_last_held();
+    queue_trial();
+    wait_idle(status);
+    if (status[23:16] != 8'(finished))
+      fail($sformatf("queue: FRAME_COUNT %0d after %0d frames", status[23:16], finished));
   endtask
 
   // A START while a frame runs waits for it, and refuses another START and
@@ -685,7 +819,9 @@
     queue_take_timing();
     queue_set_and_clear();
     queue_sweep();
+    queue_busy_held();
     sink.hold_final = 0;
+    queue_decode();
     irq_watch = 0;
   endtask
 
@@ -706,10 +842,13 @@
   endtask
 
   // Enables drawn at random, and a random part of the pending events cleared
+  // Fixed enables with every event cleared, in place of random ones
+  logic [31:0] fixed_enable = 0;
+
   task automatic random_interrupts(output logic [31:0] status);
-    random_enable = random_value() % 8;
+    random_enable = fixed_enable != 0 ? fixed_enable : random_value() % 8;
     apb.write(IRQ_ENABLE, random_enable);
-    apb.write(IRQ_STATUS, random_value() % 8);
+    apb.write(IRQ_STATUS, fixed_enable != 0 ? ALL_EVENTS : random_value() % 8);
     apb.read(IRQ_STATUS, status);
   endtask
 
@@ -1136,6 +1275,19 @@
       end
       $display("queue_resets: %s trials done (%t)", kind_name(kind), $realtime);
     end
+
+    // Core resets around FRAME_END and FRAME_TRUNCATED, then around the
+    // START_TAKEN of the waiting START, with the events enabled and none
+    // pending, so that a bit set during the reset raises irq. START_TAKEN
+    // comes after FRAME_END, so it is enabled alone.
+    for (int j = 1; j <= 6; j++) begin
+      fixed_enable = j <= 2 ? ALL_EVENTS : TAKEN_BIT;
+      sink.ready_percent = 75 + random_value() % 26;
+      source.ready_percent = 75 + random_value() % 26;
+      reset_at_frame_end(0, j, 1, "theta_edge");
+    end
+    fixed_enable = 0;
+    $display("queue_resets: core resets with every event enabled done (%t)", $realtime);
     sink.ready_percent = 100;
     source.ready_percent = 100;
     irq_watch = 0;
