@@ -78,3 +78,137 @@ late at about 305 ps. A limit of 40 ps balances the tree at 4.0's median
 insertion (*gx5-b*); 25 ps (*gx5-c*) adds about 20 ps of insertion, which
 would exceed the 278 ps limit, so 5.0 takes 40 ps
 (``flow/gdc_1200_x4_irq/cts_targets.tcl``).
+
+Run gx5-r: the release build
+----------------------------
+
+``make gx5-eco`` on the 5.0 RTL with the chosen settings (split lanes, the
+port region from occupancy and the 40 ps skew limit):
+
+=====================  ========  ==========================================
+stage                  setup     note
+=====================  ========  ==========================================
+placed                 -5.0      TNS -5; the fill's input paths from
+                                 ``src_beat_valid`` in the smaller port
+                                 region
+after the tree         +16.6     builder skew 23.6 ps, latency 240-264 ps
+global route           +10.3     hold +10.0; 141 congested edges (M6 104),
+                                 at most one track over on any edge
+routed                 +13.1     0 router violations; hold +8.7 at FF
+ECO                    +13.1     nothing to repair (hold margin 8 ps)
+=====================  ========  ==========================================
+
+The congestion at global route is 4.0's M6 hotspot over the south cache row,
+twice as many edges but never more than one track over, and detailed
+routing cleared it with no violation. The routed DEF has md5 37c75fc7.
+``make gx5-check-floorplan`` passed: 61.6% at the floorplan (band 59 to
+63.5%), ``irq`` in the APB group on the south edge, 70 spare groups (0.97%
+of the logic cells) and every window of the 9 x 6 grid with cell area holding
+one. The interrupt and queue logic, 24 cells, lies near ``apb_regs`` about
+75 um from the ``irq`` pin, whose path has +4,738 ps of its 5 ns budget
+(``doc/layout_5_0.png``, white frame).
+
+Sign-off
+--------
+
+``signoff run signoff/gdc_1200_x4_irq.toml --record`` on this database (the
+files of commit 793e552, with the queue runs' file as it then stood) ended
+``SIGNOFF PASS gdc_1200_x4_irq: 28 passed`` and wrote the release's rows of
+``runs/signoff.csv``. An earlier run on the same database without
+``--record`` had passed every check but the record.
+
+=======================  =============  =============  ==============
+figure                   4.0 (record)   5.0 (record)   target
+=======================  =============  =============  ==============
+throughput (px/lane/cy)  0.8695         0.8694         0.82
+sequence of four views   n/a            0.8844         0.82
+workload cycles          18,842         18,846         18,848 (bench)
+setup at SS (ps)         +14.3          +19.6          0
+hold at FF (ps)          +11.5          +8.7           0
+hold at TT (ps)          +18.1          +16.6          0
+power at TT (mW)         48.96          48.70          67.0
+static drop              1.40%          1.37%          3%
+clock insertion (ps)     263            261            278
+clock skew (ps)          39.4           27.4           60
+port skew (ps)           13.1           16.0
+clock slew at TT (ps)    24.7           28.2           60
+SLVT share               21.09%         22.24%         25%
+synthesized cells        54,191         54,319
+placed cells             62,048         61,276
+cell and macro area      12,867.5       12,702.4
+utilization (floorplan)  61.51%         61.59%         59 to 63.5%
+coverage, lines/branch   99.3/98.7%     99.4/98.7%     90%
+mutants, all/control     28/30, 19/20   28/30, 19/20   26/30, 14/20
+=======================  =============  =============  ==============
+
+(sign-off figures, except the SLVT share and utilization, which are the own
+utilization check's.) The skew fell from 39.4 to 27.4 ps with the tree's
+limit, and the worst setup path is now inside lane 0's filter (+19.6 ps).
+Hold at FF is the thinnest margin, +8.7 ps from the evaluator's response tag
+to a node macro's address pin, whose timing view is typical only.
+
+Sequence figures
+----------------
+
+``make sequence-figures`` runs the sequence run in the four-state simulator
+with each driver model; only ``queue`` is in the sign-off's list. Four views
+of the workload's geometry, each on its own source image, lens centre and
+BORDER:
+
+==============================================  ===========  ========
+driver                                          figure       run time
+==============================================  ===========  ========
+``queue``: START_TAKEN, 2 us latency, START     0.8844       1 s
+queued behind the running view
+``frame_end``: each view from FRAME_END, 2 us   0.7763       1 s
+latency, no queueing
+``slow``: START_TAKEN with a latency of 20 us,  0.6985       1 s
+longer than a view
+==============================================  ===========  ========
+
+The plan expected about 0.869 with the queue and 0.774 from FRAME_END over
+four views. The queue's figure is above the workload's single view (0.8694):
+the sequence's views are not the workload's view, since their lens centres
+and images differ, and their own cycle counts were not compared with the
+model's estimates. With the queue the views follow each
+other three cycles apart, which the idle assertion at each ``start``
+checked in every run.
+
+Own checks
+----------
+
+``make gx5-own-checks CHECKS_AFTER=eco`` passed: scan shift through 9
+chains and 11,737 flops with every new flop on a chain (listed by name), the
+four-state reset run with every control output and ``irq`` known for 200
+core cycles after reset on the synthesized and routed netlists, the
+utilization and SLVT share above, latency exactly 8 cycles, and the stall and
+broadcast report (broadcast +30 ps, every stall replica +145 ps or more at
+SS). ``make gx5-lef-same`` found the abstract equal to 1.0's with ``irq``
+added (358 pins and ``irq``), and ``make gx5-lef-same-fault`` saw it fail on
+a copy with a pin moved by a track and on 4.0's abstract.
+
+Mutants
+-------
+
+The sign-off's draw on 5.0 left 4.0's three survivors (lane 2's read window
+in bank 1 twice and the leaf queue's fine gate), in modules that the patch
+leaves alone; ``make gx5-survivors`` kills each with the same unit runs as
+in 4.0. The patch's own mutants (``make patch-mutants-gx5``) first left 34
+of 484; the queue runs then gained checks aimed at nine of them, and 25
+remain, each with its reason in ``tests/mutants/gx5_patch_survivors.rst``
+and the row ``patch-mutants-gx5`` in ``signoff/pending``.
+
+Not run or weak
+---------------
+
+* The lanes-whole form was tried with regions and with guides, both
+  fences to this placer; a form with the lanes' tap stages alone held was not
+  tried.
+* The congestion at global route doubled against 4.0 (141 edges, at most one
+  track over), though detailed routing cleared it.
+* Hold at FF (+8.7 ps) rests on a memory pin with a typical-only view.
+* Power and the drop rest on the memories' typical-only views and the
+  limits' macro powers, so they are estimates.
+* The queue runs' edge-exact checks assume that the synchronizers resolve
+  the same way at the same alignment in the simulator, which they do; a run
+  that found otherwise would stop with a message that names it.
