@@ -96,8 +96,9 @@ gx5-unit: gx5-src
 	done; echo "$(words $(GX5_UNIT_RUNS)) four-lane unit runs on $(GX5_SRC)/rtl"; test $$failed -eq 0
 
 # The part takes 4.0's slot with one pin more, so its abstract must equal
-# 1.0's with irq added. The check is not a prerequisite of views until the
-# interrupt patch gives the netlist that port.
+# 1.0's with irq added.
+views: gx5-lef-same
+
 gx5-lef-same: $(STAMPS)/views.$(ECO_KEY) gx5-views
 	python3 scripts/lef_same.py $(BUILD_DIR)/final/views/gdc.lef $(abspath $(GX5_BUILD))/final/views/gdc.lef --added irq
 
