@@ -147,6 +147,48 @@ limit, and the worst setup path is now inside lane 0's filter (+19.6 ps).
 Hold at FF is the thinnest margin, +8.7 ps from the evaluator's response tag
 to a node macro's address pin, whose timing view is typical only.
 
+The release run, ``signoff run signoff/gdc_1200_x4_irq.toml --release`` on
+the same database with the files of commit 9724b4f, which holds the record
+rows and the final queue runs, ended as below (its summary lines, from the
+run's log)::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 24 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  grid         7 of 7 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  crossings    8 of 8 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  lvs          7 of 7 items passed, 181 s
+   PASS  parasitics   3 of 3 items passed, 229 s
+   PASS  electrical   13 of 13 items passed, 229 s
+   PASS  slack        42 of 42 items passed, 230 s
+   PASS  corners      11 of 11 items passed, 230 s
+   PASS  macros       11 of 11 items passed, 403 s
+   PASS  routing      5 of 5 items passed, 444 s
+   PASS  bench        16 of 16 items passed, 662 s
+   PASS  rtl          7 of 7 items passed, 672 s
+   PASS  constrained  19 of 19 items passed, 812 s
+   PASS  clocks       16 of 16 items passed, 812 s
+   PASS  exceptions   3 of 3 items passed, 812 s
+   PASS  sdc          21 of 21 items passed, 812 s
+   PASS  coverage     3 of 3 items passed, 813 s
+   PASS  power        4 of 4 items passed, 852 s
+   PASS  drc          3 of 3 items passed, 937 s
+   PASS  gatesim      24 of 24 items passed, 954 s
+   PASS  ir           2 of 2 items passed, 994 s
+   PASS  mutants      2 of 2 items passed, 1061 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS gdc_1200_x4_irq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+
 Sequence figures
 ----------------
 
