@@ -227,7 +227,12 @@ utilization and SLVT share above, latency exactly 8 cycles, and the stall and
 broadcast report (broadcast +30 ps, every stall replica +145 ps or more at
 SS). ``make gx5-lef-same`` found the abstract equal to 1.0's with ``irq``
 added (358 pins and ``irq``), and ``make gx5-lef-same-fault`` saw it fail on
-a copy with a pin moved by a track and on 4.0's abstract.
+a copy with a pin moved by a track and on 4.0's abstract. ``make
+gx5-equivalence`` proved the placed netlist equal to the 5.0 RTL
+(EQUIVALENT, exit 0), and the same proof run by hand on the routed netlist
+(``final/gdc.v``, ``tools/eqcheck.sh``) gave EQUIVALENT too; the sign-off's
+equivalence groups proved the routed netlist equal to the synthesized one
+and the synthesized one to the RTL.
 
 Mutants
 -------
