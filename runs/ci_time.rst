@@ -225,3 +225,27 @@ which is why it took longer than the 447 s above::
     pass  gx4-survivors (10 s)
     open items, listed in signoff/pending: 1
     22 passed, 0 failed
+
+With release 5.0's steps (its function group with the patch's mutants, the
+survivors' runs, the unknown-group fault case and the sequence figures, and
+its place, floorplan check, equivalence and early check in place of 4.0's),
+``.ci/run`` in a clean clone of commit 7b716b3 with an empty HOME passed in
+1,098 s, 26 passed and the two listed items open. A clean-clone ``make
+signoff`` shared the machine for the whole run. The longest steps::
+
+    pass  place (170 s)
+    pass  early (366 s)
+    pass  gx5-place (201 s)
+    pass  gx5-check-floorplan (3 s)
+    pass  gx5-equivalence (63 s)
+    pass  gx5-early (174 s)
+    pass  function-signoff (372 s)
+    pass  function-signoff-eco1 (587 s)
+    pass  function-signoff-g1200 (579 s)
+    pass  function-signoff-g1200lp (331 s)
+    pass  function-signoff-gx4 (579 s)
+    pass  function-signoff-gx5 (710 s)
+    OPEN  patch-mutants-gx5 (listed in signoff/pending)
+    pass  gx5-survivors (15 s)
+    open items, listed in signoff/pending: 2
+    26 passed, 0 failed
