@@ -264,7 +264,7 @@ Rebuild from a clean clone
 --------------------------
 
 A clean clone of commit 9724b4f, with ``build/`` empty, ran ``make signoff``
-in 133 minutes (7,970 s), beside a CI run for its first 18. It rebuilt 1.0,
+in 133 minutes (7,970 s), with a CI run beside it for 18 of them. It rebuilt 1.0,
 1.1, 2.0, 2.1, 3.0 and 4.0 bit for bit (DEF md5 2ceec137, 5c578ebf,
 ca096101, cd5e5f4e, cc5851bf, ebc62e40) and 5.0 as signed off (37c75fc7),
 and ended SIGNOFF PASS at all seven levels: ``gdc`` 28, ``gdc_eco1`` 29,
