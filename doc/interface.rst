@@ -24,10 +24,10 @@ src_req_word       out    9      clk     first 8-pixel word of the row
 src_req_len        out    7      clk     number of beats, 1 to 127
 src_beat_valid     in     1      clk     source beat valid
 src_beat_ready     out    1      clk     source beat ready
-src_beat_data      in     128    clk     eight YUYV pixels, byte 0 first
+src_beat_data      in     128    clk     eight YUYV pixels, byte i in bits 8i+7 to 8i
 pix_valid          out    1      clk     output group valid
 pix_ready          in     1      clk     output group ready
-pix_data           out    64     clk     four YUYV pixels, byte 0 first
+pix_data           out    64     clk     four YUYV pixels, byte i in bits 8i+7 to 8i
 pix_x              out    12     clk     column of the group's first pixel
 pix_y              out    12     clk     row of the group
 pix_last           out    1      clk     last group of the frame
@@ -187,13 +187,18 @@ two-flop synchronizers, so they follow the core by two to three ``pclk``
 cycles. BUSY rises before START_PENDING falls, so up to release 4.0 a second
 START is always refused while a frame runs (from 5.0 it is queued, see
 `Start queue (release 5.0)`_). CORE_RESET follows the pin at the first ``pclk``
-edge after it falls, one flop after its reset synchronizer.
+edge after it falls, one flop after its reset synchronizer. A core reset
+clears the four synchronized fields at the third ``pclk`` edge after ``rst_n``
+falls (the fourth when its synchronizer takes one edge more), so up to two
+reads that show CORE_RESET 1 can still show their old values.
 
 Overflow report held for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-OVERFLOW clears when the next START is accepted, so a driver that starts the
-next frame before it reads the status of the last one would lose it. From
+Up to release 4.0 OVERFLOW clears when the core starts the next frame, and
+STATUS shows it two to three ``pclk`` cycles after the START, so the read
+right after the START can still show it. A driver that starts the next frame
+before it reads the status of the last one would lose it. From
 release 5.0 it clears when the next frame starts in the core, which for a
 queued START is three ``clk`` cycles after the last group, so STATUS may never
 show a truncation that a queued frame follows; FRAME_TRUNCATED and
@@ -227,10 +232,12 @@ APB reset and a frame end              the flag is cleared with the configuratio
                                        rises (R3). A truncated frame whose BUSY falls at
                                        R2 or earlier does not set it, and OVERFLOW
                                        still shows the truncation until the next START.
-                                       One whose BUSY falls at R3 or later sets it. The
-                                       reset synchronizer can take one edge more to see
-                                       the pin rise, which moves R2 and R3 one edge
-                                       later
+                                       One whose BUSY falls at R3 or later sets it. From
+                                       release 5.0, one whose FRAME_TRUNCATED sets at R3
+                                       or earlier does not set it, and one at a later
+                                       edge does. The reset synchronizer can take one
+                                       edge more to see the pin rise, which moves R2 and
+                                       R3 one edge later
 =====================================  ==================================================
 
 Starting a frame
@@ -378,9 +385,9 @@ pin falls is sure to have cleared it. The same 30 ns give the core more than
 pipelines need one. In release 5.0 START_QUEUED and the synchronizers of the
 core's interrupt events clear with the request, and the core cannot raise an
 event again before a new START, so the same 30 ns hold.
-CORE_RESET stays high until two ``pclk`` edges after ``rst_n`` rises, which is
-after the core has left reset, so a START in the first transfer after
-CORE_RESET reads 0 is taken.
+CORE_RESET clears at the third ``pclk`` edge after ``rst_n`` rises (the fourth
+when the synchronizer takes one edge more), which is after the core has left
+reset, so a START in the first transfer after CORE_RESET reads 0 is taken.
 
 The APB reset must be low for one ``pclk`` period. The registers and the start
 request need one ``pclk`` edge of reset, and the synchronizer holds the reset
@@ -426,7 +433,11 @@ start request               START and a core reset                      no frame
 start request               START with no frame running and an APB      a START whose access phase completed starts its
                             reset                                       frame on the registers written before it. A START
                                                                         whose access phase meets the reset does not
-                                                                        complete during the reset (see `Resets`_)
+                                                                        complete during the reset (see `Resets`_). If the
+                                                                        reset clears the request during the handshake,
+                                                                        START_PENDING can fall and rise again before the
+                                                                        handshake ends, and from release 5.0 START_TAKEN
+                                                                        may set
 start request (5.0)         START while a frame runs and none waits     accepted and waits (START_QUEUED); its frame starts
                                                                         three ``clk`` cycles after the running frame's
                                                                         last group is taken
