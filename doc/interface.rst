@@ -401,7 +401,10 @@ wait, so such a transfer returns the state before its last edge, not before
 its setup phase.
 
 A transfer in progress when ``presetn`` falls does not complete while the reset
-lasts. The APB master is expected to share ``presetn`` and abandon it. A master
+lasts, and it has no effect, also at the first ``pclk`` edge after the fall,
+where ``apb_pready`` is already low. No register is written and no START is
+taken there, and the reset alone clears the registers at the edges given
+above. The APB master is expected to share ``presetn`` and abandon it. A master
 that holds the transfer through the reset completes it afterwards like a new
 one. A held START is then refused with ``apb_pslverr``, because the cleared
 size registers give no tile.
@@ -433,11 +436,11 @@ start request               START and a core reset                      no frame
 start request               START with no frame running and an APB      a START whose access phase completed starts its
                             reset                                       frame on the registers written before it. A START
                                                                         whose access phase meets the reset does not
-                                                                        complete during the reset (see `Resets`_). If the
-                                                                        reset clears the request during the handshake,
-                                                                        START_PENDING can fall and rise again before the
-                                                                        handshake ends, and from release 5.0 START_TAKEN
-                                                                        may set
+                                                                        complete during the reset and has no effect (see
+                                                                        `Resets`_). If the reset clears the request during
+                                                                        the handshake, START_PENDING can fall and rise
+                                                                        again before the handshake ends, and from release
+                                                                        5.0 START_TAKEN may set
 start request (5.0)         START while a frame runs and none waits     accepted and waits (START_QUEUED); its frame starts
                                                                         three ``clk`` cycles after the running frame's
                                                                         last group is taken

@@ -13,7 +13,7 @@
  module apb_regs
    import gdc_pkg::*;
  #(
-@@ -21,11 +23,17 @@
+@@ -22,11 +24,17 @@
    output logic [31:0] apb_prdata,
    output logic        apb_pready,
    output logic        apb_pslverr,
@@ -31,7 +31,7 @@
    output cfg_t        cfg_p,
    output logic        start_write
  );
-@@ -59,7 +67,11 @@
+@@ -60,7 +68,11 @@
    localparam int THRESH = 25;
    localparam int BORDER = 26;
    localparam int ID = 27;
@@ -43,7 +43,7 @@
  
    // Stored fields
    logic [11:0] out_width;
-@@ -96,19 +108,23 @@
+@@ -97,19 +109,23 @@
    logic [4:0] index;
    logic       mapped;
    logic       read_only;
@@ -71,7 +71,7 @@
        5'(OUT_SIZE):  read_value = {4'd0, out_height, 4'd0, out_width};
        5'(SRC_SIZE):  read_value = {3'd0, src_height, 3'd0, src_width};
        5'(R00):       read_value = {8'd0, r00};
-@@ -135,33 +151,39 @@
+@@ -136,33 +152,39 @@
        5'(THRESH):    read_value = {16'd0, thresh};
        5'(BORDER):    read_value = {8'd0, border_v, border_u, border_y};
        5'(ID):        read_value = {ID_CODE, 8'(LANES)};
@@ -117,7 +117,7 @@
    end
  
    // Access phase
-@@ -175,15 +197,19 @@
+@@ -179,15 +201,19 @@
    logic [28:0] write_data;
    logic [26:2] write_word;
    logic [26:2] gclk_word;
@@ -138,7 +138,7 @@
        .test_enable(scan_en),
        .gclk(gclk_word[i])
      );
-@@ -229,21 +255,47 @@
+@@ -233,21 +259,47 @@
    end
  
    // Sticky overflow
@@ -384,7 +384,7 @@
  
    input  logic         scan_en,
    input  logic         test_mode,
-@@ -105,14 +106,19 @@
+@@ -104,14 +105,19 @@
    cfg_t       cfg_p;
    cfg_t       cfg;
    logic       start_write;
@@ -406,7 +406,7 @@
      .pclk(pclk),
 @@ -126,11 +132,17 @@
      .apb_prdata(apb_prdata),
-     .apb_pready(regs_pready),
+     .apb_pready(apb_pready),
      .apb_pslverr(apb_pslverr),
 +    .irq(irq),
 +    .start_request(start_request),
