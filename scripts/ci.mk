@@ -6,22 +6,30 @@ CI_FUNCTION_THREADS ?= $(THREADS)
 CI_LAYOUT_THREADS ?= 4
 CI_LAYOUT_STEPS = model-tests unit-benches place check-floorplan equivalence early \
   gx5-place gx5-check-floorplan gx5-equivalence gx5-early
-CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1 \
+CI_FUNCTION_STEPS = function-signoff function-signoff-eco1 patch-mutants-eco1 pending-row-fault \
   unit-cache-ram unit-cache-ram-fault function-signoff-g1200 function-signoff-g1200lp \
   unit-eval-gates unit-eval-gates-fault patch-mutants-g1200lp function-signoff-gx4 gx4-unit \
   gx4-survivors function-signoff-gx5 patch-mutants-gx5 gx5-survivors bench-unknown-fault sequence-figures
 CI_STEP_COUNT = $(words $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS))
 
 # Each step runs even when an earlier one failed, and the summary counts them.
-# A step that fails while signoff/pending lists it under its own name is an
-# open item: it is printed with its log, and does not stop the landing.
-ci_step = start=$$(date +%s); \
-  if $(MAKE) --no-print-directory $(1) THREADS=$(2) > $(CI_OUT)/$(1).log 2>&1; then \
-    echo "pass  $(1) ($$(( $$(date +%s) - start )) s)"; echo pass > $(CI_OUT)/$(1).result; \
-  elif grep -q "^$(1)[[:space:]]" signoff/pending; then \
-    echo "OPEN  $(1) (listed in signoff/pending)"; tail -25 $(CI_OUT)/$(1).log; echo open > $(CI_OUT)/$(1).result; \
+# A step that signoff/pending lists under its own name is judged against its
+# row, whatever its exit status. It is an open item, and does not stop the
+# landing, only when its result is exactly what the row states. Any other
+# result fails, a pass included, because the row would then be untrue.
+ci_step = start=$$(date +%s); status=0; \
+  $(MAKE) --no-print-directory $(1) THREADS=$(2) > $(CI_OUT)/$(1).log 2>&1 || status=$$?; \
+  if ! grep -q "^$(1)[[:space:]]" signoff/pending; then \
+    if [ $$status -eq 0 ]; then \
+      echo "pass  $(1) ($$(( $$(date +%s) - start )) s)"; echo pass > $(CI_OUT)/$(1).result; \
+    else \
+      echo "FAIL  $(1)"; tail -25 $(CI_OUT)/$(1).log; echo fail > $(CI_OUT)/$(1).result; \
+    fi; \
+  elif python3 scripts/pending_row.py check $(1) $(CI_OUT)/$(1).log --status $$status > $(CI_OUT)/$(1).row 2>&1; then \
+    echo "OPEN  $(1) (as its row in signoff/pending states)"; cat $(CI_OUT)/$(1).row; echo open > $(CI_OUT)/$(1).result; \
   else \
-    echo "FAIL  $(1)"; tail -25 $(CI_OUT)/$(1).log; echo fail > $(CI_OUT)/$(1).result; \
+    echo "FAIL  $(1) (not as its row in signoff/pending states)"; tail -25 $(CI_OUT)/$(1).log; \
+    cat $(CI_OUT)/$(1).row; echo fail > $(CI_OUT)/$(1).result; \
   fi
 
 .PHONY: ci model-tests function-signoff function-signoff-eco1 function-signoff-g1200 function-signoff-g1200lp
@@ -38,7 +46,8 @@ ci:
 	@mkdir -p $(CI_OUT)
 	@{ $(call ci_step,function-signoff,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-signoff.out 2>&1 & \
 	{ $(call ci_step,function-signoff-eco1,$(CI_FUNCTION_THREADS)); \
-	  $(call ci_step,patch-mutants-eco1,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-eco1.out 2>&1 & \
+	  $(call ci_step,patch-mutants-eco1,$(CI_FUNCTION_THREADS)); \
+	  $(call ci_step,pending-row-fault,$(CI_FUNCTION_THREADS)); } > $(CI_OUT)/function-eco1.out 2>&1 & \
 	{ $(call ci_step,unit-cache-ram,$(CI_FUNCTION_THREADS)); \
 	  $(call ci_step,unit-cache-ram-fault,$(CI_FUNCTION_THREADS)); \
 	  $(call ci_step,function-signoff-g1200,$(CI_FUNCTION_THREADS)); \
@@ -67,6 +76,38 @@ ci:
 
 model-tests:
 	python3 model/test_model.py
+
+# The comparison of a listed step with its row, on a real ECO 1 draw and on
+# copies of it changed by tests/faults/mutant_draw.py. The draw with every
+# label moved by four lines must pass, since a patch's context can move them.
+# Every other copy must fail for its own reason.
+PENDING_ROW_DIR = $(BUILD_DIR)/pending_row_fault
+PENDING_ROW_CHECK = python3 scripts/pending_row.py check patch-mutants-eco1 --status 2 --pending tests/faults/mutant_draw_pending
+
+.PHONY: pending-row-fault
+pending-row-fault:
+	rm -rf $(PENDING_ROW_DIR)
+	mkdir -p $(PENDING_ROW_DIR)
+	for fault in moved survivor killed renamed undecided unmutated crash; do \
+	  python3 tests/faults/mutant_draw.py $$fault tests/faults/mutant_draw_eco1.txt $(PENDING_ROW_DIR)/$$fault.log; \
+	done
+	$(PENDING_ROW_CHECK) tests/faults/mutant_draw_eco1.txt
+	$(PENDING_ROW_CHECK) $(PENDING_ROW_DIR)/moved.log
+	@failed=""; \
+	for pair in survivor:'mutant 79 (rtl/apb_regs.sv overflow_seen: next state stuck at 1) survives and is not listed' \
+	            killed:'listed mutant 38 (rtl/apb_regs.sv clear_seen: ~bad_access_q stuck at 1) is killed' \
+	            renamed:'mutant 38 is now' \
+	            undecided:'1 of the 79 mutants could not be judged' \
+	            unmutated:'does not pass on the patched RTL' \
+	            crash:'ends with '"'"'OSError' \
+	            missing:'cannot read the result'; do \
+	  fault=$${pair%%:*}; reason=$${pair#*:}; \
+	  if line=$$($(PENDING_ROW_CHECK) $(PENDING_ROW_DIR)/$$fault.log); then line="passed: $$line"; fi; \
+	  echo "$$fault: $$line"; \
+	  case "$$line" in passed:*) failed="$$failed $$fault";; *"$$reason"*) ;; *) failed="$$failed $$fault";; esac; \
+	done; \
+	test -z "$$failed" || { echo "not caught:$$failed"; exit 1; }; \
+	echo "the comparison passed the draw as listed and with its labels moved, and failed every other copy"
 
 # The sign-off command's function groups that need only the sources
 function-signoff:
