@@ -76,7 +76,7 @@
       "+test=border",
       "+test=curve",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,apb_reset_access",
       "+test=reset_lengths",
       "+test=apb"
     ]

@@ -16,34 +16,45 @@ diff --git a/tb/README.rst b/tb/README.rst
  These rules hold in every run, from the first reset on:
  
 @@ -90,7 +95,12 @@
- ``rot90``          the 90 degree case, with random ready on both sides           R2, S2, S3
- ``minify``         the minified case, steady; prints                             R9
-                    ``FIGURE minify_pixels_per_lane_cycle``
--``overflow8``      every 8 x 8 leaf truncated, STATUS.OVERFLOW set               A3
-+``overflow8``      every 8 x 8 leaf truncated, STATUS.OVERFLOW set; then         A3, OVERFLOW_SEEN
-+                   OVERFLOW_SEEN kept through a clean frame, refused STARTs,
-+                   writes to bad addresses and a read of CTRL with
-+                   ``apb_pwdata`` set, cleared by CLEAR_SEEN, START with
-+                   CLEAR_SEEN doing both, and the frame end swept against
-+                   a STATUS read and a clear (see below)
- ``border``         positions outside the lens field and the source, empty and    border colour,
-                    truncated units, with random ready: ``border``, then          THETA_MAX,
-                    ``theta_edge`` and ``outside`` (see below)                    empty footprints
-@@ -115,7 +125,12 @@
-                    ``pclk`` cycle of the first 110 ns, each at a random phase;
-                    eight more at random points of a frame; FRAME_COUNT after
-                    every frame that an APB reset alone lets finish (eleven in
--                   a row count it up from 0 to 11)
-+                   a row count it up from 0 to 11); then OVERFLOW_SEEN on        OVERFLOW_SEEN
-+                   ``theta_edge``: ``rst_n`` for 30 ns with the last group
-+                   held, ``presetn`` for 10 ns a third into the frame, a
-+                   transfer in the first cycle after each, the APB reset
-+                   swept over the frame end, a core reset swept over it,
-+                   and a read that waits out an APB reset (see below)
- ``apb``            every error response, every RW field read back with unused    register access
-                    bits at 0, CTRL without START, a START refused with every
-                    size at 0 and with each size field just below its limit,
-@@ -236,6 +251,67 @@
+ ``rot90``             the 90 degree case, with random ready on both sides           R2, S2, S3
+ ``minify``            the minified case, steady; prints                             R9
+                       ``FIGURE minify_pixels_per_lane_cycle``
+-``overflow8``         every 8 x 8 leaf truncated, STATUS.OVERFLOW set               A3
++``overflow8``         every 8 x 8 leaf truncated, STATUS.OVERFLOW set; then         A3, OVERFLOW_SEEN
++                      OVERFLOW_SEEN kept through a clean frame, refused STARTs,
++                      writes to bad addresses and a read of CTRL with
++                      ``apb_pwdata`` set, cleared by CLEAR_SEEN, START with
++                      CLEAR_SEEN doing both, and the frame end swept against
++                      a STATUS read and a clear (see below)
+ ``border``            positions outside the lens field and the source, empty and    border colour,
+                       truncated units, with random ready: ``border``, then          THETA_MAX,
+                       ``theta_edge`` and ``outside`` (see below)                    empty footprints
+@@ -124,7 +134,12 @@
+                       ``pclk`` cycle of the first 110 ns, each at a random phase;
+                       eight more at random points of a frame; FRAME_COUNT after
+                       every frame that an APB reset alone lets finish (eleven in
+-                      a row count it up from 0 to 11)
++                      a row count it up from 0 to 11); then OVERFLOW_SEEN on        OVERFLOW_SEEN
++                      ``theta_edge``: ``rst_n`` for 30 ns with the last group
++                      held, ``presetn`` for 10 ns a third into the frame, a
++                      transfer in the first cycle after each, the APB reset
++                      swept over the frame end, a core reset swept over it,
++                      and a read that waits out an APB reset (see below)
+ ``apb``               every error response, every RW field read back with unused    register access
+                       bits at 0, CTRL without START, a START refused with every
+                       size at 0 and with each size field just below its limit,
+@@ -166,9 +181,7 @@
+ tests run in turn, each from both resets and with the settings, seed and time
+ limit of a run of its own (its seed from its own name unless ``+seed`` is
+ given), and the run passes only if all of them pass. A run of one test is the
+-same as before the lists. The runs of releases 1.0 to 4.0 keep one test each,
+-except ``+test=apb_reset,apb_reset_access``, which keeps their lists at twelve
+-runs.
++same as before the lists. The runs of releases 1.0 to 4.0 keep one test each.
+ 
+ Release 5.0
+ -----------
+@@ -256,6 +269,67 @@
  cycles, ``tiny`` runs again with FRAME_COUNT counting from 0, and
  ``test_mode`` falls.
  
@@ -111,7 +122,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  Cases of the border run
  -----------------------
  
-@@ -302,6 +378,11 @@
+@@ -324,6 +398,11 @@
  the bit within a frame is not checked. A reset is applied only while both
  clocks run.
  
@@ -123,7 +134,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  Mutant survivors
  ----------------
  
-@@ -324,3 +405,32 @@
+@@ -346,3 +425,32 @@
  
  The mutant check's own proof that a mutant changes no output gave up on both
  after about a minute, which is why they are counted as survivors.
@@ -146,7 +157,7 @@ diff --git a/tb/README.rst b/tb/README.rst
 +
 +Release 1.1 has 79 mutants, and 78 are killed in under half a minute. The
 +survivor is ``~bad_access_q`` stuck at 1 in ``clear_seen``
-+(``rtl/apb_regs.sv:242``). In an access phase ``apb_pslverr`` and
++(``rtl/apb_regs.sv:246``). In an access phase ``apb_pslverr`` and
 +``bad_access_q`` were both registered at the edge that sampled the setup
 +phase, with ``apb_psel`` high, so a bad access has ``apb_pslverr`` set as well
 +and ``~apb_pslverr`` already holds the clear off. Only a transfer without a
@@ -632,7 +643,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
    task automatic test_view(input string name, input int ready_percent);
      longint cycles;
      sink.ready_percent = ready_percent;
-@@ -846,6 +1183,136 @@
+@@ -1007,6 +1344,136 @@
  
      run_frame("tiny", cycles);
      $display("START with a core reset: %0d refused, %0d dropped", starts_refused, starts_dropped);
@@ -769,7 +780,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
    endtask
  
    // Register access rules, and programming while a frame runs
-@@ -1098,6 +1565,8 @@
+@@ -1259,6 +1726,8 @@
  
    // Tests of the START queue and the interrupt, which only the bench of
    // release 1.1 on includes. Without them each fails when called.
@@ -778,7 +789,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
  `ifndef GDC_TB_QUEUE_TESTS
    task automatic test_queue();
      fail("queue: not written");
-@@ -1126,7 +1595,7 @@
+@@ -1289,7 +1758,7 @@
        "slope20": test_view("slope20", 100);
        "rot90": test_view("rot90", 60);
        "minify": test_view("minify", 100);
@@ -787,7 +798,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
        "border": test_border();
        "curve": test_view("curve", 100);
        "core_reset": test_core_reset();
-@@ -1156,6 +1625,7 @@
+@@ -1320,6 +1789,7 @@
      sink.ready_percent = 100;
      sink.hold_last = 0;
      sink.forced_low = 0;

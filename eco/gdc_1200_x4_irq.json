@@ -75,7 +75,7 @@
       "+test=minify",
       "+test=overflow8",
       "+test=border,curve",
-      "+test=core_reset,apb_reset",
+      "+test=core_reset,apb_reset,apb_reset_access",
       "+test=reset_lengths",
       "+test=apb",
       "+test=sequence",

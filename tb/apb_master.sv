@@ -165,4 +165,51 @@ module apb_master (
     pwrite = 0;
   endtask
 
+  // A write whose access phase the caller meets with presetn. A master that
+  // shares presetn still drives the access into the first pclk edge of the
+  // reset and drops it after that edge. With hold set the transfer is kept
+  // up through the reset until apb_pready completes it.
+  task automatic write_across_reset(input logic [11:0] address, input logic [31:0] data, input bit hold,
+                                    output bit completed, output bit error);
+    int waited;
+    @(posedge pclk);
+    #(DRIVE_NS);
+    psel = 1;
+    penable = 0;
+    pwrite = 1;
+    paddr = address;
+    pwdata = data;
+    @(posedge pclk);
+    setup_time = $realtime;
+    #(DRIVE_NS);
+    penable = 1;
+
+    completed = 0;
+    error = 0;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready === 1'b1) begin
+        if ($isunknown(pslverr))
+          fail($sformatf("write to 0x%03h held through the APB reset completes with apb_pslverr %b", address,
+                         pslverr));
+        completed = 1;
+        error = pslverr;
+        accept_cycle = cycle;
+        accept_time = $realtime;
+        last_error = pslverr;
+        transfers++;
+        break;
+      end
+      if (!hold && !presetn)
+        break;
+      waited++;
+      if (waited > wait_limit)
+        fail($sformatf("no apb_pready within %0d cycles for the write to 0x%03h held through the APB reset",
+                       wait_limit, address));
+    end
+    #(DRIVE_NS);
+    release_bus();
+  endtask
+
 endmodule

@@ -737,6 +737,167 @@ module gdc_tb;
     test_mode = 0;
   endtask
 
+  // First pclk edge after time t
+  function automatic realtime pclk_edge_after(input realtime t);
+    return pclk_origin + 10.0 * $ceil((t - pclk_origin) / 10.0);
+  endfunction
+
+  // A write whose access phase meets a 10 ns APB reset, asserted 3 ns after
+  // the pclk edge that ends the setup phase. The master drops it after the
+  // first pclk edge of the reset, or holds it and it completes once
+  // apb_pready has risen. Returns the time presetn fell.
+  task automatic write_in_reset(input logic [11:0] address, input logic [31:0] data, input bit hold,
+                                input bit expect_error, output realtime fall_time);
+    bit completed;
+    bit error;
+    realtime rise_time;
+    realtime ready_time;
+    fork
+      apb.write_across_reset(address, data, hold, completed, error);
+      begin
+        wait (apb_penable);
+        #2.0;
+        assert_resets(1);
+        fall_time = $realtime;
+        #0.005;
+        if (apb_pready !== 1'b0)
+          fail("apb_reset_access: apb_pready is high 5 ps after presetn falls");
+        #(APB_RESET_NS - 0.005);
+        release_resets(1);
+        rise_time = $realtime;
+        for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+          @(posedge pclk);
+          #0.005;
+          if (apb_pready !== (edge_number == 3))
+            fail($sformatf("apb_reset_access: apb_pready is %b after pclk edge %0d once presetn rises", apb_pready,
+                           edge_number));
+        end
+        ready_time = $realtime - 0.005;
+      end
+    join
+
+    if (!hold && completed)
+      fail($sformatf("apb_reset_access: the write to 0x%03h completed though the master dropped it in the reset",
+                     address));
+    if (hold && (!completed || apb.accept_time > ready_time + 10.001 || apb.accept_time < ready_time + 9.999
+                 || error != expect_error))
+      fail($sformatf("apb_reset_access: the write of 0x%08h to 0x%03h held through the reset completed %0.3f ns after apb_pready rose with apb_pslverr %0d, expected one pclk period after with %0d",
+                     data, address, apb.accept_time - ready_time, error, expect_error));
+    if (hold)
+      $display("apb_reset_access: write of 0x%08h to 0x%03h held through the reset completes at pclk edge %0d after presetn rises, apb_pslverr %0d",
+               data, address, int'((apb.accept_time - pclk_edge_after(rise_time)) / 10.0) + 1, error);
+  endtask
+
+  // START whose access phase meets the APB reset. No frame may start,
+  // whether the master drops the transfer or holds it. The source refuses
+  // requests meanwhile, so that a frame shows as src_req_valid held high.
+  task automatic start_in_reset(input bit hold);
+    logic [31:0] previous;
+    logic [31:0] status;
+    realtime fall_time;
+    string master;
+    master = hold ? "held through" : "dropped in";
+    configure("tiny");
+    wait_idle(previous);
+    source.ready_percent = 0;
+    write_in_reset(CTRL, 32'h1, hold, 1, fall_time);
+
+    for (int waited = 0; waited < 1000; waited++) begin
+      @(posedge clk);
+      if (src_req_valid !== 1'b0 || pix_valid !== 1'b0)
+        fail($sformatf("apb_reset_access: src_req_valid %b and pix_valid %b %0.1f ns after presetn fell, a START %s the reset",
+                       src_req_valid, pix_valid, $realtime - fall_time, master));
+    end
+    source.ready_percent = 100;
+    read_status(status);
+    if (status != previous)
+      fail($sformatf("apb_reset_access: STATUS reads 0x%08h after a START %s the reset, 0x%08h before", status, master,
+                     previous));
+  endtask
+
+`ifdef GDC_IRQ_PORT
+  realtime irq_fall_time = 0;
+  int irq_falls = 0;
+
+  always @(negedge irq) begin
+    irq_fall_time = $realtime;
+    irq_falls++;
+  end
+
+  // Writes of IRQ_ENABLE and IRQ_STATUS whose access phase meets the APB
+  // reset, with FRAME_END pending from the frame before. The reset clears
+  // irq at the second pclk edge after presetn falls, and neither write may
+  // move it before then.
+  task automatic interrupt_in_reset(input bit hold);
+    logic [31:0] data;
+    longint cycles;
+    realtime begun;
+    realtime fall_time;
+    realtime cleared_edge;
+    int falls;
+    string master;
+    master = hold ? "held through" : "dropped in";
+
+    // IRQ_ENABLE set with irq low
+    apb.read(IRQ_STATUS, data);
+    if (!data[FRAME_END])
+      fail($sformatf("apb_reset_access: IRQ_STATUS reads 0x%08h after a frame", data));
+    apb.write(IRQ_ENABLE, 32'h0);
+    begun = $realtime;
+    falls = irq_falls;
+    write_in_reset(IRQ_ENABLE, 32'h7, hold, 0, fall_time);
+    wait_cycles(20);
+    if (irq !== 1'b0 || irq_rise_time > begun || irq_falls != falls)
+      fail($sformatf("apb_reset_access: irq rose at pclk edge %0d after presetn fell (%0d falls), for an IRQ_ENABLE write of 0x7 %s the reset with FRAME_END pending",
+                     int'((irq_rise_time - pclk_edge_after(fall_time)) / 10.0) + 1, irq_falls - falls, master));
+    apb.read(IRQ_ENABLE, data);
+    if (data != (hold ? 32'h7 : 32'h0))
+      fail($sformatf("apb_reset_access: IRQ_ENABLE reads 0x%08h after a write of 0x7 %s the reset", data, master));
+    apb.read(IRQ_STATUS, data);
+    if (data != 0)
+      fail($sformatf("apb_reset_access: IRQ_STATUS reads 0x%08h after the APB reset", data));
+    apb.write(IRQ_ENABLE, 32'h0);
+
+    // IRQ_STATUS cleared with irq high
+    configure("tiny");
+    run_frame("tiny", cycles);
+    apb.write(IRQ_ENABLE, 1 << FRAME_END);
+    if (irq !== 1'b1)
+      fail("apb_reset_access: irq low with FRAME_END pending and enabled");
+    begun = $realtime;
+    falls = irq_falls;
+    write_in_reset(IRQ_STATUS, 32'h7, hold, 0, fall_time);
+    wait_cycles(20);
+    cleared_edge = pclk_edge_after(fall_time) + 10.0;
+    if (irq !== 1'b0 || irq_rise_time > begun || irq_falls != falls + 1 || irq_fall_time > cleared_edge + 0.001
+        || irq_fall_time < cleared_edge - 0.001)
+      fail($sformatf("apb_reset_access: irq fell at pclk edge %0d after presetn fell (%0d falls), for an IRQ_STATUS write %s the reset; the reset clears it at edge 2",
+                     int'((irq_fall_time - cleared_edge) / 10.0) + 2, irq_falls - falls, master));
+    apb.read(IRQ_ENABLE, data);
+    if (data != 0)
+      fail($sformatf("apb_reset_access: IRQ_ENABLE reads 0x%08h after the APB reset", data));
+    apb.read(IRQ_STATUS, data);
+    if (data != 0)
+      fail($sformatf("apb_reset_access: IRQ_STATUS reads 0x%08h after a write of 0x7 %s the reset", data, master));
+  endtask
+`endif
+
+  // Writes whose access phase meets the APB reset, from a master that drops
+  // them and from one that holds them through it, each followed by a frame
+  task automatic test_apb_reset_access();
+    longint cycles;
+    for (int hold = 0; hold < 2; hold++) begin
+      start_in_reset(hold);
+      configure("tiny");
+      run_frame("tiny", cycles);
+`ifdef GDC_IRQ_PORT
+      interrupt_in_reset(hold);
+      configure("tiny");
+      run_frame("tiny", cycles);
+`endif
+    end
+  endtask
+
   // One reset pulse delay_ns after the START write is accepted. A core reset
   // leaves the core idle. An APB reset alone lets the frame run to its end
   // on the configuration it captured, after which the registers are written
@@ -1133,6 +1294,7 @@ module gdc_tb;
       "curve": test_view("curve", 100);
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "apb_reset_access": test_apb_reset_access();
       "reset_lengths": test_reset_lengths();
       "apb": test_apb();
       "sequence": test_sequence();
