@@ -298,10 +298,11 @@ Interrupt (release 5.0)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``irq`` is high while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is
-set. It is driven straight from a flop in ``pclk`` and follows the two
-registers at the same ``pclk`` edge, so it falls at the edge that completes
-the write that clears the last enabled bit. The APB reset clears it at the
-second ``pclk`` edge after ``presetn`` falls, with the registers.
+set. It is driven from a flop in ``pclk`` and follows the two registers at
+the same ``pclk`` edge, so it falls at the edge that completes the write that
+clears the last enabled bit. The APB reset forces it low at once as
+``presetn`` falls, as it does ``apb_pready``, and clears the registers at the
+second ``pclk`` edge after the fall.
 
 ================  =============================================================
 IRQ_STATUS bit    sets
@@ -342,7 +343,8 @@ core reset and a frame end                  IRQ_STATUS, IRQ_ENABLE and ``irq`` a
                                             first ``pclk`` edge after the fall. The two
                                             synchronizers decide apart, so either bit can
                                             then set without the other
-APB reset and an event                      IRQ_STATUS, IRQ_ENABLE, ``irq`` and
+APB reset and an event                      ``irq`` is low from the fall of ``presetn``.
+                                            IRQ_STATUS, IRQ_ENABLE, the ``irq`` flop and
                                             OVERFLOW_SEEN are cleared at every ``pclk``
                                             edge from the second after ``presetn`` falls
                                             to the third after it rises (R3). An event
@@ -402,9 +404,11 @@ its setup phase.
 
 A transfer in progress when ``presetn`` falls does not complete while the reset
 lasts, and it has no effect, also at the first ``pclk`` edge after the fall,
-where ``apb_pready`` is already low. No register is written and no START is
-taken there, and the reset alone clears the registers at the edges given
-above. The APB master is expected to share ``presetn`` and abandon it. A master
+where ``apb_pready`` is already low. A START there starts no frame, because
+the reset holds the start request from the core from the moment ``presetn``
+falls. A register that such a write reaches is cleared by the reset at the
+following edges, before any read can see it, and from release 5.0 ``irq`` is
+held low from the fall. The APB master is expected to share ``presetn`` and abandon it. A master
 that holds the transfer through the reset completes it afterwards like a new
 one. A held START is then refused with ``apb_pslverr``, because the cleared
 size registers give no tile.
@@ -437,10 +441,13 @@ start request               START with no frame running and an APB      a START 
                             reset                                       frame on the registers written before it. A START
                                                                         whose access phase meets the reset does not
                                                                         complete during the reset and has no effect (see
-                                                                        `Resets`_). If the reset clears the request during
-                                                                        the handshake, START_PENDING can fall and rise
-                                                                        again before the handshake ends, and from release
-                                                                        5.0 START_TAKEN may set
+                                                                        `Resets`_). A START that completed less than one
+                                                                        ``clk`` period before ``presetn`` falls may be
+                                                                        dropped as well, with no frame and no error. If
+                                                                        the reset clears the request during the
+                                                                        handshake, START_PENDING can fall and rise again
+                                                                        before the handshake ends, and from release 5.0
+                                                                        START_TAKEN may set
 start request (5.0)         START while a frame runs and none waits     accepted and waits (START_QUEUED); its frame starts
                                                                         three ``clk`` cycles after the running frame's
                                                                         last group is taken
@@ -456,11 +463,10 @@ start request (5.0)         waiting START and a core reset              the STAR
                                                                         reset; START_TAKEN does not set
 start request (5.0)         waiting START and an APB reset              the START runs on the registers written before it
                                                                         if the core's frame ended before the request's
-                                                                        synchronizer sees the reset clear it, at the
-                                                                        second or third ``clk`` edge after the second
-                                                                        ``pclk`` edge after ``presetn`` falls (the first
-                                                                        edge of the registered reset); this includes every
-                                                                        frame that ended before the reset. Otherwise the
+                                                                        synchronizer sees the reset hold the request, at
+                                                                        the second or third ``clk`` edge after
+                                                                        ``presetn`` falls; this includes every frame that
+                                                                        ended before the reset. Otherwise the
                                                                         START is dropped. START_TAKEN may set in the
                                                                         first case and never in the second
 IRQ_STATUS bit (5.0)        its event and a write that clears it at     the bit stays set

@@ -10,7 +10,7 @@
  module apb_regs
    import gdc_pkg::*;
  #(
-@@ -103,11 +104,12 @@
+@@ -102,11 +103,12 @@
  
    // Read mux
    logic [31:0] read_value;
@@ -25,7 +25,7 @@
        5'(OUT_SIZE):  read_value = {4'd0, out_height, 4'd0, out_width};
        5'(SRC_SIZE):  read_value = {3'd0, src_height, 3'd0, src_width};
        5'(R00):       read_value = {8'd0, r00};
-@@ -230,6 +232,24 @@
+@@ -226,6 +228,24 @@
      border_v <= write_data[23:16];
    end
  
@@ -52,7 +52,7 @@
    assign cfg_p.src_width = src_width;
 --- a/rtl/cdc.sv
 +++ b/rtl/cdc.sv
-@@ -154,4 +154,11 @@
+@@ -162,4 +162,11 @@
      assign status_frame_count[i] = ^frame_gray_p[7:i];
    end
  

@@ -1,4 +1,3 @@
-diff --git a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -42,7 +42,12 @@
@@ -167,7 +166,6 @@ diff --git a/tb/README.rst b/tb/README.rst
 +``apb_psel`` high, the clear with and without the term is the same in every
 +cycle. Without that assumption the proof finds the transfer without a setup
 +phase.
-diff --git a/tb/apb_master.sv b/tb/apb_master.sv
 --- a/tb/apb_master.sv
 +++ b/tb/apb_master.sv
 @@ -53,7 +53,7 @@
@@ -187,7 +185,6 @@ diff --git a/tb/apb_master.sv b/tb/apb_master.sv
    task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                          output logic [31:0] read_data, output bit error);
      request(write, address, data, 0, 0);
-diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
 --- a/tb/gdc_tb.sv
 +++ b/tb/gdc_tb.sv
 @@ -155,6 +155,19 @@
@@ -643,7 +640,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
    task automatic test_view(input string name, input int ready_percent);
      longint cycles;
      sink.ready_percent = ready_percent;
-@@ -1007,6 +1344,136 @@
+@@ -1004,6 +1341,136 @@
  
      run_frame("tiny", cycles);
      $display("START with a core reset: %0d refused, %0d dropped", starts_refused, starts_dropped);
@@ -780,7 +777,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
    endtask
  
    // Register access rules, and programming while a frame runs
-@@ -1259,6 +1726,8 @@
+@@ -1256,6 +1723,8 @@
  
    // Tests of the START queue and the interrupt, which only the bench of
    // release 1.1 on includes. Without them each fails when called.
@@ -789,7 +786,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
  `ifndef GDC_TB_QUEUE_TESTS
    task automatic test_queue();
      fail("queue: not written");
-@@ -1289,7 +1758,7 @@
+@@ -1286,7 +1755,7 @@
        "slope20": test_view("slope20", 100);
        "rot90": test_view("rot90", 60);
        "minify": test_view("minify", 100);
@@ -798,7 +795,7 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
        "border": test_border();
        "curve": test_view("curve", 100);
        "core_reset": test_core_reset();
-@@ -1320,6 +1789,7 @@
+@@ -1317,6 +1786,7 @@
      sink.ready_percent = 100;
      sink.hold_last = 0;
      sink.forced_low = 0;
@@ -806,7 +803,6 @@ diff --git a/tb/gdc_tb.sv b/tb/gdc_tb.sv
      source.ready_percent = 100;
      source.gap_percent = 0;
      source.paused = 0;
-diff --git a/tb/gdc_tb_pkg.sv b/tb/gdc_tb_pkg.sv
 --- a/tb/gdc_tb_pkg.sv
 +++ b/tb/gdc_tb_pkg.sv
 @@ -17,8 +17,13 @@
@@ -823,7 +819,6 @@ diff --git a/tb/gdc_tb_pkg.sv b/tb/gdc_tb_pkg.sv
    // IRQ_STATUS and IRQ_ENABLE bits
    localparam int FRAME_END = 0;
    localparam int START_TAKEN = 1;
-diff --git a/tb/output_checker.sv b/tb/output_checker.sv
 --- a/tb/output_checker.sv
 +++ b/tb/output_checker.sv
 @@ -23,6 +23,7 @@

@@ -13,7 +13,7 @@
  module apb_regs
    import gdc_pkg::*;
  #(
-@@ -22,11 +24,17 @@
+@@ -21,11 +23,17 @@
    output logic [31:0] apb_prdata,
    output logic        apb_pready,
    output logic        apb_pslverr,
@@ -31,7 +31,7 @@
    output cfg_t        cfg_p,
    output logic        start_write
  );
-@@ -60,7 +68,11 @@
+@@ -59,7 +67,11 @@
    localparam int THRESH = 25;
    localparam int BORDER = 26;
    localparam int ID = 27;
@@ -43,7 +43,7 @@
  
    // Stored fields
    logic [11:0] out_width;
-@@ -97,19 +109,23 @@
+@@ -96,19 +108,23 @@
    logic [4:0] index;
    logic       mapped;
    logic       read_only;
@@ -71,7 +71,7 @@
        5'(OUT_SIZE):  read_value = {4'd0, out_height, 4'd0, out_width};
        5'(SRC_SIZE):  read_value = {3'd0, src_height, 3'd0, src_width};
        5'(R00):       read_value = {8'd0, r00};
-@@ -136,33 +152,39 @@
+@@ -135,33 +151,39 @@
        5'(THRESH):    read_value = {16'd0, thresh};
        5'(BORDER):    read_value = {8'd0, border_v, border_u, border_y};
        5'(ID):        read_value = {ID_CODE, 8'(LANES)};
@@ -117,7 +117,7 @@
    end
  
    // Access phase
-@@ -179,15 +201,19 @@
+@@ -175,15 +197,19 @@
    logic [28:0] write_data;
    logic [26:2] write_word;
    logic [26:2] gclk_word;
@@ -138,7 +138,7 @@
        .test_enable(scan_en),
        .gclk(gclk_word[i])
      );
-@@ -233,21 +259,47 @@
+@@ -229,21 +255,47 @@
    end
  
    // Sticky overflow
@@ -213,7 +213,7 @@
  module cdc
    import gdc_pkg::*;
  (
-@@ -19,11 +22,16 @@
+@@ -20,11 +23,16 @@
    input  logic       overflow,
    output cfg_t       cfg,
    output logic       start,
@@ -231,7 +231,7 @@
  );
  
    // Core reset in pclk. Its users take it one flop after the synchronizer,
-@@ -56,11 +64,24 @@
+@@ -57,11 +65,24 @@
    end
  
    assign status_start_pending = request | acknowledge_p;
@@ -254,9 +254,9 @@
 +  logic busy;
 +  logic ended;
  
-   sync_bit u_sync_request (
-     .clk(clk),
-@@ -69,7 +90,9 @@
+   // The APB reset holds the request from clk as soon as presetn falls, so a
+   // START written at the pclk edge where apb_pready already refuses it never
+@@ -77,7 +98,9 @@
      .q(request_c)
    );
  
@@ -267,7 +267,7 @@
  
    // The shadow registers also load during a core reset, so they never stay
    // unknown. The request can only rise while the APB registers are still, so
-@@ -87,8 +110,7 @@
+@@ -95,8 +118,7 @@
      cfg <= cfg_p;
    end
  
@@ -277,7 +277,7 @@
    logic [7:0] frame_gray;
    logic [7:0] frame_binary;
    logic [7:0] frame_next;
-@@ -97,6 +119,9 @@
+@@ -105,6 +127,9 @@
      assign frame_binary[i] = ^frame_gray[7:i];
    end
  
@@ -287,7 +287,7 @@
    assign frame_next = frame_binary + 8'd1;
  
    always_ff @(posedge clk) begin
-@@ -105,15 +130,21 @@
+@@ -113,15 +138,21 @@
        start <= 1'b0;
        acknowledge <= 1'b0;
        busy <= 1'b0;
@@ -310,7 +310,7 @@
      end
    end
  
-@@ -154,11 +185,58 @@
+@@ -162,11 +193,58 @@
      assign status_frame_count[i] = ^frame_gray_p[7:i];
    end
  
@@ -384,7 +384,19 @@
  
    input  logic         scan_en,
    input  logic         test_mode,
-@@ -104,14 +105,19 @@
+@@ -96,24 +97,31 @@
+   logic fill_req_valid;
+   logic fill_beat_ready;
+   logic regs_pready;
++  logic regs_irq;
+ 
+   assign pix_valid = pack_pix_valid & ~rst_async;
+   assign src_req_valid = fill_req_valid & ~rst_async;
+   assign src_beat_ready = fill_beat_ready & ~rst_async;
+   assign apb_pready = regs_pready & ~prst_async;
++  assign irq = regs_irq & ~prst_async;
+ 
+   // Configuration registers and crossing
    cfg_t       cfg_p;
    cfg_t       cfg;
    logic       start_write;
@@ -404,11 +416,11 @@
  
    apb_regs #(.LANES(LANES)) u_apb_regs (
      .pclk(pclk),
-@@ -126,11 +132,17 @@
+@@ -127,11 +135,17 @@
      .apb_prdata(apb_prdata),
-     .apb_pready(apb_pready),
+     .apb_pready(regs_pready),
      .apb_pslverr(apb_pslverr),
-+    .irq(irq),
++    .irq(regs_irq),
 +    .start_request(start_request),
      .status_busy(status_busy),
      .status_start_pending(status_start_pending),
@@ -422,7 +434,7 @@
      .cfg_p(cfg_p),
      .start_write(start_write)
    );
-@@ -149,11 +161,16 @@
+@@ -151,11 +165,16 @@
      .overflow(overflow),
      .cfg(cfg),
      .start(start),
@@ -440,7 +452,7 @@
    );
  
    // Stall causes and their regional replicas
-@@ -602,4 +619,41 @@
+@@ -604,4 +623,41 @@
      .frame_done(frame_done)
    );
  

@@ -11,7 +11,6 @@ module apb_regs
 ) (
   input  logic        pclk,
   input  logic        prst,
-  input  logic        prst_async,
   input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -164,13 +163,10 @@ module apb_regs
   end
 
   // Access phase
-  // The port refuses a transfer as soon as presetn falls, an edge before prst
-  // rises, so the access takes the asynchronous reset too and no write acts
-  // at an edge where apb_pready is low.
   logic access;
 
-  assign apb_pready = ~prst & ~prst_async;
-  assign access = apb_psel & apb_penable & apb_pready;
+  assign apb_pready = ~prst;
+  assign access = apb_psel & apb_penable & ~prst;
   assign start_write = access & apb_pwrite & start_request_q;
 
   // Register writes

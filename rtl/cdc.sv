@@ -11,6 +11,7 @@ module cdc
   input  logic       scan_en,
   input  logic       pclk,
   input  logic       prst,
+  input  logic       prst_async,
   input  logic       rst_n,
   input  logic       test_mode,
   input  cfg_t       cfg_p,
@@ -62,10 +63,17 @@ module cdc
   logic launch;
   logic capture;
 
+  // The APB reset holds the request from clk as soon as presetn falls, so a
+  // START written at the pclk edge where apb_pready already refuses it never
+  // reaches the core, and prst clears it at the next edge.
+  logic request_open;
+
+  assign request_open = request & ~prst_async;
+
   sync_bit u_sync_request (
     .clk(clk),
     .rst(rst),
-    .d(request),
+    .d(request_open),
     .q(request_c)
   );
 

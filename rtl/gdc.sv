@@ -71,10 +71,10 @@ module gdc
 
   // The units take each reset one flop after its synchronizer, so that the
   // reset pins reach no clock gate enable without a flop between. Only the
-  // port valids and readys below and the APB register file's access see the
-  // asynchronous assertion. In test mode the pins bypass the synchronizers,
-  // and these flops, being on the scan chains, give scan control of the
-  // units' reset.
+  // port valids and readys below, and the start request on its way into clk,
+  // see the asynchronous assertion. In test mode the pins bypass the
+  // synchronizers, and these flops, being on the scan chains, give scan
+  // control of the units' reset.
   logic rst_registered;
   logic prst_registered;
 
@@ -93,10 +93,12 @@ module gdc
   logic pack_pix_valid;
   logic fill_req_valid;
   logic fill_beat_ready;
+  logic regs_pready;
 
   assign pix_valid = pack_pix_valid & ~rst_async;
   assign src_req_valid = fill_req_valid & ~rst_async;
   assign src_beat_ready = fill_beat_ready & ~rst_async;
+  assign apb_pready = regs_pready & ~prst_async;
 
   // Configuration registers and crossing
   cfg_t       cfg_p;
@@ -114,7 +116,6 @@ module gdc
   apb_regs #(.LANES(LANES)) u_apb_regs (
     .pclk(pclk),
     .prst(prst),
-    .prst_async(prst_async),
     .scan_en(scan_en),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
@@ -122,7 +123,7 @@ module gdc
     .apb_paddr(apb_paddr),
     .apb_pwdata(apb_pwdata),
     .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
+    .apb_pready(regs_pready),
     .apb_pslverr(apb_pslverr),
     .status_busy(status_busy),
     .status_start_pending(status_start_pending),
@@ -139,6 +140,7 @@ module gdc
     .scan_en(scan_en),
     .pclk(pclk),
     .prst(prst),
+    .prst_async(prst_async),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .cfg_p(cfg_p),

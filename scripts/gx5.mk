@@ -116,7 +116,7 @@ gx5-lef-same-fault: $(STAMPS)/views.$(ECO_KEY) gx5-views gx4-views
 
 # The patch's own mutants against the runs that exercise the queue, the
 # interrupt, STATUS and the resets, in the order they are tried
-GX5_MUTANT_RUNS = queue queue_resets apb overflow8 reset_lengths core_reset,apb_reset sequence
+GX5_MUTANT_RUNS = queue queue_resets apb overflow8 reset_lengths core_reset,apb_reset,apb_reset_access sequence
 
 .PHONY: patch-mutants-gx5 gx5-survivors
 patch-mutants-gx5: gx5-src

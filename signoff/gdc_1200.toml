@@ -62,6 +62,12 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset asserts at once and releases through a two-flop synchronizer of its own domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_apb.stage2"]
+modes = ["func"]
+reason = "the synchronized APB reset holds the start request from the core as soon as presetn falls; it gates the request at the input of the request's own clk synchronizer, and releases only after prst has cleared the request"
+
 # Crossings in shift mode
 [[crossing]]
 scheme = "other"

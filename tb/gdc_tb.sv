@@ -825,15 +825,13 @@ module gdc_tb;
   end
 
   // Writes of IRQ_ENABLE and IRQ_STATUS whose access phase meets the APB
-  // reset, with FRAME_END pending from the frame before. The reset clears
-  // irq at the second pclk edge after presetn falls, and neither write may
-  // move it before then.
+  // reset, with FRAME_END pending from the frame before. The reset forces
+  // irq low as presetn falls, and neither write may move it otherwise.
   task automatic interrupt_in_reset(input bit hold);
     logic [31:0] data;
     longint cycles;
     realtime begun;
     realtime fall_time;
-    realtime cleared_edge;
     int falls;
     string master;
     master = hold ? "held through" : "dropped in";
@@ -868,11 +866,10 @@ module gdc_tb;
     falls = irq_falls;
     write_in_reset(IRQ_STATUS, 32'h7, hold, 0, fall_time);
     wait_cycles(20);
-    cleared_edge = pclk_edge_after(fall_time) + 10.0;
-    if (irq !== 1'b0 || irq_rise_time > begun || irq_falls != falls + 1 || irq_fall_time > cleared_edge + 0.001
-        || irq_fall_time < cleared_edge - 0.001)
-      fail($sformatf("apb_reset_access: irq fell at pclk edge %0d after presetn fell (%0d falls), for an IRQ_STATUS write %s the reset; the reset clears it at edge 2",
-                     int'((irq_fall_time - cleared_edge) / 10.0) + 2, irq_falls - falls, master));
+    if (irq !== 1'b0 || irq_rise_time > begun || irq_falls != falls + 1 || irq_fall_time > fall_time + 0.001
+        || irq_fall_time < fall_time - 0.001)
+      fail($sformatf("apb_reset_access: irq fell %.3f ns after presetn fell (%0d falls), for an IRQ_STATUS write %s the reset; the reset forces it low as presetn falls",
+                     irq_fall_time - fall_time, irq_falls - falls, master));
     apb.read(IRQ_ENABLE, data);
     if (data != 0)
       fail($sformatf("apb_reset_access: IRQ_ENABLE reads 0x%08h after the APB reset", data));

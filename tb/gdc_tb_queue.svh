@@ -50,10 +50,17 @@
   always @(negedge irq)
     irq_down = $realtime;
 
-  // irq leaves a pclk flop, and is low after every pclk edge of the APB reset
+  // irq leaves a pclk flop and changes only at pclk edges, except that the
+  // APB reset forces it low as presetn falls
   always @(irq)
     if (irq_watch && presetn && $realtime != pclk_rise)
       fail($sformatf("irq changed to %b between pclk edges", irq));
+
+  always @(negedge presetn) begin
+    #0.001;
+    if (irq_watch && irq !== 1'b0)
+      fail("irq is still high 1 ps after presetn fell");
+  end
 
   // irq is 0 after every pclk edge from the second after presetn falls to
   // the third after it rises
@@ -298,7 +305,11 @@
       fail($sformatf("queue: last group taken at %t, expected at %t", last_group_time, release_time));
     wait_until(pclk_edge_time(edge0 + (trial_queue_edge > 0 ? trial_queue_edge + 14 : 14)) + 0.5);
     trial_rise = irq_up > begun ? edge_from(irq_up, edge0) : NO_EDGE;
-    trial_fall = irq_down > begun ? edge_from(irq_down, edge0) : NO_EDGE;
+    // A fall forced by the trial's APB reset has no pclk edge
+    if (irq_down > begun && !(trial_action == ACTION_RESET && trial_reset_kind != 0 && irq_down == trial_reset_time))
+      trial_fall = edge_from(irq_down, edge0);
+    else
+      trial_fall = NO_EDGE;
     if (trial_queued != "")
       running_number++;
     trial_queued = "";

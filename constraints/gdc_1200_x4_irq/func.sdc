@@ -91,6 +91,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# The synchronized APB reset also forces the APB outputs low as it asserts.
-# That path ends outside at the APB budget, so it gets one APB period in all.
-set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn] -to $apb_outputs
+# The synchronized APB reset also forces the APB outputs and irq low as it
+# asserts. That path ends outside at the port's budget, so it gets one APB
+# period in all.
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn] -to [concat $apb_outputs [get_ports irq]]
