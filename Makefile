@@ -46,7 +46,7 @@ hash_files = $(shell { echo $(1); cat $(2); } | sha256sum | cut -c1-16)
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(GDC_SYNTH_SCRIPT) tools/unit_counts.py
 SYNTH_KEY := $(call hash_files,$(RTL_FILES),$(SYNTH_INPUTS))
 OUTLINE_FRAME ?= flow/outline.mk
-FLOORPLAN_INPUTS := $(FLOW_CONFIG_FILES) $(OUTLINE_FRAME) flow/size_core.py flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := $(FLOW_CONFIG_FILES) $(OUTLINE_FRAME) flow/size_core.py flow/pins_from_table.tcl flow/pin_table.tcl flow/macros.tcl flow/pdn.tcl \
   flow/scan_swap.tcl flow/rc.tcl tools/tools.mk $(FLOORPLAN_EXTRA)
 FLOORPLAN_KEY := $(call hash_files,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_INPUTS := flow/scan_first.tcl flow/pin_room.tcl flow/scan_stitch.tcl flow/pin_room_release.tcl flow/report_place.tcl flow/spares.tcl $(PLACE_EXTRA)
@@ -505,14 +505,14 @@ GSMALL_VARS = GRADE=gdc_1200_small BUILD=$(GSMALL_BUILD) RTL_FILES='$(GSMALL_RTL
   SYNTH_CMD='$(SYNTH_EXE) $(GSMALL_SYNTH_SCRIPT)' \
   FLOW_CONFIG=flow/gdc_1200_small/config.mk FLOW_CONFIG_FILES='$(GSMALL_FLOW_FILES)' \
   OUTLINE_FRAME=flow/gdc_1200_small/outline.mk \
-  FLOORPLAN_EXTRA='flow/outline.mk flow/gdc_1200/floorplan_pin_table.tcl $(call GSMALL_EXTRA,floorplan)' \
+  FLOORPLAN_EXTRA='flow/outline.mk flow/pin_table.tcl $(call GSMALL_EXTRA,floorplan)' \
   PLACE_EXTRA='$(call GSMALL_EXTRA,place)' CTS_EXTRA='$(call GSMALL_EXTRA,cts)' \
   GRT_EXTRA='$(call GSMALL_EXTRA,grt)' ECO_EXTRA='$(call GSMALL_EXTRA,eco)' \
   SIGNOFF_CONFIG=signoff/gdc_1200_small.toml LATENCY_DESIGN=eco/gdc_1200_small.json PICTURE=doc/layout_3_0.png \
   PICTURE_SCRIPT=flow/unit_image.tcl DENSITY_PICTURE=doc/density_3_0.png \
   STALL_WRITE_GATES=8 UTILIZATION_BAND='$(GSMALL_UTILIZATION)' \
   FLOORPLAN_CHECK_ARGS='--start-band $(GSMALL_UTILIZATION) --placed-band $(GSMALL_PLACED) \
-    --pin-order flow/gdc_1200/floorplan_pin_table.tcl --pin-frame flow/outline.mk' \
+    --pin-order flow/pin_table.tcl --pin-frame flow/outline.mk' \
   SCAN_ON_CHAIN='u_apb_regs.overflow_seen u_apb_regs.idle_last' SCAN_FAULT_NETLIST=$(ECO1_FINAL)/gdc.v
 
 .PHONY: gsmall-src $(addprefix gsmall-,$(G1200_TARGETS)) gsmall-pin-order
@@ -579,7 +579,7 @@ GX4_VARS = GRADE=gdc_1200_x4 BUILD=$(GX4_BUILD) RTL_FILES='$(GX4_RTL_FILES)' \
   STALL_WRITE_GATES=8 UTILIZATION_BAND='$(GX4_UTILIZATION)' LATENCY_EXPECT=8 \
   LATENCY_FAULT_DESIGN=eco/gdc_1200_lp.json \
   FLOORPLAN_CHECK_ARGS='--start-band $(GX4_UTILIZATION) --placed-band $(GX4_PLACED) --spare-grid 9 6 \
-    --pin-order flow/gdc_1200/floorplan_pin_table.tcl --pin-frame flow/outline.mk' \
+    --pin-order flow/pin_table.tcl --pin-frame flow/outline.mk' \
   SCAN_ON_CHAIN='u_apb_regs.overflow_seen u_apb_regs.idle_last' SCAN_FAULT_NETLIST=$(ECO1_FINAL)/gdc.v
 
 .PHONY: gx4-src $(addprefix gx4-,$(G1200_TARGETS)) gx4-lef-same gx4-unit

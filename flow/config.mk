@@ -28,9 +28,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan
+# Floorplan: the pins of the first 1.0 layout, copied
 include $(GDC_OUTLINE)
-export FOOTPRINT_TCL = $(GDC_ROOT)/flow/pins.tcl
+export FOOTPRINT_TCL = $(GDC_ROOT)/flow/pins_from_table.tcl
 export MACRO_PLACEMENT_TCL = $(GDC_ROOT)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

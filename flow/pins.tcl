@@ -1,4 +1,6 @@
 # Pins by edge: source interface west, output east, the rest south
+# The first 1.0 layout placed its pins so, and flow/pin_table.tcl keeps them;
+# the build no longer runs this script.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]

@@ -27,7 +27,7 @@ GX5_VARS = GRADE=gdc_1200_x4_irq BUILD=$(GX5_BUILD) RTL_FILES='$(GX5_RTL_FILES)'
   GDC_SYNTH_SCRIPT='tools/synth.tcl tools/synth_1200.tcl $(GX5_SYNTH_SCRIPT)' \
   SYNTH_CMD='$(SYNTH_EXE) $(GX5_SYNTH_SCRIPT)' \
   FLOW_CONFIG=$(GX5_FLOW_CONFIG) FLOW_CONFIG_FILES='$(GX5_FLOW_FILES)' \
-  FLOORPLAN_EXTRA='flow/gdc_1200/floorplan_pin_table.tcl flow/gdc_1200_small/floorplan_port_region.tcl \
+  FLOORPLAN_EXTRA='flow/pin_table.tcl flow/gdc_1200_small/floorplan_port_region.tcl \
     $(call GX5_EXTRA,floorplan)' \
   PLACE_EXTRA='$(call GX5_EXTRA,place)' CTS_EXTRA='$(call GX5_EXTRA,cts)' \
   GRT_EXTRA='$(call GX5_EXTRA,grt)' ECO_EXTRA='$(call GX5_EXTRA,eco)' \
@@ -69,7 +69,7 @@ GX5_PIN_TABLE = $(abspath $(GX5_BUILD))/synth/pin_table.tcl
 
 gx5-pin-table: gx5-synth
 	mkdir -p $(dir $(GX5_PIN_TABLE))
-	{ cat flow/gdc_1200/floorplan_pin_table.tcl; \
+	{ cat flow/pin_table.tcl; \
 	  if grep -q '^ *output irq;' $(abspath $(GX5_BUILD))/synth/gdc.v; then \
 	    grep '^place_pin' flow/gdc_1200_x4_irq/floorplan_pin_irq.tcl; fi; } > $(GX5_PIN_TABLE)
 	echo "pin table: $$(grep -c '^place_pin' $(GX5_PIN_TABLE)) pins"

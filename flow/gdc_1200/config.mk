@@ -10,7 +10,7 @@ export SDC_FILE = $(GDC_ROOT)/constraints/gdc_1200/func.sdc
 export GDC_SDC = $(GDC_ROOT)/constraints/gdc_1200/layout.sdc
 
 # Floorplan: the pins of release 1.0, copied
-export FOOTPRINT_TCL = $(GDC_ROOT)/flow/gdc_1200/floorplan_pins.tcl
+export FOOTPRINT_TCL = $(GDC_ROOT)/flow/pins_from_table.tcl
 
 # Floorplan: scan flops, and a region for the fill's west port paths
 export POST_FLOORPLAN_TCL = $(GDC_ROOT)/flow/gdc_1200/floorplan_port_region.tcl

@@ -27,7 +27,7 @@ set old_west_top [expr {$old_core_top - $node_height - 2.0}]
 set west_top [expr {$core_top - $node_height - 2.0}]
 
 # Table of release 2.1 pins by edge
-set table [open [file join $::env(GDC_ROOT) flow gdc_1200 floorplan_pin_table.tcl]]
+set table [open [file join $::env(GDC_ROOT) flow pin_table.tcl]]
 set edges [dict create west {} east {} south {}]
 set count 0
 foreach line [split [read $table] \n] {

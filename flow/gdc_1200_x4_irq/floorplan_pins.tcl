@@ -3,7 +3,7 @@
 # serves the netlist of 4.0's RTL until the interrupt patch is applied.
 set block [ord::get_db_block]
 set placed 0
-foreach table [list [file join $::env(GDC_ROOT) flow gdc_1200 floorplan_pin_table.tcl] \
+foreach table [list [file join $::env(GDC_ROOT) flow pin_table.tcl] \
                    [file join $::env(GDC_ROOT) flow gdc_1200_x4_irq floorplan_pin_irq.tcl]] {
   set handle [open $table]
   foreach line [split [read $handle] \n] {

@@ -1,8 +1,9 @@
 # Pins of release 1.0, each on its own layer, place and size
-# The grade drops into the place of 1.0, so its pins are copied and not placed
-# anew: the pin placer would move pins whose logic changed.
+# Every layout drops into the place of the first 1.0 layout, so its pins are
+# copied and not placed anew: the pin placer would move pins whose logic
+# changed.
 set placed 0
-set table [open [file join [file dirname [info script]] floorplan_pin_table.tcl]]
+set table [open [file join [file dirname [info script]] pin_table.tcl]]
 foreach line [split [read $table] \n] {
   if {[string match place_pin* $line]} {
     eval $line
