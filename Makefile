@@ -356,7 +356,7 @@ eco1-check-faults: eco1-views
 # The two spare flops keep their names in the database. In a copy of the
 # netlist they take the names of the RTL registers that they carry, so that
 # the proof pairs them as it pairs every other register.
-ECO1_REGISTERS = spare_g02_flop:u_apb_regs.overflow_seen spare_g13_flop:u_apb_regs.idle_last
+ECO1_REGISTERS = spare_g11_flop:u_apb_regs.overflow_seen spare_g13_flop:u_apb_regs.idle_last
 ECO1_PROOF_NETLIST ?= $(ECO1_FINAL)/gdc.v
 
 eco1-equivalence: eco1 eco1-src

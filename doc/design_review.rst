@@ -131,9 +131,9 @@ E3        low       The interface put the rise of ``apb_pready`` at the second  
                     edge after ``presetn`` rises, the design at the third, so   reset row gives the boundary in edges (a BUSY fall  swept across the frame end
                     a frame whose BUSY falls at that edge had no clear          at R2 or earlier is not recorded).
                     outcome.
-E4        low       A hold buffer on the path into ``spare_g13_flop`` adds a    Hold on that path is 26.8 ps at the fast corner     sign-off slack and goals
-                    32nd net against a bound of 31 rerouted nets.               after routing, so no buffer is used, and the        (``nets_rerouted``) of the 1.1
-                                                                                bound stays 31.                                     configuration
+E4        low       A hold buffer on the path into the ``idle_last`` spare      Hold on that path is 30.4 ps at the fast corner     sign-off slack and goals
+                    flop could exceed the bound of 31 rerouted nets.            after routing, so no buffer is used. The patch      (``nets_rerouted``) of the 1.1
+                                                                                touches 29 nets, and the bound stays 31.            configuration
 E5        low       The plan's table named the read path's gates by function    The table gives every pin, and the equation of the  ``make eco1-equivalence``; sign-off equiv
                     only, and one label contradicted the QN polarity.           read data bit.
 E6        low       ``clear_seen`` has a ``~bad_access_q`` term that the gate   The write access net that is tapped holds it, and   ``make eco1-equivalence``; the patch

@@ -15,19 +15,23 @@ read_db $::env(GDC_START)
 set block [ord::get_db_block]
 
 # Nets of release 1.0 that already carry a needed signal, with their drivers
+# BUSY is taken after the hold buffer on its scan path, which adds delay on the
+# one path into a spare flop that has no gate. OVERFLOW is only on its
+# synchronizer's output, whose old wires run on M5 to M7 to the scan input of
+# the first stage, so rerouting it changes those masks.
 set tapped {
-  write_access  u_apb_regs._0046_  u_apb_regs._0479_
-  pwdata_1      net650             input650
-  index_10_zero u_apb_regs._0051_  u_apb_regs._0484_
-  index_32_zero u_apb_regs._0056_  u_apb_regs._0489_
-  index_4       u_apb_regs._0045_  u_apb_regs._0478_
-  slverr        net844             _7236_
-  busy_n        _6061_             {u_cdc.u_sync_busy.q$_DFF_P_}
+  write_access  u_apb_regs._0045_  u_apb_regs._0473_
+  pwdata_1      net786             input786
+  index_10_zero u_apb_regs._0052_  u_apb_regs._0480_
+  index_32_zero u_apb_regs._0055_  u_apb_regs._0483_
+  index_4       u_apb_regs._0044_  u_apb_regs._0472_
+  slverr        net980             _7234_
+  busy_n        net6583            hold6999
   overflow_n    _6064_             {u_cdc.u_sync_overflow.q$_DFF_P_}
   core_reset_n  _6065_             {u_cdc.status_core_reset$_DFF_P_}
   prst_n        _6051_             {prst_registered$_DFF_P_}
-  status_sel_n  u_apb_regs._0133_  u_apb_regs._0566_
-  read_bit4_and u_apb_regs._0209_  u_apb_regs._0642_
+  status_sel_n  u_apb_regs._0129_  u_apb_regs._0557_
+  read_bit4_and u_apb_regs._0206_  u_apb_regs._0634_
 }
 foreach {signal name driver} $tapped {
   set net [$block findNet $name]
@@ -47,22 +51,25 @@ foreach {signal name driver} $tapped {
 }
 
 # The patch: each spare's pins and the signals on them
+# g11 and g13 have their flops on an ungated pclk leaf that also clocks
+# index_q, and g02 takes the gates fed from the APB pins and the two reset
+# flops. Pins left out of a row stay on the tie net, so an OAI21 without A2
+# works as a NAND2, and an AOI21 with A1 and A2 joined works as a NOR2.
 set patch {
-  spare_g02_flop  {D seen_next QN seen_n}
+  spare_g11_flop  {D seen_next QN seen_n}
   spare_g13_flop  {D busy_n QN busy_last}
-  spare_g03_nand2 {A write_access B pwdata_1 Y clear_write_n}
-  spare_g13_nand2 {A index_10_zero B index_32_zero Y index_low_n}
-  spare_g03_nor2  {A clear_write_n B index_low_n Y clear_low}
-  spare_g02_nor2  {A index_4 B slverr Y clear_high}
-  spare_g03_aoi21 {A1 clear_low A2 clear_high B seen_n Y hold}
-  spare_g03_inv   {A hold Y hold_n}
-  spare_g14_nand2 {A busy_last B busy_n Y falling_n}
-  spare_g14_nor2  {A falling_n B overflow_n Y truncated_end}
-  spare_g14_inv   {A truncated_end Y truncated_end_n}
-  spare_g02_nand2 {A core_reset_n B prst_n Y either_reset}
-  spare_g02_aoi21 {A1 truncated_end_n A2 hold_n B either_reset Y seen_next}
-  spare_g02_oai21 {A1 status_sel_n A2 seen_n B read_bit4_and Y read_bit4_n}
-  spare_g02_inv   {A read_bit4_n Y read_bit4}
+  spare_g02_nand2 {A write_access B pwdata_1 Y clear_write_n}
+  spare_g02_nor2  {A clear_write_n B slverr Y write_ok}
+  spare_g13_oai21 {A1 index_10_zero B index_32_zero Y index_low_n}
+  spare_g13_aoi21 {A1 index_low_n A2 index_low_n B index_4 Y index_ok}
+  spare_g11_aoi21 {A1 index_ok A2 write_ok B seen_n Y hold}
+  spare_g13_nand2 {A busy_last B busy_n Y falling_n}
+  spare_g13_nor2  {A falling_n B overflow_n Y truncated_end}
+  spare_g11_nor2  {A truncated_end B hold Y keep_n}
+  spare_g02_oai21 {A1 core_reset_n B prst_n Y either_reset}
+  spare_g02_aoi21 {A1 keep_n A2 keep_n B either_reset Y seen_next}
+  spare_g11_oai21 {A1 status_sel_n A2 seen_n B read_bit4_and Y read_bit4_n}
+  spare_g11_inv   {A read_bit4_n Y read_bit4}
 }
 
 # New nets for the spares' outputs
@@ -101,10 +108,10 @@ foreach {inst_name pins} $patch {
 }
 
 # The read data bit 4 gate takes the new term in place of the AND tree
-set nor [$block findInst u_apb_regs._0643_]
-set iterm [$nor findITerm B]
-if {[[$iterm getNet] getName] ne "u_apb_regs._0209_"} {
-  error "eco1: u_apb_regs._0643_/B is not on u_apb_regs._0209_"
+set gate [$block findInst u_apb_regs._0635_]
+set iterm [$gate findITerm B]
+if {[[$iterm getNet] getName] ne "u_apb_regs._0206_"} {
+  error "eco1: u_apb_regs._0635_/B is not on u_apb_regs._0206_"
 }
 $iterm disconnect
 $iterm connect $net_of(read_bit4)

@@ -40,13 +40,13 @@ write_spef $out/gdc.spef
 read_spef $out/gdc.spef
 
 # Timing of the new paths and of the whole block, at both corners
-set new_cells [get_cells {spare_g02_* spare_g03_* spare_g13_* spare_g14_*}]
+set new_cells [get_cells {spare_g02_* spare_g11_* spare_g13_*}]
 report_checks -through $new_cells -path_delay max -corner slow -format full_clock_expanded -digits 1 > $out/eco_paths_setup.rpt
 report_checks -through $new_cells -path_delay min -corner fast -format full_clock_expanded -digits 1 > $out/eco_paths_hold.rpt
-report_checks -to [get_pins {spare_g02_flop/D spare_g13_flop/D}] -path_delay min -corner fast -group_path_count 2 \
+report_checks -to [get_pins {spare_g11_flop/D spare_g13_flop/D}] -path_delay min -corner fast -group_path_count 2 \
   -format full_clock_expanded -digits 1 >> $out/eco_paths_hold.rpt
 puts "eco1: setup slow [format %.1f [worst_slack -max -corner slow]] ps, hold fast [format %.1f [worst_slack -min -corner fast]] ps"
-foreach pin {spare_g02_flop/D spare_g13_flop/D u_apb_regs.apb_prdata[4]$_DFF_P_/D} {
+foreach pin {spare_g11_flop/D spare_g13_flop/D u_apb_regs.apb_prdata[4]$_DFF_P_/D} {
   set max [get_property [get_pins $pin] slack_max]
   set min [get_property [get_pins $pin] slack_min]
   puts "eco1: $pin setup [format %.1f $max] ps, hold [format %.1f $min] ps"

@@ -8,13 +8,13 @@ def = "build/gdc/eco1/final/gdc.def"
 gds = "build/gdc/eco1/final/gdc.gds"
 
 # Metal-only change: every cell of 1.0 in its place, fill included, the
-# clock tree and pins as they were. The patch changes M1 to M4 and V1 to V3,
-# and the check holds every mask above them as it was.
+# clock tree and pins as they were. The patch changes M1 to M7 and V1 to V6,
+# and the check holds M8, M9 and their vias as they were.
 [frozen]
 start = "build/gdc/final/gdc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "the touched nets ran on M1 to M4 in 1.0 and are routed again there, so only those masks and their vias change"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the touched nets are routed again on M1 to M4, but a touched net loses all its old wires, and the OVERFLOW synchronizer's output, the only net that carries OVERFLOW, ran on M5 to M7 in 1.0"
 
 [[goal]]
 figure = "cells_added"
@@ -32,7 +32,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the spares' 15 outputs, 12 tapped nets and the four groups' tie nets
+# the spares' 14 outputs, 12 tapped nets and the three groups' tie nets are
+# 29, and the bound leaves room for one hold buffer
 [[goal]]
 figure = "nets_rerouted"
 max = 31
