@@ -14,6 +14,7 @@ module tb;
   logic scan_en = 1'b0;
   logic rst;
   logic prst;
+  logic prst_async;
 
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
@@ -51,6 +52,10 @@ module tb;
 
   reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .rst(rst));
   reset_sync u_apb_reset (.clk(pclk), .rst_n(presetn), .test_mode(test_mode), .rst(prst));
+
+  // The units take the reset straight from the synchronizer here, so the same
+  // net is the asynchronous reset that holds the start request from clk.
+  assign prst_async = prst;
 
   apb_regs #(.LANES(LANES)) u_regs (.*);
 
