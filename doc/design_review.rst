@@ -432,8 +432,8 @@ Q6        low       FRAME_END was said to set at the second or third ``pclk``   
                     synchronizers cannot promise; the read's sampling edge      later, the read is sampled at the end of its
                     and the resets' signals were not named.                     setup phase, and CORE_RESET and ``prst`` gate.
 Q7        low       The reset of each new flop was not stated, so an            A table gives each flop's synchronous reset; the    testbench run ``queue_resets``
-                    asynchronous clear of the registers, or a toggle reset by   toggle crossings take no APB reset, and ``irq``
-                    the APB reset, would have broken the arguments.             falls at the second edge after ``presetn`` falls.
+                    asynchronous clear of the registers, or a toggle reset by   toggle crossings take no APB reset, and the APB
+                    the APB reset, would have broken the arguments.             reset forces ``irq`` low as ``presetn`` falls.
 Q8        low       A 4.0 driver that takes a refused START as "busy" would     The claim names its precondition, and the probe     testbench run ``apb`` (VERSION on each
                     queue a frame on 5.0, and the VERSION probe ends with a     is said to meet a bus error on earlier parts.       part)
                     bus error on earlier parts.
@@ -451,4 +451,49 @@ Q12       low       A reset drops a waiting START with no event, so a handler   
                     issue waits for ever.
 Q13       low       The bench's twelve runs and whether 5.0 is a change of      4.0 lists twelve runs and 5.0 pairs three; 5.0 is   the level's run list in its design file
                     4.0's database were not stated.                             a new layout with the RTL as a patch.
+========  ========  ==========================================================  ==================================================  ==========================================
+
+Start request held in an APB reset (all releases)
+-------------------------------------------------
+
+The change that holds the start request from ``clk`` while the APB reset
+synchronizer's output is high, and forces ``irq`` low in 5.0, was reviewed
+after its RTL and layouts, by a reviewer who had no part in it and got the
+requirements, the documents, the RTL and its diff. The reviewer worked the
+fall of ``presetn`` at points across the ``pclk`` period, a START completing
+before and after it, a START in the handshake and a waiting START in 5.0,
+both resets together, test mode, the release and the ``irq`` port, with a
+short simulation of its own. These held for resets of the minimum length in
+functional operation: no request reaches the core, the request and the
+``irq`` flop clear before the gates reopen, the configuration stays intact for
+a waiting START, and the raw reset reaches only synchronizer chains and
+ports.
+
+========  ========  ==========================================================  ==================================================  ==========================================
+finding   severity  failing case                                                fix, or reason for none                             covering test or run
+========  ========  ==========================================================  ==================================================  ==========================================
+R1        medium    A reset that covers no ``pclk`` edge with its setup time    Not fixed: the window needs a reset below its       none; the bench's resets cover an edge
+                    (shorter than the minimum, or a fall in the first edge's    minimum or a fall inside a flop's setup window.
+                    setup window) lets ``prst`` clear a request set at the      Holding the gates with ``prst`` as well closes it,
+                    first edge at the same edge where the gate reopens, so      and was found after the layouts. The
+                    the request's synchronizer or ``irq`` can see a pulse as    specification states the window.
+                    short as the two flops' skew.
+R2        low       In test mode the reset pins bypass the synchronizers, and   None: test mode is not functional operation         none
+                    the gate reopens as ``presetn`` rises, before ``prst``      (*Mousehole-GDC interface*, Ports), and the
+                    clears the request, so a START that meets the reset there   README lists the case.
+                    starts a frame.
+R3        low       The gates' paths from ``presetn`` are bounded by one core   Not fixed; the README lists the case. Both paths    sign-off slack (the gates' maximum delays)
+                    period (one APB period to ``irq``), not against the path    run from the same synchronizer output through one
+                    to ``apb_pready``, so near a ``pclk`` edge the port and     or two gates.
+                    the gate can decide apart.
+R4        low       The window in which a completed START can be dropped was    The interface and the specification give two        none; no run places the fall there
+                    given as one ``clk`` period; the request's path may take    ``clk`` periods.
+                    up to one core period and the synchronizer an edge more.
+R5        low       The interface allows START_PENDING to fall and rise again   Not changed: the statements allow an outcome that   none
+                    and START_TAKEN to set after an APB reset clears a          may no longer occur.
+                    request in the handshake, which the gate may no longer
+                    let happen.
+R6        low       ``apb_reset_access`` places the fall at one point; no run   Not added in this change; the README lists it.      none
+                    sweeps it across the ``pclk`` period, pulses a reset that
+                    covers one edge, or tries test mode.
 ========  ========  ==========================================================  ==================================================  ==========================================

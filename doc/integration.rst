@@ -242,13 +242,13 @@ with the same names as 4.0's, and its constraints are in
 ``constraints/gdc_1200_x4_irq/``.
 
 The added pin ``irq`` is on the south edge on M5 at x = 53.580 um, between
-``apb_prdata[31]`` and ``apb_prdata[25]``. It is the output of a ``pclk``
-flop, with a budget of 5 ns after ``pclk``, half the ``pclk`` period.
+``apb_prdata[31]`` and ``apb_prdata[25]``. It leaves a ``pclk`` flop
+through the gate that the APB reset closes, with a budget of 5 ns after
+``pclk``, half the ``pclk`` period.
 
 ``irq`` is level-sensitive and active high. The interrupt controller should
-take it on ``pclk`` or through its own synchronizer, and share ``presetn``
-with the block, because the APB reset clears ``irq`` only at the second
-``pclk`` edge after ``presetn`` falls.
+take it on ``pclk`` or through its own synchronizer. The APB reset forces it
+low as ``presetn`` falls, like ``apb_pready``.
 
 The registers are in *Mousehole-GDC interface*: STATUS bit 5
 (START_QUEUED), IRQ_STATUS at 0x070, IRQ_ENABLE at 0x074 and VERSION at
@@ -348,7 +348,8 @@ The block's mean clock arrival will be reported from the routed database, and
 the SoC's clock should reach the launching and capturing flops outside at the
 same time. Two paths are asynchronous: ``rst_n`` forces ``src_req_valid``,
 ``src_beat_ready`` and ``pix_valid`` low within one ``clk`` period of its fall,
-and ``presetn`` forces ``apb_pready`` low within one ``pclk`` period.
+and ``presetn`` forces ``apb_pready`` (and from release 5.0 ``irq``) low within
+one ``pclk`` period.
 
 Placement and supplies
 ----------------------

@@ -441,8 +441,8 @@ start request               START with no frame running and an APB      a START 
                             reset                                       frame on the registers written before it. A START
                                                                         whose access phase meets the reset does not
                                                                         complete during the reset and has no effect (see
-                                                                        `Resets`_). A START that completed less than one
-                                                                        ``clk`` period before ``presetn`` falls may be
+                                                                        `Resets`_). A START that completed less than two
+                                                                        ``clk`` periods before ``presetn`` falls may be
                                                                         dropped as well, with no frame and no error. If
                                                                         the reset clears the request during the
                                                                         handshake, START_PENDING can fall and rise again
