@@ -53,7 +53,7 @@
  
  Release 5.0
  -----------
-@@ -256,6 +269,67 @@
+@@ -259,6 +272,67 @@
  cycles, ``tiny`` runs again with FRAME_COUNT counting from 0, and
  ``test_mode`` falls.
  
@@ -121,7 +121,7 @@
  Cases of the border run
  -----------------------
  
-@@ -324,6 +398,11 @@
+@@ -327,6 +401,11 @@
  the bit within a frame is not checked. A reset is applied only while both
  clocks run.
  
@@ -133,7 +133,7 @@
  Mutant survivors
  ----------------
  
-@@ -346,3 +425,32 @@
+@@ -349,3 +428,32 @@
  
  The mutant check's own proof that a mutant changes no output gave up on both
  after about a minute, which is why they are counted as survivors.
