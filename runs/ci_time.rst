@@ -249,3 +249,27 @@ signoff`` shared the machine for the whole run. The longest steps::
     pass  gx5-survivors (15 s)
     open items, listed in signoff/pending: 2
     26 passed, 0 failed
+
+With the listed items judged against their rows and the step that shows the
+comparison failing (``pending-row-fault``), ``.ci/run`` in a clean clone of
+commit d682ffb with an empty HOME passed in 1,157 s: 27 passed, 0 failed, and
+the two listed items open as their rows state. A clean-clone ``make signoff``
+shared the machine for the whole run. A clone of a56586d had failed
+``unit-benches`` before, because the unit bench of ``apb_regs`` and ``cdc``
+did not connect the new ``prst_async`` input of ``cdc`` (fixed in 6b48c4e).
+The longest steps::
+
+    pass  place (204 s)
+    pass  early (362 s)
+    pass  gx5-place (178 s)
+    pass  gx5-early (174 s)
+    pass  function-signoff (491 s)
+    pass  function-signoff-eco1 (666 s)
+    OPEN  patch-mutants-eco1 (as its row in signoff/pending states)
+    pass  pending-row-fault (5 s)
+    pass  function-signoff-g1200 (675 s)
+    pass  function-signoff-gx4 (674 s)
+    pass  function-signoff-gx5 (812 s)
+    OPEN  patch-mutants-gx5 (as its row in signoff/pending states)
+    open items, listed in signoff/pending: 2
+    27 passed, 0 failed
