@@ -102,23 +102,23 @@ LEF, Liberty                      ``gdc_1200/final/views/gdc.lef``,             
 SDC by mode                       ``constraints/gdc_1200/``                         (source files)
 ================================  ================================================  ======================
 
-What changes for the SoC, from the sign-off run of the 2.0 build
-(``signoff run signoff/gdc_1200.toml``, run *g1200-r* in the run record
-*The 1.2 GHz grade*):
+What changes for the SoC, from the record runs of 1.0 and 2.0 (``signoff run
+signoff/gdc.toml --record`` and ``signoff/gdc_1200.toml``, runs *ar-1.0* and
+*ar-2.0*):
 
 =====================================  ==============================  ==============================
 figure                                 release 1.0 and 1.1             release 2.0
 =====================================  ==============================  ==============================
 ``clk`` period                         941 ps                          833 ps
-power on the workload, TT              57.0 mW                         65.2 mW
+power on the workload, TT              56.9 mW                         65.5 mW
 macro powers for the static drop       1.5 and 0.8 mW                  1.7 and 0.9 mW
-static drop, worst rail                1.83%                           2.07%
+static drop, worst rail                1.85%                           2.04%
 output rate of one block               2.05 Gpixel/s                   2.32 Gpixel/s
 =====================================  ==============================  ==============================
 
 The output rate is the two lanes' 0.9665 pixels a lane and cycle on the
 workload, at each clock. The mean ``clk`` arrival at the 2.0 registers, from
-which the port budgets count, is 257 ps at SS. In scan, the two flops of OVERFLOW_SEEN join the
+which the port budgets count, is 255 ps at SS. In scan, the two flops of OVERFLOW_SEEN join the
 ``pclk`` chain (``scan_in[8]``), which grows from 647 to 649 flops, so the
 test program must shift two more cycles on that chain and the flag is no
 longer arbitrary after a scan test. The eight ``clk`` chains keep 1,248
@@ -137,17 +137,16 @@ supply current. Its views are built into ``build/gdc_1200_lp/final/views``
 by ``make g1200lp-views`` (part of ``make views``), with the same names and
 corners as 2.0's, and its constraints are 2.0's (``constraints/gdc_1200/``).
 
-From the record run of the 2.1 build (``signoff run
-signoff/gdc_1200_lp.toml --record``, the release build of the run record
-*Power recovery*), power at TT on the workload:
+From the record run of 2.1 (``signoff run signoff/gdc_1200_lp.toml
+--record``, run *ar-2.1*), power at TT on the workload:
 
 =====================================  ==============================  ==============================
 figure                                 release 2.0                     release 2.1
 =====================================  ==============================  ==============================
-power on the workload, TT              65.2 mW                         37.2 mW
-supply current at 0.7 V                93 mA                           53 mA
+power on the workload, TT              65.5 mW                         37.0 mW
+supply current at 0.7 V                94 mA                           53 mA
 macro powers for the static drop       1.7 and 0.9 mW                  1.7 and 0.9 mW (the limits')
-mean ``clk`` arrival at SS             257 ps                          260 ps
+mean ``clk`` arrival at SS             255 ps                          258 ps
 flops on each ``clk`` scan chain       1,248                           1,250 (1,251 on chain 7)
 =====================================  ==============================  ==============================
 
@@ -179,18 +178,18 @@ east pins (91, M4), y span             3.76 to 21.90 um                3.47 to 2
 south pins (105, M5), x span           1.07 to 165.42 um               0.97 to 155.15 um
 ``clk`` pin, x                         86.124 um                       80.796 um
 supply straps (M9), pitch and offset   10.8 um, from the core origin   the same
-power on the workload, TT              37.2 mW                         36.8 mW
+power on the workload, TT              37.0 mW                         37.0 mW
 supply current at 0.7 V                53 mA                           53 mA
-mean ``clk`` arrival at SS             260 ps                          254 ps
+mean ``clk`` arrival at SS             258 ps                          251 ps
 flops on each ``clk`` scan chain       1,250 (1,251 on chain 7)        the same
 =====================================  ==============================  ==============================
 
 (3.0 figures from its record run, ``signoff run signoff/gdc_1200_small.toml
---record``; pin spans from the routed DEF.) The port budgets, the
+--record``, run *ar-3.0*; pin spans from the routed DEF.) The port budgets, the
 registers, the cycle behaviour, the scan chains and the reset and clock
 rules are 2.1's. The supply feed points of the sign-off stay on the same
 43.2 um array from the core's origin, 12 a rail, so the upper grid lands as
-for 2.1 and the static drop is 1.01%.
+for 2.1 and the static drop is 1.04%.
 
 Release 4.0, the four-lane part of the 1.2 GHz grade
 -----------------------------------------------------
@@ -211,20 +210,20 @@ output rate on the workload            0.9665 pixels a lane a cycle,   0.8695 pi
                                        2.32 Gpixel/s at 1.2 GHz        4.17 Gpixel/s at 1.2 GHz
 unstalled latency, coordinate to       9 cycles                        8 cycles
 east output register
-power on the workload, TT              37.2 mW                         49.0 mW
+power on the workload, TT              37.0 mW                         49.2 mW
 supply current at 0.7 V                53 mA                           70 mA
-mean ``clk`` arrival at SS             260 ps                          263 ps
+mean ``clk`` arrival at SS             258 ps                          259 ps
 flops on each ``clk`` scan chain       1,250 (1,251 on chain 7)        1,384
 timing models                          ``gdc_1200_lp/final/views/``    ``gdc_1200_x4/final/views/``
 =====================================  ==============================  ==============================
 
 (4.0 figures from its record run, ``signoff run signoff/gdc_1200_x4.toml
---record``; the latency from the own latency check on the RTL.) The output
+--record``, run *ar-4.0*; the latency from the own latency check on the RTL.) The output
 groups keep their format: at four lanes one group of four pixels leaves in
 every beat that ``pix_ready`` takes, where two lanes need two beats, so a
 consumer that aligns views by cycle count must allow for the one cycle less
-of latency. The static drop at the sign-off's feed points is 1.40% (2.1:
-1.08%). The memory power, and with it the power and current, rests on the
+of latency. The static drop at the sign-off's feed points is 1.41% (2.1:
+0.97%). The memory power, and with it the power and current, rests on the
 memories' typical-only views and the limits' macro powers, so these figures
 are estimates.
 
@@ -278,27 +277,25 @@ is started from FRAME_END, and 0.6985 with a latency longer than a view
 A driver written for 4.0 runs unchanged, as long as it never writes START
 while BUSY is set and never enables the interrupt: it sees the same
 registers, refusals and status. What changes for the SoC, from the record
-run of 5.0 (``signoff run signoff/gdc_1200_x4_irq.toml --record``, run
-*gx5-r*):
+runs of 4.0 and 5.0 (``signoff run signoff/gdc_1200_x4_irq.toml --record``,
+runs *ar-4.0* and *ar-5.0*):
 
 =====================================  ==============================  ==============================
 figure                                 release 4.0                     release 5.0
 =====================================  ==============================  ==============================
 pins                                   358                             359 (``irq`` added)
-output rate on the workload            0.8695 pixels a lane a cycle    0.8694 pixels a lane a cycle
+output rate on the workload            0.8694 pixels a lane a cycle    0.8694 pixels a lane a cycle
 output rate over four views from the   0.774 (each START after the     0.8844 (the START queued)
 interrupt, 2 us latency                frame ends, by the plan)
-power on the workload, TT              49.0 mW                         48.7 mW
-mean ``clk`` arrival at SS             263 ps                          261 ps
-mean ``pclk`` arrival at SS            not recorded                    208 ps
+power on the workload, TT              49.2 mW                         48.3 mW
+mean ``clk`` arrival at SS             259 ps                          262 ps
+mean ``pclk`` arrival at SS            203 ps                          154 ps
 unstalled latency                      8 cycles                        8 cycles
 flops on the scan chains               11,720                          11,737
 timing models                          ``gdc_1200_x4/final/views/``    ``gdc_1200_x4_irq/final/views/``
 =====================================  ==============================  ==============================
 
-The workload's cycle count moved from 18,842 to 18,846 because the
-testbench now reads VERSION before the frame, which shifts the START's
-phase against the evaluator's round. The memory power, and with it the
+The memory power, and with it the
 power, rests on the memories' typical-only views and the limits' macro
 powers, so it is an estimate.
 

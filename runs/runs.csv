@@ -44,3 +44,12 @@ gx5-c,global route (833 ps; 4.0's RTL; split lanes; tree skew limit 25 ps),10.8,
 gx5-d,global route (833 ps; 4.0's RTL; each lane held whole in a band between the cache block and the east pins),6.0,0.0,10.0,136,,
 gx5-e,global route (833 ps; 4.0's RTL; lanes whole with the logic between the lanes in their bands; set aside),-0.7,,10.0,102,,
 gx5-r,eco (833 ps; release build of 5.0 with split lanes and the 40 ps skew limit; sign-off setup +19.6 and power 48.70 mW),13.1,0.0,8.7,141,0,12702
+ar-a,eco (941 ps; 1.0 with the register file's access gated by the synchronized APB reset; sign-off crossings failed),27.3,0.0,9.1,,,
+ar-b,eco (941 ps; 1.0 with the start, flag writes and written data gated by the synchronized APB reset; sign-off crossings failed),12.9,0.0,9.8,,,
+ar-1.0,eco (941 ps; mended RTL, pins from the table of the first 1.0; sign-off setup +21.0 and power 56.86 mW),13.3,0.0,8.9,115,0,11203
+ar-1.1,eco1 (941 ps; ECO 1 on the ar-1.0 database, 29 nets; sign-off setup +21.0),13.3,0.0,8.9,,0,11203
+ar-2.0,eco (833 ps; mended RTL; sign-off setup +22.7 and power 65.49 mW),12.9,0.0,9.7,112,0,11351
+ar-2.1,eco (833 ps; mended RTL, synthesis for area; sign-off setup +22.3 and power 37.04 mW),15.7,0.0,8.7,65,0,11309
+ar-3.0,eco (833 ps; mended RTL; sign-off setup +22.7 and power 36.99 mW),16.8,0.0,8.1,254,0,11367
+ar-4.0,eco (833 ps; mended RTL; sign-off setup +24.4 and power 49.16 mW),14.0,0.0,9.2,213,0,12753
+ar-5.0,eco (833 ps; mended RTL, irq forced low by the APB reset; sign-off setup +14.0 and power 48.30 mW),14.1,0.0,9.1,126,0,12684
