@@ -167,6 +167,12 @@ rows are the ones in ``runs/signoff.csv``. All seven DEFs equal those of the
 working build, and the rows of 1.0, 2.0, 3.0, 4.0 and 5.0 equal those that
 the working build's record runs had written.
 
+The release run ``signoff run signoff/gdc_1200_x4_irq.toml --release`` on the
+working build with the files of commit 703168d ended::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS gdc_1200_x4_irq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run or weak
 ---------------
 
