@@ -188,9 +188,9 @@ cycles. BUSY rises before START_PENDING falls, so up to release 4.0 a second
 START is always refused while a frame runs (from 5.0 it is queued, see
 `Start queue (release 5.0)`_). CORE_RESET follows the pin at the first ``pclk``
 edge after it falls, one flop after its reset synchronizer. A core reset
-clears the four synchronized fields at the third ``pclk`` edge after ``rst_n``
-falls (the fourth when its synchronizer takes one edge more), so up to two
-reads that show CORE_RESET 1 can still show their old values.
+clears the four synchronized fields at the second or third ``pclk`` edge after
+``rst_n`` falls (the fourth when a synchronizer takes one edge more), so up to
+two reads that show CORE_RESET 1 can still show their old values.
 
 Overflow report held for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
